@@ -290,8 +290,11 @@ breaks a rule, the start is refused: the fabric returns to stopped,
 ``STATUS.CONFLICT`` is set, and ``CONFLICT_SLOT`` and ``CONFLICT_RULE`` give the
 lowest failing slot and the lowest rule that it breaks. Otherwise the fabric
 enters running. The first request accepted after a start is a slot-0 request,
-sampled between 20 and 48 cycles after the write executes. ``STATUS.RUNNING``
-is set from that cycle on.
+sampled between 20 and 48 cycles after the write executes. ``STATUS.CHECKING``
+is set from the write until the start is refused or ``STATUS.RUNNING`` is set,
+and ``STATUS.RUNNING`` is set from the cycle of that first slot-0 request on.
+``CONFLICT_SLOT`` and ``CONFLICT_RULE`` keep their values until the next
+refused start, also when ``CONFLICT`` is cleared.
 
 Writing ``CONTROL.RUN`` as 1 while stopped with ``STATUS.DRAINED`` clear is
 refused. Writing it as 1 while checking or running changes nothing.
@@ -400,14 +403,16 @@ at most one open access.
 The answers in detail:
 
 - No-op: DONE.
-- Read or write: ACCEPTED when no access is open and the core is not in
-  reset; BUSY when an access is open; CORE_RESET when the core is in reset.
+- Read or write: CORE_RESET when the core is in reset; otherwise BUSY when
+  an access is open; otherwise ACCEPTED.
   An accepted access starts when word 2 of its frame has passed. When the
   frame is cut short before word 2, the access is abandoned and nothing opens.
 - Collect: PENDING while the open access is in progress; the final status
   (DONE, REFUSED or CORE_RESET) once it has completed, which closes it; INVALID
   when no access is open. A collect that closes a read replaces DATA with the
-  read data. Any other answer leaves DATA unchanged.
+  read data. Any other answer leaves DATA unchanged. The access closes when the
+  header is answered, so a collect frame that is cut short before its DATA
+  word loses the read data.
 
 A collect never opens an access, and is never answered BUSY.
 
@@ -486,7 +491,7 @@ Every refused write sets ``STATUS.WRITE_REFUSED`` and changes nothing else.
      - RW, locked
      - 8
      - ``[4:0]`` cycles from a slot's requests to its results at the response
-       ingress switch
+       ingress switch, 8 to 31; a value below 8 is refused
    * - ``0x0003``
      - ``INFO``
      - RO

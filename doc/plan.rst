@@ -265,7 +265,12 @@ sample in cycle ``t``, the top drives:
 
 ``LAG`` is ``RESPONSE_LAG``. The rank-1 request valid is
 ``st_req_valid & stage_enable``, the rank-4 valid of a request is the selected
-valid and the egress enable, and likewise on the response side. The tile's
+valid and the egress enable, and likewise on the response side.
+``rsp_egress_enable[i]`` for a slot equals the ``stage_enable[i]`` that was
+applied to that slot's requests in cycle ``t``, so results are delivered only
+for slots in which the fabric was accepting. A lane's data registers load only
+when the valid that they capture is 1 after the reset is applied, so a core
+reset never loads a port's data register. The tile's
 error flags for a transfer sampled in cycle ``t`` are high in cycle ``t+2``.
 The top ORs the flags of the eight tiles with a chain of gates along the spine,
 between the tiles' flag registers and one register at the centre, so that a

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work alone before design work,
+by reading concrete cases through it. A second reading of the plan added cases
+S1 and S2, and the tile contract added R11 when the error-flag chain was
+specified. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that shows it. A row is open
+until that test or run exists in this repository and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 20 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A 10 um spine carries about 350 usable east-west tracks, while the cut
+       between tiles 3 and 4 carries 480 to 780 nets (selects, delay bits,
+       valids, error flags and scan links). A valid pin over tile 0 that
+       feeds tile 7 has about 20 ps to spare.
+     - Serious
+     - Spine sized from the count of nets that cross each cut. Error flags
+       ORed along the spine so that 48 cross any cut. Valid pins at the
+       middle of their edges, block valid outputs from tile 3.
+     - ``flow/scripts/count_cuts.py`` on the block floorplan; global route of
+       the top on the tile abstracts, overflow by layer
+     - open
+   * - R2
+     - A frame for fabric 1 reaches fabric 1 at hop 0 and is executed again
+       by fabrics 2 and 3, so a read returns the last fabric's value.
+     - Serious
+     - The answering node sets ANSWERED, and answered frames pass unchanged.
+     - bench run ``test=ring``
+     - open
+   * - R3
+     - The address word is registered on ring edge 0 but the data word leaves
+       on edge 2, before the core has answered, so a read returns the
+       previous access's data.
+     - Serious
+     - Split accesses: a read or write opens the access, a later collect
+       returns its result, one access open at a time, BUSY otherwise.
+     - bench run ``test=ring``
+     - open
+   * - R4
+     - With a long ``RESPONSE_LAG``, results of the last requests still read
+       the table after ``RUN`` clears. A table or delay write in that window
+       sends a result to the wrong stage or delivers it twice.
+     - Serious
+     - The table, ``PORT_DELAY`` and ``RESPONSE_LAG`` are locked from the
+       start until ``STATUS.DRAINED`` is set after a stop.
+     - bench run ``test=start_stop``
+     - open
+   * - R5
+     - With toggle handshakes, a core reset alone makes the core see a request
+       edge and replay the last write, and a ring reset alone completes the
+       next read at once with stale data.
+     - Serious
+     - Four-phase level handshake, request held low in ring reset,
+       acknowledge held low in core reset, and a cut access ends with
+       CORE_RESET.
+     - bench run ``test=resets``
+     - open
+   * - R6
+     - ``st_slot`` leading by one cycle makes a stage that registers it and
+       launches from a register send each request one slot late.
+     - Serious
+     - ``st_slot`` leads the sampled requests by two cycles.
+     - every bench run (the stage model registers ``st_slot``)
+     - open
+   * - R7
+     - At six middle switches, an entry with middle switch 7 passes the
+       conflict rules and the request is lost, while an enabled egress output
+       forwards another request's copy.
+     - Serious
+     - A valid entry whose MIDDLE is ``MIDDLE_COUNT`` or more is refused at
+       the write.
+     - bench run ``test=conflicts``
+     - open
+   * - R8
+     - The ring chain holds 100 to 200 flops against core chains of several
+       thousand, so a 10% balance rule over all chains cannot be met without
+       added flops.
+     - Moderate
+     - The 10% rule covers the core-domain chains. The ring chain is
+       specified on its own.
+     - scan target check and scan shift simulation (after chain stitching)
+     - open
+   * - R9
+     - A checkerboard bump array puts VDD and VSS pads in one column, so an M9
+       strap under the column shorts them.
+     - Serious
+     - Bump polarity alternates by column, the array is centred on the die,
+       and only whole pads on the die feed it.
+     - pdngen on the bare block floorplan with ``check_power_grid``; flat IR
+       at the virus power for tiles 0 to 3
+     - open
+   * - R10
+     - With valid-gated lanes and only requested memories answering, at most
+       63 to 73% of datapath flops are clocked in the virus run.
+     - Serious
+     - The virus drives all 32 memory result ports valid every cycle,
+       ``PORT_DELAY`` 2 on every port, and complemented payloads.
+     - bench run ``test=power_virus``; toggle-share script on its activity
+     - open
+   * - R11
+     - An error-flag chain with a register at every tile delays tile ``k``'s
+       flag by a different number of cycles, so one transfer with bad bytes
+       in two tiles is counted twice.
+     - Moderate
+     - The flags are ORed along the spine by gates alone, between the tiles'
+       flag registers and one register at the centre.
+     - bench run ``test=parity``
+     - open
+   * - S1
+     - A core reset shorter than a ring cycle clears the acknowledge before
+       the ring samples it. After release the core sees the ring's request
+       still high and executes the write a second time.
+     - Serious
+     - After a core reset the core executes nothing until it has seen the
+       synchronised request low, and holds a reset flag to the ring until
+       then. The ring ends the open access with CORE_RESET.
+     - bench run ``test=resets``
+     - open
+   * - S2
+     - The plan did not say who sends the frame that returns a result. A node
+       that starts its own frame destroys a passing one, and a host that
+       sends a second frame has no way to collect.
+     - Serious
+     - Nodes never start frames. A collect operation returns PENDING or the
+       final status and read data, and closes the access.
+     - bench run ``test=ring``
+     - open
