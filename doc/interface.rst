@@ -301,7 +301,9 @@ refused. Writing it as 1 while checking or running changes nothing.
 
 Writing ``CONTROL.RUN`` as 0 stops the fabric. A check in progress is
 abandoned. When running, acceptance ends with the requests sampled in the cycle
-after the write executes, ``STATUS.DRAINED`` clears, and it is set again
+after the write executes. This also holds for a stop that executes in the cycle
+before the first slot-0 request of a start, which is then still accepted.
+Whenever a request was accepted, ``STATUS.DRAINED`` clears, and it is set again
 ``RESPONSE_LAG + 8`` cycles after the last cycle in which requests were
 accepted. Requests already accepted continue to their memory ports, and their
 results are delivered as described above.
@@ -410,9 +412,10 @@ The answers in detail:
 - Collect: PENDING while the open access is in progress; the final status
   (DONE, REFUSED or CORE_RESET) once it has completed, which closes it; INVALID
   when no access is open. A collect that closes a read replaces DATA with the
-  read data. Any other answer leaves DATA unchanged. The access closes when the
-  header is answered, so a collect frame that is cut short before its DATA
-  word loses the read data.
+  read data, and one that closes a read with CORE_RESET does not. Any other
+  answer leaves DATA unchanged. The access closes when the DATA word of the
+  collect has passed, so a collect frame that is cut short before its DATA
+  word leaves the access open, and you can collect it again.
 
 A collect never opens an access, and is never answered BUSY.
 
@@ -428,6 +431,10 @@ request; the core lowers its acknowledge. Each level passes through a two-flop
 synchroniser.
 
 An access is executed exactly once, or not at all when a core reset cuts it.
+The ring node disregards the core's reset level for the first two ring cycles
+of each request, because that level can still show a reset that has already
+ended. This needs a ``clk`` period below one third of the ``ring_clk`` period,
+which holds in functional operation (941 ps against 4.0 ns).
 
 Resets
 ------
@@ -529,7 +536,8 @@ the counter whatever the data, and wins over an increment in the same cycle.
 ``SCHEDULE`` of a valid entry whose MIDDLE is ``MIDDLE_COUNT`` or more is
 refused, and the entry keeps its old value. An entry written with VALID 0 keeps
 MEMORY and MIDDLE as written, and MIDDLE reads back in the bits that the table
-stores (2 bits when ``MIDDLE_COUNT`` is 4).
+stores (2 bits when ``MIDDLE_COUNT`` is 4). MEMORY and MIDDLE of an entry that
+was never written read back unknown.
 
 Where requests meet
 -------------------

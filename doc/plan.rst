@@ -276,3 +276,290 @@ The top ORs the flags of the eight tiles with a chain of gates along the spine,
 between the tiles' flag registers and one register at the centre, so that a
 transfer with errors in several tiles is counted once and only 48 flags cross
 any cut.
+
+Tile floorplan and constraints
+------------------------------
+
+The tile is hardened once and placed eight times, so its outline, its pins
+and its port budgets are fixed here and the block top is built around them.
+The outline and the pin plan are produced by ``flow/scripts/tile_floorplan.py``
+and the constraints are in ``flow/lmx_tile/lmx_tile.sdc``.
+
+Outline
+~~~~~~~
+
+The size follows from the first synthesis at ``MIDDLE_COUNT`` = 4 and the
+starting utilization of 52%. Every plain flop is swapped for a scan flop
+(``SDFH``) before placement, so the area is counted after the swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis
+     - 25,888, of which 5,104 flops and 304 clock gates
+   * - Cell area after synthesis
+     - 3,364 um2
+   * - Cell area with scan flops and tap cells
+     - 3,768 um2
+   * - Core area at 52%
+     - 7,246 um2
+   * - Die
+     - 76.032 x 99.630 um
+   * - Core
+     - 74.304 x 97.470 um (361 rows)
+   * - Utilization at the floorplan
+     - 52.0%
+
+The width is set by the block, where eight tiles and seven channels of 5 um in
+a die of about 650 um leave 76 um for each tile. It is a multiple of
+0.432 um, the smallest length that is a whole number of sites (0.054 um), M3 tracks
+(0.036 um) and M5 tracks (0.048 um). The height is the core area divided by
+the core width, rounded to whole rows, and the die adds a margin of four rows
+(1.08 um) on the south and north edges, where the pins are, and two grid steps
+(0.864 um) on the west and east edges. If the cell count moves by more than a
+few percent, the height must be recomputed in the same way, and the block
+floorplan with it.
+
+Pins
+~~~~
+
+Requests flow from the south edge to the north edge and results flow back, so
+the stage side is on the south edge and the memory side on the north edge. The
+controls that the top drives enter on the south edge too, below the switch
+that uses them. The pins of a group are spread in order over the group's
+span of the edge, and all the pins of an edge are then laid out in that order
+at an even pitch, alternating between M3 and M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, west to east
+     - Pins in each group
+   * - South
+     - stage ports ``4g`` to ``4g+3`` with their ``stage_enable``,
+       ``st_parity_error``, ``rsp_egress_select`` and ``rsp_egress_enable``
+       bits and ``req_ingress_select`` of ingress switch ``g``, over a
+       quarter of the width each
+     - 144
+   * - South
+     - ``req_middle_select`` and ``rsp_middle_select`` of middle switch
+       ``m``, over one ``M``-th of the width each
+     - 28
+   * - South
+     - the controls of the north switches of memories ``4k`` to ``4k+3``
+       (``req_egress_select``, ``req_egress_enable``, ``port_delay``,
+       ``mem_parity_error``, ``rsp_ingress_select``) and scan chain ``k``,
+       over an eighth of the width each
+     - 34
+   * - South
+     - ``clk`` at the middle, with ``rst_n`` and ``scan_enable`` beside it
+     - 3
+   * - North
+     - memory ports 0 to 31, each with its request and result bits
+     - 29
+
+Within a stage port the order is the request (valid, data, parity), the
+port's controls, then the result (valid, data, parity). With
+``MIDDLE_COUNT`` = 4 the south edge carries 963 pins and the north edge 928.
+They are spread over the width less 1 um at each corner, which gives an
+average pitch of 77 nm and 80 nm, so each layer carries a pin about every
+155 nm, at least two tracks apart on M3 (36 nm) and M5 (48 nm). The supplies
+leave the tile as the M6 straps of its grid, at the west and east edges. The
+tile routes signals on M2 to M6 (M1 holds the cells' pins and rails).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the tile's registers, as
+the block's budgets count from the mean arrival at the block's registers. A
+tile input delay is the block's input delay plus the share of the top between
+the block pin and the tile pin (buffers and wire). What remains of the cycle,
+941 ps less 28 ps of uncertainty less the tile input delay, is the tile's own
+share, from its pin to its register including setup. Outputs work the same way
+in the other direction. Controls, the reset and scan come from registers of
+the top, so their tile delay is the top's share alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Block budget (ps)
+     - Top share (ps)
+     - Tile delay (ps)
+     - Tile share (ps)
+   * - ``st_req_data``, ``st_req_parity`` (in)
+     - 380
+     - 100
+     - 480
+     - 433
+   * - ``st_req_valid`` (in)
+     - 380
+     - 200
+     - 580
+     - 333
+   * - ``st_rsp_*`` (out)
+     - 380
+     - 100
+     - 480
+     - 433
+   * - ``mem_rsp_data``, ``mem_rsp_parity`` (in)
+     - 470
+     - 60
+     - 530
+     - 383
+   * - ``mem_rsp_valid`` (in)
+     - 470
+     - 200
+     - 670
+     - 243
+   * - ``mem_req_*`` (out)
+     - 470
+     - 60
+     - 530
+     - 383
+   * - selects, enables, ``stage_enable``, ``port_delay`` (in)
+     - none
+     - 700
+     - 700
+     - 213
+   * - ``rst_n`` (in)
+     - none
+     - 550
+     - 550
+     - 363
+   * - ``scan_enable`` (in)
+     - none
+     - 500
+     - 500
+     - 413
+   * - ``scan_in`` (in)
+     - none
+     - 700
+     - 700
+     - 213
+   * - ``st_parity_error``, ``mem_parity_error``, ``scan_out`` (out)
+     - none
+     - 650
+     - 650
+     - 263
+
+The shares are set by distance. A stage-side block pin lies directly under its
+tile pin, across the 28 um spine, so the top needs one buffer and about 30 um
+of wire. A memory-side block pin lies over its tile pin, across the 4 um north
+row. A valid pin lies at the middle of its edge and fans out to all eight
+tiles, up to about 300 um away, so its share is twice that of the data. The
+controls leave top registers in the spine and reach all eight tiles, and the
+tile registers them right at its south edge, so most of the cycle goes to the
+top. The reset reaches every valid register and clock gate, and the scan enable
+every scan flop, so the tile keeps more of the cycle for them. The scan enable
+is held at 0 in functional sign-off, and its budget binds only in the
+implementation flow and against the 10 ns shift clock. The error flags leave tile registers and pass the top's OR
+chain to one register at the centre. Every minimum delay is 0 ps, which
+assumes no delay in the top. In scan shift the clock is 10 ns and the same
+delays apply.
+
+Constraints and modes
+~~~~~~~~~~~~~~~~~~~~~
+
+The SDC takes its mode from ``SIGNOFF_MODE`` (``func`` or ``shift``).
+In ``func`` the clock is 941 ps and ``scan_enable`` is held at 0 by case
+analysis. In ``shift`` the clock is 10 ns and ``scan_enable`` is free, so the
+shift and the slow capture are both timed. Both modes have 28 ps of setup and
+8 ps of hold uncertainty and 5% derates, early and late, on cells and nets.
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF, which stands
+for the input of a top buffer and up to 20 um of wire.
+
+The implementation flow reads the same file without ``SIGNOFF_MODE``. It then
+gets the functional clock with ``scan_enable`` free, so that placement and
+repair also see the shift paths, which hold repair needs once the clock tree
+is built.
+
+Scan
+~~~~
+
+Every ``DFFHQNx`` flop is replaced by the ``SDFHx`` flop of the same drive
+after the floorplan, with ``SE`` on ``scan_enable``. Both have ``D``, ``CLK``
+and ``QN``, so the data path keeps its polarity. After global placement the
+scan flops are grouped by the clock gate that clocks them, and a flop on the
+free clock forms a group of its own. The groups are cut into eight strips of
+about equal flop count from west to east, one for each chain, and each chain
+runs north through the west half of its strip and back south through the east
+half, from ``scan_in[k]`` to ``scan_out[k]``, taking the flops of a group one
+after another. A chain thus crosses from one gated branch of the clock tree to
+another only between groups, which keeps the skew between branches off most
+shift paths and so saves hold buffers. Each link goes from ``QN`` to ``SI``,
+so every chain inverts. The tile has no
+flop with an asynchronous reset, because the reset synchronisers are in the top.
+
+Building the tile
+~~~~~~~~~~~~~~~~~
+
+The flow is OpenROAD-flow-scripts with the settings in
+``flow/lmx_tile/config.mk``, which includes the settings that the tile and the
+top share (``flow/scripts/asap7.mk``). Run it from the repository's root. Each
+stage leaves its database in ``build/lmx_tile/results/asap7/lmx_tile/base/``
+(``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``) and its logs and
+reports beside it, and restarts from the stage that changed::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk synth
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk floorplan
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk place
+
+The hooks run at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Work
+   * - Floorplan, after the rows
+     - ``flow/lmx_tile/pins.tcl``
+     - places every pin from the pin plan, fixed
+   * - Floorplan, at the end
+     - ``flow/lmx_tile/floorplan.tcl``
+     - swaps the flops for scan flops (``flow/scripts/scan_swap.tcl``)
+   * - Power grid
+     - ``flow/lmx_tile/pdn.tcl``
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M6 pins
+   * - Global placement, at the end
+     - ``flow/lmx_tile/place.tcl``
+     - stitches the chains (``flow/scripts/scan_stitch.tcl``)
+   * - Clock tree, at the end
+     - ``flow/lmx_tile/cts.tcl``
+     - reads the SDC again with the tree built, then repairs and legalises
+
+The picture of the placed tile, with each rank in its own colour, is drawn
+from a DEF of the database::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk 3_place.odb.def
+    klayout -zz -rd layout=build/lmx_tile/results/asap7/lmx_tile/base/3_place.odb.def \
+        -rd png=build/lmx_tile/lmx_tile_placed.png -r flow/scripts/layout_image.py
+
+Checks
+~~~~~~
+
+``flow/scripts/check_floorplan.py`` holds the flow settings, the floorplan
+database and the placed database to these targets:
+
+- The top routing layer is M6 in the settings and in the database, and no
+  supply metal lies above M6.
+- The utilization at the floorplan is 52%, within 2 points.
+- Every port is placed on its edge, on M3 or M5, the stage and memory ports
+  are in order from west to east, and ``clk`` is at the middle of the south
+  edge.
+- Every flop is a scan flop with ``SE`` driven from ``scan_enable``, except
+  flops with an asynchronous reset.
+- In the placed tile, eight chains run from ``scan_in`` to ``scan_out``
+  through every scan flop, within 10% of each other in length.
+
+It reports each check as it runs and exits with a non-zero code when any of
+them fails::
+
+    openroad -python -no_splash -exit flow/scripts/check_floorplan.py \
+        --config flow/lmx_tile/config.mk \
+        build/lmx_tile/results/asap7/lmx_tile/base/2_floorplan.odb \
+        build/lmx_tile/results/asap7/lmx_tile/base/3_place.odb

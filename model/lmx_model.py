@@ -482,7 +482,10 @@ class Fabric:
             self.first_accept = cycle
 
     def _stop(self):
-        if self.state == "running":
+        # A stop executed in the cycle before the first slot-0 request of a
+        # start still lets that request in, since its enable is already out
+        starting = self.state == "checking" and self.first_accept == self.cycle + 1
+        if self.state == "running" or starting:
             self.last_accept = self.cycle + 1
             self.drained = False
             self.drained_at = self.last_accept + self.response_lag + DRAIN_MARGIN
@@ -652,6 +655,7 @@ class RingNode:
         self.next_word = None
         self.opening = None
         self.reply = None
+        self.closing = False
         self.frame_address = 0
 
     def step(self, data=0, frame=False, in_reset=False):
@@ -693,6 +697,7 @@ class RingNode:
         if frame:
             self.opening = None
             self.reply = None
+            self.closing = False
             self.next_word = 1
             return self._header(data), True
 
@@ -709,6 +714,9 @@ class RingNode:
                 self.opening = None
             if self.reply is not None:
                 data, self.reply = self.reply, None
+            if self.closing:
+                self.access = None
+                self.closing = False
             return data, False
 
         return data, False
@@ -742,7 +750,7 @@ class RingNode:
             status = self.access.status
             if self.access.op == OP_READ and status == RING_DONE:
                 self.reply = self.access.read_data
-            self.access = None
+            self.closing = True
             return status
 
         return RING_INVALID

@@ -1,0 +1,19 @@
+include = "signoff/lmx_fabric.limits.toml"
+design = "designs/lmx_fabric.json"
+patience = 4
+
+[files]
+synth = "build/lmx_fabric/results/asap7/lmx_fabric/base/1_synth.v"
+odb = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb"
+gds = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
+vars = { MODE = "shift" }
