@@ -117,7 +117,8 @@ port. Vectors are indexed as below, with ``M`` and ``MB`` as above.
    * - ``rst_n``
      - 1
      - in
-     - the top's synchronised core reset, synchronous in the tile
+     - the top's synchronised core reset, registered once in the tile and
+       then used synchronously
    * - ``scan_enable``
      - 1
      - in
@@ -563,3 +564,294 @@ them fails::
         --config flow/lmx_tile/config.mk \
         build/lmx_tile/results/asap7/lmx_tile/base/2_floorplan.odb \
         build/lmx_tile/results/asap7/lmx_tile/base/3_place.odb
+
+Block floorplan, clocking and power
+-----------------------------------
+
+The block places the eight tiles in one row between two strips of its own
+logic. The spine along the south edge holds the schedule table, the select
+generator, the ring node, the registers, the error counters and the buffers
+of the stage ports. The north row holds the buffers of the memory ports and
+the fan-out of ``mem_rsp_valid``. ``flow/lmx_fabric/floorplan.py`` computes
+every size below from the tile's abstract, so when the tile changes you run
+the flow again rather than edit numbers.
+
+Running the flow
+~~~~~~~~~~~~~~~~
+
+Run these from the top of the repository. Each stage leaves its database in
+``build/lmx_fabric/results/asap7/lmx_fabric/base/`` and starts from the one
+before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make -f flow/lmx_fabric/Makefile tile-views``
+     - ``build/lmx_fabric/tile/``: the tile's abstract LEF and one Liberty
+       view for each of SS, TT and FF, written from the tile's placed
+       database in one session per corner
+   * - ``make -f flow/lmx_fabric/Makefile synth``
+     - ``1_synth.odb``, with ``lmx_tile`` as a macro
+   * - ``make -f flow/lmx_fabric/Makefile floorplan``
+     - ``2_floorplan.odb``: tiles, pins, scan flops, power grid and bumps
+   * - ``make -f flow/lmx_fabric/Makefile place``
+     - ``3_place.odb``
+   * - ``make -f flow/lmx_fabric/Makefile grt``
+     - ``5_1_grt.odb``, after the clock tree
+   * - ``make -f flow/lmx_fabric/Makefile cuts``
+     - the cut table below, from the synthesized netlist
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Spine
+     - 0 to 648.960
+     - 0 to 28.080
+     - top logic, stage port buffers
+   * - Tile ``u_tile_k``
+     - 2.736 + 81.072 k, 76.032 wide
+     - 28.080 to 127.710
+     - ``lmx_tile`` in R0, ``k`` = 0 to 7 from west to east
+   * - Channel
+     - 5.040 wide
+     - 28.080 to 127.710
+     - no cells
+   * - North row
+     - 0 to 648.960
+     - 127.710 to 131.760
+     - memory port buffers, ``mem_rsp_valid`` fan-out
+
+The width follows from the row of tiles. Eight tiles of 76.032 um and seven
+channels of 5.040 um take 643.536 um. With at least 2.5 um at each end, and
+rounded up to a whole number of M7 band periods (9.984 um, below), the die is
+65 periods or 648.960 um wide. The height is the spine, the tile and the north
+row, 28.080 + 99.630 + 4.050 = 131.760 um, which gives an aspect of 4.93. The
+rows stop 0.54 um inside the north and south edges so that the outer rails
+have room for their vias.
+
+The channels are 5.040 um wide, the first multiple of 0.144 um above the
+planned 5 um. 0.144 um is the smallest step that keeps the tile's M3 pins
+(0.036 um pitch) and M5 pins (0.048 um pitch) on the top's tracks, and every
+tile origin is a multiple of it. Rows are cut 3.0 um from each tile, so the
+channels and the 2.7 um at the east and west ends hold no cells.
+
+Spine height
+~~~~~~~~~~~~
+
+Every east-west net of the top runs in the spine or the north row, because
+the tiles block M1 to M6 and M7 runs north and south. The flow lays out 25.9
+horizontal tracks per um on M2 (seven in each 0.270 um row), 20.8 on M4 and
+15.6 on M6, which is 62.4 per um together. With 60% of them usable, a strip
+carries 37.4 nets per um of its height.
+
+``flow/scripts/count_cuts.py`` counts the nets that cross each cut between
+tiles. It reads the synthesized netlist and the floorplan, puts tile pins and
+block pins where the floorplan puts them, and draws every other cell to the
+mean of its nets. It fails when a cut needs more tracks than its strip has.
+Given a placed DEF (``--def``), it takes the cells' real positions and counts
+every net. At ``MIDDLE_COUNT`` = 4 the estimate from the netlist is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut between tiles
+     - x (um)
+     - Nets in the spine
+     - Nets in the north row
+   * - 0-1
+     - 81.3
+     - 535
+     - 32
+   * - 1-2
+     - 162.4
+     - 569
+     - 32
+   * - 2-3
+     - 243.4
+     - 519
+     - 32
+   * - 3-4
+     - 324.5
+     - 474
+     - 32
+   * - 4-5
+     - 405.6
+     - 519
+     - 32
+   * - 5-6
+     - 486.6
+     - 563
+     - 32
+   * - 6-7
+     - 567.7
+     - 515
+     - 32
+
+The busiest cut needs 15.2 um of spine. The spine is kept at 28.080 um
+(104 rows), which holds 1,051 nets. ``MIDDLE_COUNT`` = 6 adds 152 select
+lines, and the spine's own wiring (the table's read ports, the counters and
+their register accesses) uses the same tracks but is not in the estimate. The
+north row carries only the 32 ``mem_rsp_valid`` nets across each cut, against
+151 tracks. Its height is set by the buffers of the 6,976 memory pins above
+it, about nine to each um of width.
+
+Pins
+~~~~
+
+``flow/lmx_fabric/pins.tcl`` places the block pins by following each port's
+net to the tile pins that it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``st_req_data``, ``st_req_parity``, ``st_rsp_data``, ``st_rsp_parity``
+     - south
+     - as the tile pin
+     - under the tile pin
+   * - ``st_req_valid``, ``mem_rsp_valid``
+     - south, north
+     - as the tile pin
+     - under or over the copy on tile 3 or 4 that lies nearest the centre
+   * - ``st_rsp_valid``, ``mem_req_valid``
+     - south, north
+     - as the tile pin
+     - under or over the pin of tile 3, which drives them
+   * - ``mem_req_data``, ``mem_req_parity``, ``mem_rsp_data``, ``mem_rsp_parity``
+     - north
+     - as the tile pin
+     - over the tile pin
+   * - ``clk``
+     - south
+     - M5
+     - x = 324.492 um, under the channel between tiles 3 and 4
+   * - ``st_slot``
+     - south
+     - M5
+     - beside ``clk``
+   * - ring, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_enable``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - beside the spine, 0.384 um apart
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the middle of the south edge. The top's tree runs from there
+through the spine to the eight tile clock pins, each at the middle of its
+tile's south edge, and to the spine's registers, balanced against the tiles'
+insertion delay. After the tree is built, the flow reads the constraints again
+so that the port budgets count from the mean clock arrival at the registers,
+then repairs timing. ``ring_clk`` enters on the west edge and reaches only the
+ring node, which lies beside it.
+
+M7 bands
+~~~~~~~~
+
+The chip keeps one third of the M7 tracks for its own routes. The die is
+divided into 65 periods of 156 M7 tracks (9.984 um at the 0.064 um pitch), and
+the middle 52 tracks (3.328 um) of each period are reserved by an M7
+obstruction over the full height. The routers see the obstructions, and the
+power grid puts its M7 straps in the outer thirds, so no metal of the block
+enters a band.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails in the spine and the north row
+   * - M7
+     - vertical
+     - 0.544
+     - 9.984 for each net
+     - VDD centred in the first third of each band period, VSS in the last;
+       vias to the tiles' M6 straps and via stacks to the M2 rails
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.4, VDD and VSS 3.2 apart
+     - crosses M7 and M9
+   * - M9
+     - vertical
+     - 4.0
+     - 100 for each net
+     - one strap under each bump column
+   * - M9 pads
+     - 
+     - 16 x 16
+     - 50
+     - one at each bump
+
+Vias from M2 to M7 and from M7 to M8 use a cut pitch of 0.08 um, the vias
+from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um,
+because the kit's default arrays break its via spacing rules above M6.
+
+The bump array has a pitch of 50 um in both directions and is centred on the
+die, with two columns on either side of the centre line. Its 12 columns lie at
+x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 15.88, 65.88
+and 115.88 um. The next columns (x = -0.52 and 649.48 um) and rows would not
+lie wholly on the die, so they are left out, which leaves 36 pads, 18 on each
+net. VDD is on the column at x = 49.48 um and the nets alternate by column, so
+each M9 strap belongs to one net over the full height. Each bump is a 16 um
+square M9 pad, fed at its centre. The floorplan stage writes the pads to
+``bumps.txt`` beside the databases, as the feed points for IR analysis.
+
+The floorplan stage runs ``check_power_grid`` on both nets, with the tiles and
+tap cells placed, and compares every VDD strap with every VSS strap on each
+layer. It stops if a supply pin does not reach the grid or if two straps of
+different nets touch.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+Static drop is linear in current, so the limit at 1.25 times the virus power
+becomes a limit at the virus power itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - % of 0.70 V
+     - mV
+   * - Limit at 1.25 times the virus power
+     - 3.0
+     - 21.0
+   * - Limit at the virus power
+     - 2.4
+     - 16.8
+   * - Tile, from its M6 pins to its cells
+     - 0.8
+     - 5.6
+   * - Top, from the bumps to the tile pins and to the spine's cells
+     - 1.6
+     - 11.2
+
+The top's share covers the pads, the M9 and M8 straps, the M7 straps and the
+vias onto the tiles' M6 straps. The tiles repeat every 81.072 um and each
+rail's columns every 100 um, so every tile meets the bump array at its own
+offset. The floorplan is symmetric about its centre line to within 0.05 um,
+and the mirror swaps the rails, so VDD of tile ``7-k`` sees what VSS of tile
+``k`` sees. Tiles 0 to 3 on both rails therefore cover all eight offsets.

@@ -34,7 +34,6 @@ module lmx_fabric
 
   // Resets
   logic core_rst_n;
-  logic tile_rst_n;
   logic ring_sync_rst_n;
 
   // Tile slices
@@ -149,13 +148,6 @@ module lmx_fabric
     .reset_out_n(ring_sync_rst_n)
   );
 
-  // Register the tiles' reset so that it asserts on a clock edge. A reset that
-  // asserted between edges could let a rank-5 data register take a transfer
-  // whose valid the same edge clears.
-  always_ff @(posedge clk) begin
-    tile_rst_n <= core_rst_n;
-  end
-
   // Slice the ports by byte lane
   for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : gen_slice
     for (genvar stage = 0; stage < STAGE_COUNT; stage++) begin : gen_stage
@@ -186,7 +178,7 @@ module lmx_fabric
   // the middle of their edges. The valid outputs of the other tiles are left open.
   lmx_tile u_tile_0 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[1], east_chain[0]}),
     .scan_out({west_chain[0], east_chain[1]}),
@@ -218,7 +210,7 @@ module lmx_fabric
 
   lmx_tile u_tile_1 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[2], east_chain[1]}),
     .scan_out({west_chain[1], east_chain[2]}),
@@ -250,7 +242,7 @@ module lmx_fabric
 
   lmx_tile u_tile_2 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[3], east_chain[2]}),
     .scan_out({west_chain[2], east_chain[3]}),
@@ -282,7 +274,7 @@ module lmx_fabric
 
   lmx_tile u_tile_3 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[4], east_chain[3]}),
     .scan_out({west_chain[3], east_chain[4]}),
@@ -314,7 +306,7 @@ module lmx_fabric
 
   lmx_tile u_tile_4 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[5], east_chain[4]}),
     .scan_out({west_chain[4], east_chain[5]}),
@@ -346,7 +338,7 @@ module lmx_fabric
 
   lmx_tile u_tile_5 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[6], east_chain[5]}),
     .scan_out({west_chain[5], east_chain[6]}),
@@ -378,7 +370,7 @@ module lmx_fabric
 
   lmx_tile u_tile_6 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[7], east_chain[6]}),
     .scan_out({west_chain[6], east_chain[7]}),
@@ -410,7 +402,7 @@ module lmx_fabric
 
   lmx_tile u_tile_7 (
     .clk(clk),
-    .rst_n(tile_rst_n),
+    .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .scan_in({west_chain[8], east_chain[7]}),
     .scan_out({west_chain[7], east_chain[8]}),

@@ -70,6 +70,14 @@ module lmx_tile
   logic [STAGE_COUNT-1:0] rsp_egress_valid;
   logic [STAGE_COUNT-1:0][RESULT_LANE_BITS-1:0] rsp_egress_data;
 
+  logic lane_rst_n;
+
+  // Register the reset locally. It then asserts on a clock edge, and its
+  // fan-out to every lane and clock gate has a whole cycle.
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
   // Register the controls at the south edge. They have no reset, because every
   // valid register resets on its own.
   always_ff @(posedge clk) begin
@@ -91,7 +99,7 @@ module lmx_tile
       .WIDTH(REQUEST_LANE_BITS)
     ) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
       .valid_in(st_req_valid[stage] & stage_enable_q[stage]),
       .data_in({st_req_parity[REQUEST_BYTES*stage +: REQUEST_BYTES], st_req_data[REQUEST_BITS*stage +: REQUEST_BITS]}),
@@ -103,7 +111,7 @@ module lmx_tile
       .BYTE_COUNT(REQUEST_BYTES)
     ) u_parity (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .valid(stage_valid[stage]),
       .data(stage_data[stage][REQUEST_BITS-1:0]),
       .parity(stage_data[stage][REQUEST_LANE_BITS-1:REQUEST_BITS]),
@@ -118,7 +126,7 @@ module lmx_tile
     .WIDTH(REQUEST_LANE_BITS)
   ) u_request_network (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .scan_enable(scan_enable),
     .in_valid(stage_valid),
     .in_data(stage_data),
@@ -136,7 +144,7 @@ module lmx_tile
       .WIDTH(REQUEST_LANE_BITS)
     ) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
       .valid_in(req_egress_valid[memory]),
       .data_in(req_egress_data[memory]),
@@ -151,7 +159,7 @@ module lmx_tile
       .WIDTH(RESULT_LANE_BITS)
     ) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
       .valid_in(mem_rsp_valid[memory]),
       .data_in({mem_rsp_parity[RESULT_BYTES*memory +: RESULT_BYTES], mem_rsp_data[RESULT_BITS*memory +: RESULT_BITS]}),
@@ -163,7 +171,7 @@ module lmx_tile
       .BYTE_COUNT(RESULT_BYTES)
     ) u_parity (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .valid(memory_valid[memory]),
       .data(memory_data[memory][RESULT_BITS-1:0]),
       .parity(memory_data[memory][RESULT_LANE_BITS-1:RESULT_BITS]),
@@ -174,7 +182,7 @@ module lmx_tile
       .WIDTH(RESULT_LANE_BITS)
     ) u_delay (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
       .delay(port_delay_q[2*memory +: 2]),
       .valid_in(memory_valid[memory]),
@@ -191,7 +199,7 @@ module lmx_tile
     .WIDTH(RESULT_LANE_BITS)
   ) u_response_network (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .scan_enable(scan_enable),
     .in_valid(delayed_valid),
     .in_data(delayed_data),
@@ -209,7 +217,7 @@ module lmx_tile
       .WIDTH(RESULT_LANE_BITS)
     ) u_port (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
       .valid_in(rsp_egress_valid[stage]),
       .data_in(rsp_egress_data[stage]),

@@ -3,7 +3,7 @@ design = "designs/lmx_fabric.json"
 patience = 4
 
 [files]
-synth = "build/lmx_fabric/results/asap7/lmx_fabric/base/1_synth.v"
+synth = "build/lmx_fabric/results/asap7/lmx_fabric/base/1_2_yosys.v"
 odb = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb"
 gds = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds"
 
@@ -11,9 +11,7 @@ gds = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
-vars = { MODE = "shift" }

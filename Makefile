@@ -1,0 +1,52 @@
+# Prosperon-LMX fabric build
+
+FLOW_HOME ?= /opt/orfs/flow
+TILE_CONFIG := flow/lmx_tile/config.mk
+TILE_RESULTS := build/lmx_tile/results/asap7/lmx_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG)
+
+.PHONY: all test ci model tile-synth tile-floorplan tile-place tile-image \
+        check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
+        fabric-cuts signoff-function clean
+
+all: tile-place fabric-place
+
+# Reference model tests
+model test:
+	python3 -m pytest -q tests
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# Tile
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-floorplan:
+	$(TILE_ORFS) floorplan
+
+tile-place:
+	$(TILE_ORFS) place
+
+$(TILE_RESULTS)/3_place.odb.def: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) $(TILE_RESULTS)/3_place.odb.def
+
+tile-image: $(TILE_RESULTS)/3_place.odb.def
+	klayout -zz -rd layout=$< -rd png=build/lmx_tile/lmx_tile_placed.png -r flow/scripts/layout_image.py
+
+check-floorplan: tile-place
+	openroad -python -no_splash -exit flow/scripts/check_floorplan.py \
+	  --config $(TILE_CONFIG) $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/3_place.odb
+
+# Block top
+fabric-synth fabric-floorplan fabric-place fabric-grt fabric-cuts:
+	$(MAKE) --no-print-directory -f flow/lmx_fabric/Makefile $(patsubst fabric-%,%,$@)
+
+# Function checks of both levels
+signoff-function:
+	signoff run signoff/lmx_fabric.toml --only lock,design,bench --out build/signoff/function_fabric
+	signoff run signoff/lmx_tile.toml --only lock,design --out build/signoff/function_tile
+
+clean:
+	rm -rf build/lmx_tile build/lmx_fabric build/ci build/signoff

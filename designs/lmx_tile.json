@@ -1,0 +1,77 @@
+{
+  "top": "lmx_tile",
+  "files": [
+    "rtl/lmx_pkg.sv",
+    "rtl/lmx_clock_gate.sv",
+    "rtl/lmx_lane.sv",
+    "rtl/lmx_switch.sv",
+    "rtl/lmx_clos_network.sv",
+    "rtl/lmx_delay_line.sv",
+    "rtl/lmx_parity_check.sv",
+    "rtl/lmx_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lmx_fabric_tb",
+    "files": [
+      "rtl/lmx_pkg.sv",
+      "rtl/lmx_sync.sv",
+      "rtl/lmx_reset_sync.sv",
+      "rtl/lmx_schedule_table.sv",
+      "rtl/lmx_select_generator.sv",
+      "rtl/lmx_start_check.sv",
+      "rtl/lmx_control.sv",
+      "rtl/lmx_registers.sv",
+      "rtl/lmx_error_counter.sv",
+      "rtl/lmx_error_counters.sv",
+      "rtl/lmx_ring_node.sv",
+      "rtl/lmx_ring_target.sv",
+      "rtl/lmx_fabric.sv",
+      "tb/lmx_bench_pkg.sv",
+      "tb/lmx_ring_host.sv",
+      "tb/lmx_stage_model.sv",
+      "tb/lmx_memory_pool.sv",
+      "tb/lmx_scoreboard.sv",
+      "tb/lmx_fabric_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=power_virus"
+    ],
+    "instance": "dut.u_tile_0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lmx_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lmx_tile/config.mk",
+    "sdc": [
+      "flow/lmx_tile/lmx_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,71 @@
+# Bump pads and grid checks
+
+source $::env(FLOORPLAN_DIR)/floorplan_vars.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+
+# Draw each whole bump pad on M9 over its column strap
+set half [expr {$::lmx_bump_pad / 2.0}]
+set pad_list [open $::env(RESULTS_DIR)/bumps.txt w]
+foreach bump $::lmx_bumps {
+  lassign $bump net_name x y
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire $m9 [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+  puts $pad_list "$net_name M9 $x $y"
+}
+close $pad_list
+puts "grid: [llength $::lmx_bumps] bump pads on M9"
+
+# Check that the tiles and taps reach the grid; other cells are not placed yet
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}
+puts "grid: check_power_grid passed on VDD and VSS"
+
+# Collect the straps of one net on one layer as rectangles
+proc net_straps {net layer} {
+  set found {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $found
+}
+
+# Fail on any VDD strap that touches a VSS strap on the same layer
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set shorts 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set power [lsort -integer -index 0 [net_straps $vdd $layer]]
+  set ground [lsort -integer -index 0 [net_straps $vss $layer]]
+  foreach a $power {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $ground {
+      lassign $b bx0 by0 bx1 by1
+      if {$bx0 > $ax1} {
+        break
+      }
+      if {$bx1 >= $ax0 && $by0 <= $ay1 && $by1 >= $ay0} {
+        puts "grid: VDD and VSS touch on [$layer getName] at ([expr {$ax0 / double($dbu)}] [expr {$ay0 / double($dbu)}])"
+        incr shorts
+      }
+    }
+  }
+}
+if {$shorts > 0} {
+  error "grid: $shorts places where VDD and VSS straps touch"
+}
+puts "grid: no VDD strap touches a VSS strap"

@@ -1,0 +1,46 @@
+# lmx_fabric flow settings
+
+export DESIGN_NAME = lmx_fabric
+export DESIGN_NICKNAME = lmx_fabric
+export WORK_HOME = $(abspath build/lmx_fabric)
+export FLOW_VARIANT ?= base
+
+include flow/scripts/asap7.mk
+
+# Tile views, the slow one for synthesis
+TILE_VIEWS ?= build/lmx_fabric/tile
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/lmx_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/lmx_tile_SS.lib
+export SLOW_LIB_FILES += $(TILE_VIEWS)/lmx_tile_SS.lib
+export FAST_LIB_FILES += $(TILE_VIEWS)/lmx_tile_FF.lib
+
+# Synthesis. The tile enters as a macro through its Liberty, so its own
+# top module stays out of the sources.
+export VERILOG_FILES = rtl/lmx_pkg.sv $(filter-out rtl/lmx_pkg.sv rtl/lmx_tile.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = flow/lmx_fabric/lmx_fabric.sdc
+export FABRIC_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Floorplan
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan_$(FLOW_VARIANT)
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_DIR
+export FOOTPRINT_TCL = flow/lmx_fabric/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 3.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = flow/lmx_fabric/pdn.tcl
+export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
+
+# Placement
+export PLACE_DENSITY = 0.30
+
+# Clock tree
+export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports: the stock metrics take minutes a stage on ten thousand ports
+export SKIP_REPORT_METRICS = 1

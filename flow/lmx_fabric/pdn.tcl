@@ -1,0 +1,44 @@
+# Block power grid
+
+source $::env(FLOORPLAN_DIR)/floorplan_vars.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails in the spine and the north row
+define_pdn_grid -name block -voltage_domains CORE -pins M9
+add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Put the VDD strap in the first third of each band period and VSS in the last,
+# so that no M7 metal of the block enters the reserved middle third.
+set m7_width 0.544
+set third [expr {$::lmx_band_period / 3.0}]
+set vdd_offset [expr {$third / 2 - $m7_width / 2}]
+set vss_offset [expr {$vdd_offset + 2 * $third}]
+add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_offset
+add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_offset
+
+# Cross with M8
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 0.8 -starts_with POWER
+
+# Run M9 under the bump columns, VDD and VSS alternating by column
+set m9_width 4.0
+set first_column [lindex $::lmx_bump_columns 0]
+add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
+  -pitch [expr {2 * $::lmx_bump_pitch}] -offset [expr {$first_column - $m9_width / 2}] -starts_with POWER
+
+# Via stacks; the cut pitches above M6 keep the kit's via spacing rules
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Drop M7 onto the tiles' M6 straps
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells lmx_tile
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,0 +1,46 @@
+# Tile abstract and timing view for one corner
+
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set stage $::env(TILE_STAGE)
+set tile_results $::env(TILE_RESULTS)
+file mkdir $view_dir
+
+# Read the corner's cells alone; with several corners loaded, every view gets the slow clock-to-output
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+
+# Load the tile as placed or routed
+puts "tile_views: $corner from $stage"
+read_db $tile_results/$stage.odb
+read_sdc $tile_results/$stage.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Drop the port drivers, which the top supplies itself; else the clock
+# port's driving cell would land in every arc of the model.
+set_drive 0 [all_inputs]
+
+if {[file exists $tile_results/6_final.spef] && $stage eq "6_final"} {
+  read_spef $tile_results/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name lmx_tile_$corner $view_dir/lmx_tile_$corner.lib
+puts "tile_views: wrote $view_dir/lmx_tile_$corner.lib"
+
+# Write the abstract once, from the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/lmx_tile.lef
+  puts "tile_views: wrote $view_dir/lmx_tile.lef"
+}
