@@ -24,11 +24,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lmx_fabric_tb",
     "files": [
@@ -40,15 +58,38 @@
       "tb/lmx_fabric_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=power_virus"]
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=parity",
+      "+test=unscheduled",
+      "+test=ring",
+      "+test=start_stop",
+      "+test=start_stop +core_period_ns=4.0",
+      "+test=conflict",
+      "+test=reset",
+      "+test=power_virus"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lmx_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lmx_fabric/config.mk", "sdc": ["flow/lmx_fabric/lmx_fabric.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lmx_fabric/config.mk",
+    "sdc": [
+      "flow/lmx_fabric/lmx_fabric.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

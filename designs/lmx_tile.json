@@ -52,6 +52,14 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=random +seed=1",
+      "+test=parity",
+      "+test=unscheduled",
+      "+test=ring",
+      "+test=start_stop",
+      "+test=start_stop +core_period_ns=4.0",
+      "+test=conflict",
+      "+test=reset",
       "+test=power_virus"
     ],
     "instance": "dut.u_tile_0"

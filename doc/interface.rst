@@ -168,7 +168,7 @@ The schedule has 16 slots. Each slot holds one entry for each stage:
      - Middle switch that carries the request and its result, below
        ``MIDDLE_COUNT`` (read it from ``INFO``).
 
-The slot counter starts at 0 when the core leaves reset and advances by one,
+The slot counter starts at 0 in the first cycle after the core leaves reset and advances by one,
 modulo 16, in every ``clk`` cycle. ``st_slot`` shows the counter. A request
 that stage port ``i`` samples in cycle ``c`` belongs to slot
 ``st_slot(c - 2)``, the value that ``st_slot`` showed two cycles earlier. A
@@ -294,7 +294,9 @@ sampled between 20 and 48 cycles after the write executes. ``STATUS.CHECKING``
 is set from the write until the start is refused or ``STATUS.RUNNING`` is set,
 and ``STATUS.RUNNING`` is set from the cycle of that first slot-0 request on.
 ``CONFLICT_SLOT`` and ``CONFLICT_RULE`` keep their values until the next
-refused start, also when ``CONFLICT`` is cleared.
+refused start, also when ``CONFLICT`` is cleared. ``CONFLICT_RULE`` holds the
+rule number (1 to 3). A refused start does not set ``WRITE_REFUSED``, because
+the write itself was taken.
 
 Writing ``CONTROL.RUN`` as 1 while stopped with ``STATUS.DRAINED`` clear is
 refused. Writing it as 1 while checking or running changes nothing.
@@ -303,7 +305,8 @@ Writing ``CONTROL.RUN`` as 0 stops the fabric. A check in progress is
 abandoned. When running, acceptance ends with the requests sampled in the cycle
 after the write executes. This also holds for a stop that executes in the cycle
 before the first slot-0 request of a start, which is then still accepted.
-Whenever a request was accepted, ``STATUS.DRAINED`` clears, and it is set again
+``STATUS.DRAINED`` is clear from the first accepted request of a start, and
+after the stop it is set again
 ``RESPONSE_LAG + 8`` cycles after the last cycle in which requests were
 accepted. Requests already accepted continue to their memory ports, and their
 results are delivered as described above.
@@ -448,7 +451,9 @@ A core reset alone:
   falls until the core leaves reset. No request or result is sampled in that
   time.
 - makes the ring node answer every read and write with CORE_RESET, and leaves
-  it passing and answering frames.
+  it passing and answering frames. The node sees the reset through a
+  synchroniser, so it starts and stops answering CORE_RESET up to five ring
+  cycles after the core enters and leaves reset.
 - ends an open access that the core had not yet acknowledged to the ring with
   CORE_RESET. The core executes nothing after its reset until it has seen the
   ring's request level low, and signals the ring with a level of its own until
@@ -464,13 +469,15 @@ A ring reset alone:
   reset. Frames are neither passed nor answered.
 - leaves traffic running. An access that the core has already taken is
   completed, and its acknowledge is discarded. The node opens no new access
-  until the core has lowered that acknowledge, and answers BUSY until then.
+  until the core has lowered that acknowledge, and answers BUSY until then,
+  which is at most 12 ring cycles after the ring leaves reset.
 
 Registers
 ---------
 
 Registers are 16 bits, at 16-bit word addresses. A read of an unmapped address
 returns 0 with DONE. A write to an unmapped or read-only address is refused.
+``STATUS`` counts as writable, because of its W1C bits.
 Every refused write sets ``STATUS.WRITE_REFUSED`` and changes nothing else.
 
 .. list-table::
