@@ -6,7 +6,8 @@ by reading concrete cases through it. A second reading of the plan added cases
 S1 and S2, and the tile contract added R11 when the error-flag chain was
 specified. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that shows it. A row is open
-until that test or run exists in this repository and passes.
+until that test or run exists in this repository and passes. The bench runs
+named below passed in signoff's bench check at commit ``802f043``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ until that test or run exists in this repository and passes.
      - Serious
      - The answering node sets ANSWERED, and answered frames pass unchanged.
      - bench run ``test=ring``
-     - open
+     - passed
    * - R3
      - The address word is registered on ring edge 0 but the data word leaves
        on edge 2, before the core has answered, so a read returns the
@@ -45,7 +46,7 @@ until that test or run exists in this repository and passes.
      - Split accesses: a read or write opens the access, a later collect
        returns its result, one access open at a time, BUSY otherwise.
      - bench run ``test=ring``
-     - open
+     - passed
    * - R4
      - With a long ``RESPONSE_LAG``, results of the last requests still read
        the table after ``RUN`` clears. A table or delay write in that window
@@ -53,8 +54,10 @@ until that test or run exists in this repository and passes.
      - Serious
      - The table, ``PORT_DELAY`` and ``RESPONSE_LAG`` are locked from the
        start until ``STATUS.DRAINED`` is set after a stop.
-     - bench run ``test=start_stop``
-     - open
+     - bench runs ``test=start_stop`` at the 941 ps clock (lock while
+       running) and at a 4 ns core clock, where a ring access fits in the
+       drain window
+     - passed
    * - R5
      - With toggle handshakes, a core reset alone makes the core see a request
        edge and replay the last write, and a ring reset alone completes the
@@ -63,15 +66,15 @@ until that test or run exists in this repository and passes.
      - Four-phase level handshake, request held low in ring reset,
        acknowledge held low in core reset, and a cut access ends with
        CORE_RESET.
-     - bench run ``test=resets``
-     - open
+     - bench run ``test=reset``
+     - passed
    * - R6
      - ``st_slot`` leading by one cycle makes a stage that registers it and
        launches from a register send each request one slot late.
      - Serious
      - ``st_slot`` leads the sampled requests by two cycles.
      - every bench run (the stage model registers ``st_slot``)
-     - open
+     - passed
    * - R7
      - At six middle switches, an entry with middle switch 7 passes the
        conflict rules and the request is lost, while an enabled egress output
@@ -79,8 +82,8 @@ until that test or run exists in this repository and passes.
      - Serious
      - A valid entry whose MIDDLE is ``MIDDLE_COUNT`` or more is refused at
        the write.
-     - bench run ``test=conflicts``
-     - open
+     - bench run ``test=conflict``
+     - passed
    * - R8
      - The ring chain holds 100 to 200 flops against core chains of several
        thousand, so a 10% balance rule over all chains cannot be met without
@@ -105,7 +108,8 @@ until that test or run exists in this repository and passes.
      - Serious
      - The virus drives all 32 memory result ports valid every cycle,
        ``PORT_DELAY`` 2 on every port, and complemented payloads.
-     - bench run ``test=power_virus``; toggle-share script on its activity
+     - bench run ``test=power_virus`` (passed); toggle-share script on its
+       activity (not yet written)
      - open
    * - R11
      - An error-flag chain with a register at every tile delays tile ``k``'s
@@ -115,7 +119,7 @@ until that test or run exists in this repository and passes.
      - The flags are ORed along the spine by gates alone, between the tiles'
        flag registers and one register at the centre.
      - bench run ``test=parity``
-     - open
+     - passed
    * - S1
      - A core reset shorter than a ring cycle clears the acknowledge before
        the ring samples it. After release the core sees the ring's request
@@ -124,8 +128,8 @@ until that test or run exists in this repository and passes.
      - After a core reset the core executes nothing until it has seen the
        synchronised request low, and holds a reset flag to the ring until
        then. The ring ends the open access with CORE_RESET.
-     - bench run ``test=resets``
-     - open
+     - bench run ``test=reset``
+     - passed
    * - S2
      - The plan did not say who sends the frame that returns a result. A node
        that starts its own frame destroys a passing one, and a host that
@@ -134,4 +138,4 @@ until that test or run exists in this repository and passes.
      - Nodes never start frames. A collect operation returns PENDING or the
        final status and read data, and closes the access.
      - bench run ``test=ring``
-     - open
+     - passed
