@@ -6,6 +6,7 @@ TILE_VIEWS ?= $(BUILD)/tile
 FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(FLOW_VARIANT)
 FLOORPLAN := $(BUILD)/floorplan_$(FLOW_VARIANT)
+SPINE ?= 28
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
 
@@ -21,7 +22,7 @@ tile-views: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	done
 
 $(FLOORPLAN)/floorplan.mk: flow/lmx_fabric/floorplan.py $(TILE_VIEWS)/lmx_tile.lef
-	python3 flow/lmx_fabric/floorplan.py --tile-lef $(TILE_VIEWS)/lmx_tile.lef --out $(FLOORPLAN)
+	python3 flow/lmx_fabric/floorplan.py --tile-lef $(TILE_VIEWS)/lmx_tile.lef --spine $(SPINE) --out $(FLOORPLAN)
 
 synth: $(FLOORPLAN)/floorplan.mk
 	$(ORFS) synth

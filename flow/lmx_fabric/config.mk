@@ -33,7 +33,7 @@ export PDN_TCL = flow/lmx_fabric/pdn.tcl
 export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
 
 # Placement
-export PLACE_DENSITY = 0.30
+export PLACE_DENSITY = 0.50
 
 # Clock tree
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl

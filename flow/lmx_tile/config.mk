@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = flow/lmx_tile/place.tcl
+export POST_DETAIL_PLACE_TCL = flow/lmx_tile/detail_place.tcl
 
 # Clock tree
 export POST_CTS_TCL = flow/lmx_tile/cts.tcl

@@ -152,6 +152,19 @@ def check_layers(block, label):
     report(not above, f"{label}: no supply metal above {TOP_LAYER}", ", ".join(sorted(above)))
 
 
+def check_supplies(block, label):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report(not unconnected, f"{label}: every supply pin on its supply net",
+           f"{len(unconnected)} unconnected, for example {', '.join(unconnected[:4])}" if unconnected else "")
+
+
 def driver_through_buffers(net):
     """The port or the first non-buffer pin that drives a net."""
     for _ in range(64):
@@ -275,6 +288,7 @@ def main():
     _, placed = load(args.placed)
     check_pins(placed, "placed")
     check_layers(placed, "placed")
+    check_supplies(placed, "placed")
     check_scan(placed, "placed", stitched=True)
 
     print(f"{len(passes)} passed, {len(failures)} failed")

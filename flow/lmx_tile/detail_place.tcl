@@ -1,0 +1,4 @@
+# Tile detailed placement hook
+
+# Connect the supplies of the buffers that placement added
+global_connect
