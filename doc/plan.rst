@@ -13,7 +13,9 @@ Parameters
 ----------
 
 ``MIDDLE_COUNT`` (``M``) is the number of middle-stage switches, 4 to 6, set in
-``rtl/lmx_pkg.sv``. ``MB`` is the width of a middle-switch number: 2 bits for
+``rtl/lmx_pkg.sv``. It is 4: the first synthesis of the tile gave 25,888
+cells at 4, 30,336 at 5 and 32,806 at 6, and 4 comes nearest the planned
+24,000 (``runs/middle_count.rst``). ``MB`` is the width of a middle-switch number: 2 bits for
 ``M`` = 4, 3 bits for 5 and 6. Throughput does not depend on ``M``: with at
 least four middle switches, every schedule that keeps rule 1 can be routed
 (a rearrangeable Clos network).

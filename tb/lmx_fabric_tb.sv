@@ -889,32 +889,34 @@ module lmx_fabric_tb;
   // Tests
 
   task automatic test_random();
-    logic [15:0] schedule [SLOT_COUNT][STAGE_COUNT];
-    logic found;
-    string name;
+    logic [15:0] first [SLOT_COUNT][STAGE_COUNT];
+    logic [15:0] second [SLOT_COUNT][STAGE_COUNT];
 
     u_host.foreign_percent = 10;
-    name = $sformatf("tests/cases/schedule_random_%0d.hex", seed % 4);
-    load_schedule(name, schedule, found);
-    if (found) begin
-      progress($sformatf("schedule read from %s", name));
-    end else begin
-      make_random_schedule(schedule, 80);
-      progress("schedule generated in the bench");
-    end
-    require_routable(schedule);
+    load_random_case(seed, first);
+    load_random_case(seed + 2, second);
 
+    // Run each schedule in turn, writing only the entries that change
     for (int phase = 0; phase < 2; phase++) begin
       program_timing(int'($urandom_range(24, 3)), -1);
       if (phase == 0) begin
-        program_schedule(schedule);
+        program_schedule(first);
+      end else begin
+        program_schedule(second);
       end
       start_fabric();
       wait_running();
       progress("random traffic");
       u_stages.set_traffic(70, 5, 2);
       u_memories.set_noise(10, 2);
-      run_cycles(phase == 0 ? 1500 : 600);
+      if (phase == 0) begin
+        run_cycles(1500);
+      end else begin
+        fork
+          run_cycles(600);
+          read_back_pairs();
+        join
+      end
       quiet();
       run_cycles(20);
       stop_and_drain();
@@ -923,16 +925,75 @@ module lmx_fabric_tb;
     check_counters(0, COUNTER_COUNT);
   endtask
 
+  // Read a generator schedule, or make one in the bench when the file is missing
+  task automatic load_random_case(int index, output logic [15:0] schedule [SLOT_COUNT][STAGE_COUNT]);
+    logic found;
+    string name;
+    name = $sformatf("tests/cases/schedule_random_%0d.hex", index % 4);
+    load_schedule(name, schedule, found);
+    if (found) begin
+      progress($sformatf("schedule read from %s", name));
+    end else begin
+      make_random_schedule(schedule, 80);
+      progress("schedule generated in the bench");
+    end
+    require_routable(schedule);
+  endtask
+
+  // Read two neighbouring entries in every slot. The pair moves by one stage from slot to slot,
+  // so every stage is read in two slots.
+  task automatic read_back_pairs();
+    progress("schedule read-back");
+    for (int s = 0; s < slot_total; s++) begin
+      check_register(SCHEDULE_BASE + 16'(16 * s + (s + 7) % 16));
+      check_register(SCHEDULE_BASE + 16'(16 * s + (s + 8) % 16));
+    end
+  endtask
+
+  // Show how far the counters of each bank have counted
+  function automatic void report_counter_spread();
+    string bank_name [3];
+    int first [4];
+    bank_name = '{"stage parity", "memory parity", "unscheduled"};
+    first = '{0, MEMORY_COUNTER_FIRST, UNSCHEDULED_COUNTER_FIRST, COUNTER_COUNT};
+    for (int bank = 0; bank < 3; bank++) begin
+      int zero;
+      int low;
+      int high;
+      int full;
+      zero = 0;
+      low = 0;
+      high = 0;
+      full = 0;
+      for (int k = first[bank]; k < first[bank + 1]; k++) begin
+        logic [7:0] value;
+        value = u_scoreboard.counter_value[k];
+        if (value == 8'd0) begin
+          zero++;
+        end else if (value < 8'd32) begin
+          low++;
+        end else if (value < 8'd255) begin
+          high++;
+        end else begin
+          full++;
+        end
+      end
+      progress($sformatf("%s counters: %0d at 0, %0d from 1 to 31, %0d from 32 to 254, %0d at 255",
+                         bank_name[bank], zero, low, high, full));
+    end
+  endfunction
+
   task automatic test_parity();
     logic [15:0] schedule [SLOT_COUNT][STAGE_COUNT];
 
-    // Stage 0 in every slot, every stage in slot 0
+    // Stage 0 in every slot, every stage in slots 0 and 8
     empty_schedule(schedule);
     for (int s = 0; s < slot_total; s++) begin
       schedule[s][0] = rotation_entry(s, 0);
     end
     for (int i = 0; i < stage_total; i++) begin
       schedule[0][i] = rotation_entry(0, i);
+      schedule[8][i] = rotation_entry(8, i);
     end
     program_schedule(schedule);
 
@@ -941,9 +1002,11 @@ module lmx_fabric_tb;
     u_memories.error_ports = 32'h0000_FFFF;
     u_memories.set_noise(100, 100);
     run_cycles(300);
+
+    // Take memories 16 to 31 to about 150, where every count bit has been set
     u_memories.error_ports = 32'hFFFF_0000;
-    u_memories.set_noise(100, 40);
-    run_cycles(100);
+    u_memories.set_noise(100, 45);
+    run_cycles(330);
     quiet();
     run_cycles(30);
     check_counters(MEMORY_COUNTER_FIRST, 2);
@@ -958,18 +1021,22 @@ module lmx_fabric_tb;
     u_stages.error_stages = 16'h0001;
     u_stages.set_traffic(100, 0, 100);
     run_cycles(300);
+
+    // Take stages 1 to 15 to about 135 parity errors and 155 unscheduled requests
     u_stages.error_stages = 16'hFFFE;
-    u_stages.set_traffic(100, 20, 40);
+    u_stages.set_traffic(100, 15, 90);
     u_memories.error_ports = '1;
     u_memories.set_noise(5, 10);
-    run_cycles(400);
+    run_cycles(1200);
     quiet();
     run_cycles(20);
     stop_and_drain();
-    check_counters(0, STAGE_COUNT);
-    check_counters(MEMORY_COUNTER_FIRST + 8, 2);
-    check_counters(MEMORY_COUNTER_FIRST + 24, 2);
+
+    // Read every counter of every bank while nothing counts, so that each read is exact
+    progress("every counter after the parity traffic");
+    check_counters(0, COUNTER_COUNT);
     check(u_scoreboard.counter_value[0] == 8'd255, "bench: stage 0 counter did not reach 255");
+    report_counter_spread();
 
     // Clear counters by writes
     write_expect(STAGE_PARITY_BASE, 16'($urandom()), ANSWER_DONE);
@@ -1257,6 +1324,7 @@ module lmx_fabric_tb;
 
   task automatic test_conflict();
     logic [15:0] schedule [SLOT_COUNT][STAGE_COUNT];
+    logic [15:0] routable [SLOT_COUNT][STAGE_COUNT];
 
     u_stages.set_traffic(100, 50, 0);
 
@@ -1294,11 +1362,14 @@ module lmx_fabric_tb;
     schedule[14][7] = make_entry(1'b1, 11, 1);
     conflict_case(schedule, 2, 2);
 
+    // Take the first four slots of another generator schedule
     progress("routable schedule after the conflicts");
+    load_random_case(seed + 3, routable);
     empty_schedule(schedule);
-    for (int i = 0; i < stage_total; i++) begin
-      schedule[0][i] = rotation_entry(0, i);
-      schedule[2][i] = rotation_entry(2, i);
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < stage_total; i++) begin
+        schedule[s][i] = routable[s][i];
+      end
     end
     program_schedule(schedule);
     start_fabric();

@@ -61,9 +61,9 @@ module lmx_memory_pool
     return int'($urandom_range(99, 0)) < percent;
   endfunction
 
-  // The answer carries the memory number, its latency and the request
+  // Encode the memory number and the request in the low half, and fill the high half at random
   function automatic logic [127:0] answer(int memory, logic [63:0] request);
-    return {3'b101, 5'(memory), 8'(latency[memory]), request[63:16], request ^ {8{3'b000, 5'(memory)}}};
+    return {$urandom(), $urandom(), request ^ {8{3'b000, 5'(memory)}}};
   endfunction
 
   always @(posedge clk) begin
@@ -100,7 +100,7 @@ module lmx_memory_pool
         result = due_data[j][next];
       end else if (chance(spurious_percent)) begin
         send = 1'b1;
-        result = {$urandom(), $urandom(), $urandom(), 3'b110, 5'(j), 24'($urandom())};
+        result = {$urandom(), $urandom(), $urandom(), $urandom()};
       end
       due_valid[j][next] = 1'b0;
       if (send) begin

@@ -23,7 +23,6 @@ module lmx_stage_model
   logic virus = 1'b0;
 
   logic [3:0] slot_register = '0;
-  logic [23:0] sequence_number [STAGE_COUNT];
   longint requests_sent = 0;
   longint errors_sent = 0;
 
@@ -31,9 +30,6 @@ module lmx_stage_model
     st_req_valid = '0;
     st_req_data = '0;
     st_req_parity = '0;
-    for (int i = 0; i < stage_total; i++) begin
-      sequence_number[i] = '0;
-    end
   end
 
   task automatic set_traffic(int valid, int unscheduled, int errors);
@@ -78,17 +74,17 @@ module lmx_stage_model
         send = chance(unscheduled_percent);
       end
 
-      // Build the payload, complemented every cycle in the virus
+      // Build the payload, complemented every cycle in the virus. Every bit is random otherwise,
+      // so that each data bit reaches the parity checks as 0 and as 1.
       if (virus) begin
         payload = ~st_req_data[64*i +: 64];
       end else begin
-        payload = {4'(i), slot_register, sequence_number[i], $urandom()};
+        payload = {$urandom(), $urandom()};
       end
       if (send) begin
         valid[i] = 1'b1;
         data[64*i +: 64] = payload;
         parity[8*i +: 8] = request_parity(payload);
-        sequence_number[i] = sequence_number[i] + 24'd1;
         requests_sent++;
         if (!virus && !settling && error_stages[i] && chance(error_percent)) begin
           logic [7:0] bad_bytes;
