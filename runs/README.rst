@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is the worst
+setup slack at SS (0.63 V, 100 C) with the flow's constraints, from placement
+parasitics unless the stage says otherwise. Hold is at FF. A dash means that
+the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``lmx_tile`` first placement
+     - ``5ce3cd8``
+     - placement
+     - +33
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,789
+   * - ``lmx_tile`` clock tree trial
+     - ``5ce3cd8``
+     - clock tree
+     - about 0
+     - \-
+     - -41
+     - \-
+     - \-
+     - 4,230
+   * - ``lmx_tile`` with a local reset register
+     - ``7844df7``
+     - placement
+     - +81 (+88 in ``func``)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,818
+
+Records:
+
+- ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
+- ``lmx_tile/placement.rst``: the tile's placement runs.
