@@ -617,26 +617,26 @@ Die
      - Contents
    * - Spine
      - 0 to 648.960
-     - 0 to 28.080
+     - 0 to 36.180
      - top logic, stage port buffers
    * - Tile ``u_tile_k``
      - 2.736 + 81.072 k, 76.032 wide
-     - 28.080 to 127.710
+     - 36.180 to 135.810
      - ``lmx_tile`` in R0, ``k`` = 0 to 7 from west to east
    * - Channel
      - 5.040 wide
-     - 28.080 to 127.710
+     - 36.180 to 135.810
      - no cells
    * - North row
      - 0 to 648.960
-     - 127.710 to 131.760
+     - 135.810 to 139.860
      - memory port buffers, ``mem_rsp_valid`` fan-out
 
 The width follows from the row of tiles. Eight tiles of 76.032 um and seven
 channels of 5.040 um take 643.536 um. With at least 2.5 um at each end, and
 rounded up to a whole number of M7 band periods (9.984 um, below), the die is
 65 periods or 648.960 um wide. The height is the spine, the tile and the north
-row, 28.080 + 99.630 + 4.050 = 131.760 um, which gives an aspect of 4.93. The
+row, 36.180 + 99.630 + 4.050 = 139.860 um, which gives an aspect of 4.64. The
 rows stop 0.54 um inside the north and south edges so that the outer rails
 have room for their vias.
 
@@ -698,13 +698,21 @@ every net. At ``MIDDLE_COUNT`` = 4 the estimate from the netlist is:
      - 515
      - 32
 
-The busiest cut needs 15.2 um of spine. The spine is kept at 28.080 um
-(104 rows), which holds 1,051 nets. ``MIDDLE_COUNT`` = 6 adds 152 select
-lines, and the spine's own wiring (the table's read ports, the counters and
-their register accesses) uses the same tracks but is not in the estimate. The
-north row carries only the 32 ``mem_rsp_valid`` nets across each cut, against
-151 tracks. Its height is set by the buffers of the 6,976 memory pins above
-it, about nine to each um of width.
+The busiest cut needs 15.2 um of spine, and ``MIDDLE_COUNT`` = 6 would add
+152 select lines (about 19 um). The spine's own logic sets its height,
+though. The schedule table, its two read ports and the select generator
+(about 4,000 flops and their multiplexers) sit in the middle of the spine,
+and in a flat strip their wiring runs mostly east and west, on the same
+tracks as the crossing nets. At 28.080 um, global routing of the placed block
+overflowed M2 and M4 over the middle 250 um of the spine. At 36.180 um (134
+rows, 1,354 nets at 60%) the overflow fell by a factor of five with the same
+wirelength, so the spine is 36.180 um. Spreading the logic along the spine
+instead (a lower placement density) tripled the wirelength and made the
+overflow worse.
+
+The north row carries only the 32 ``mem_rsp_valid`` nets across each cut,
+against 151 tracks. Its height is set by the buffers of the 6,976 memory pins
+above it, about nine to each um of width.
 
 Pins
 ~~~~
@@ -813,8 +821,8 @@ because the kit's default arrays break its via spacing rules above M6.
 
 The bump array has a pitch of 50 um in both directions and is centred on the
 die, with two columns on either side of the centre line. Its 12 columns lie at
-x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 15.88, 65.88
-and 115.88 um. The next columns (x = -0.52 and 649.48 um) and rows would not
+x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 19.93, 69.93
+and 119.93 um. The next columns (x = -0.52 and 649.48 um) and rows would not
 lie wholly on the die, so they are left out, which leaves 36 pads, 18 on each
 net. VDD is on the column at x = 49.48 um and the nets alternate by column, so
 each M9 strap belongs to one net over the full height. Each bump is a 16 um

@@ -35,7 +35,7 @@ the stage did not reach that figure.
      - -41
      - \-
      - \-
-     - 4,230
+     - about 4,230
    * - ``lmx_tile`` with a local reset register
      - ``7844df7``
      - placement

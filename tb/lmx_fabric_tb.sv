@@ -890,13 +890,23 @@ module lmx_fabric_tb;
 
   task automatic test_random();
     logic [15:0] first [SLOT_COUNT][STAGE_COUNT];
+    logic [15:0] other [SLOT_COUNT][STAGE_COUNT];
     logic [15:0] second [SLOT_COUNT][STAGE_COUNT];
 
     u_host.foreign_percent = 10;
     load_random_case(seed, first);
-    load_random_case(seed + 2, second);
+    load_random_case(seed + 2, other);
 
-    // Run each schedule in turn, writing only the entries that change
+    // Take the odd slots of the second phase from another schedule. The rules apply to each slot
+    // alone, so the mix is routable, and it costs half the writes of a whole second table.
+    for (int s = 0; s < slot_total; s++) begin
+      for (int i = 0; i < stage_total; i++) begin
+        second[s][i] = (s % 2 == 1) ? other[s][i] : first[s][i];
+      end
+    end
+    require_routable(second);
+
+    // Run each table in turn, writing only the entries that change
     for (int phase = 0; phase < 2; phase++) begin
       program_timing(int'($urandom_range(24, 3)), -1);
       if (phase == 0) begin
@@ -1003,7 +1013,7 @@ module lmx_fabric_tb;
     u_memories.set_noise(100, 100);
     run_cycles(300);
 
-    // Take memories 16 to 31 to about 150, where every count bit has been set
+    // Take memories 16 to 31 to about 150, past every count bit but short of saturation
     u_memories.error_ports = 32'hFFFF_0000;
     u_memories.set_noise(100, 45);
     run_cycles(330);

@@ -6,7 +6,7 @@ TILE_VIEWS ?= $(BUILD)/tile
 FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(FLOW_VARIANT)
 FLOORPLAN := $(BUILD)/floorplan_$(FLOW_VARIANT)
-SPINE ?= 28
+SPINE ?= 36
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
 

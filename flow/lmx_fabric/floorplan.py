@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--channel", type=float, default=5.0)
     parser.add_argument("--edge", type=float, default=2.5)
-    parser.add_argument("--spine", type=float, default=28.0)
+    parser.add_argument("--spine", type=float, default=36.0)
     parser.add_argument("--north", type=float, default=4.0)
     parser.add_argument("--band-tracks", type=int, default=156)
     parser.add_argument("--bump-pitch", type=float, default=50.0)

@@ -36,11 +36,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Hold scan_enable at its mode's value so that each mode times only its own paths.
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_enable]
 } else {
-  # scan_enable only switches with the clocks at the 10 ns shift period, so the
-  # flow gives its 4,000-sink net ten core cycles. Timed in one cycle it became
-  # the worst path and took the repair's buffers.
-  set_multicycle_path -setup 10 -from [get_ports scan_enable]
-  set_multicycle_path -hold 9 -from [get_ports scan_enable]
+  # The flow leaves scan_enable free so that hold repair sees the shift paths.
+  # It also reaches the ring node's flops, where the crossing bound would time
+  # it in one core cycle, so bound it by the ten cycles of a shift period.
+  set_max_delay -from [get_ports scan_enable] [expr {10 * $core_period}]
 }
 
 # Drivers and loads
@@ -83,6 +82,16 @@ set_input_delay {*}$ring_outside -max $test_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max $test_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
+if {$mode ne "shift"} {
+  # The tester moves scan_enable and scan_in and reads scan_out only at the
+  # 10 ns shift period, so these ports get ten core cycles. Chains 0 to 3 end
+  # in u_tile_7, 600 um from their pins, and scan_enable reaches 4,000 flops.
+  # At sign-off, func holds scan_enable at 0 and this covers scan_in and scan_out.
+  set_multicycle_path -setup 10 -from $core_scan_in
+  set_multicycle_path -hold 9 -from $core_scan_in
+  set_multicycle_path -setup 10 -to $core_scan_out
+  set_multicycle_path -hold 9 -to $core_scan_out
+}
 
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and released through the
