@@ -76,7 +76,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/lmx_model.py",
-  "macros": [],
+  "macros": [
+    "lmx_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/lmx_fabric/config.mk",

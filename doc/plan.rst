@@ -592,8 +592,10 @@ before it.
      - Result
    * - ``make -f flow/lmx_fabric/Makefile tile-views``
      - ``build/lmx_fabric/tile/``: the tile's abstract LEF and one Liberty
-       view for each of SS, TT and FF, written from the tile's placed
-       database in one session per corner
+       view for each of SS, TT and FF, written in one session per corner from
+       the tile's database after its clock tree (``TILE_STAGE=4_cts``), since
+       an unbuffered tile clock puts about 900 ps of false insertion delay
+       into the views
    * - ``make -f flow/lmx_fabric/Makefile synth``
      - ``1_synth.odb``, with ``lmx_tile`` as a macro
    * - ``make -f flow/lmx_fabric/Makefile floorplan``
@@ -604,6 +606,10 @@ before it.
      - ``5_1_grt.odb``, after the clock tree
    * - ``make -f flow/lmx_fabric/Makefile cuts``
      - the cut table below, from the synthesized netlist
+   * - ``make -f flow/lmx_fabric/Makefile cuts-placed``
+     - the same count over every placed net, the spine's own logic included
+   * - ``make -f flow/lmx_fabric/Makefile picture``
+     - ``build/lmx_fabric/lmx_fabric_placed.png``
 
 Die
 ~~~
@@ -708,7 +714,10 @@ overflowed M2 and M4 over the middle 250 um of the spine. At 36.180 um (134
 rows, 1,354 nets at 60%) the overflow fell by a factor of five with the same
 wirelength, so the spine is 36.180 um. Spreading the logic along the spine
 instead (a lower placement density) tripled the wirelength and made the
-overflow worse.
+overflow worse. Counted over every placed net (``cuts-placed``), the cuts
+carry 556 to 1,054 nets except the one between tiles 3 and 4, under the
+spine's logic, which carries 1,454 against 1,354, so the middle of the spine
+runs at 64% of its tracks.
 
 The north row carries only the 32 ``mem_rsp_valid`` nets across each cut,
 against 151 tracks. Its height is set by the buffers of the 6,976 memory pins

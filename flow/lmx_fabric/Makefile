@@ -10,12 +10,21 @@ SPINE ?= 36
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
 
-.PHONY: tile-views synth floorplan place grt cuts picture
+.PHONY: tile-views synth floorplan place grt cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/base
 TILE_STAGE ?= 4_cts
-tile-views: $(TILE_RESULTS)/$(TILE_STAGE).odb
+tile-views: $(TILE_VIEWS)/lmx_tile.lef
+
+# Build the tile up to the stage that the views come from
+$(TILE_RESULTS)/4_cts.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk cts
+
+$(TILE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk place
+
+$(TILE_VIEWS)/lmx_tile.lef: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	for corner in SS TT FF; do \
 	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/tile TILE_STAGE=$(TILE_STAGE) \
 	  TILE_RESULTS=$(TILE_RESULTS) openroad -no_init -threads 4 -exit flow/lmx_fabric/tile_views.tcl || exit 1; \
@@ -40,11 +49,17 @@ cuts: synth
 	python3 flow/scripts/count_cuts.py --floorplan $(FLOORPLAN)/floorplan.json \
 	  --tile-lef $(TILE_VIEWS)/lmx_tile.lef --netlist $(RESULTS)/1_2_yosys.v
 
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	PICTURE_ODB=$< PICTURE_DEF=$@ openroad -no_init -exit flow/lmx_fabric/picture.tcl
+
+# Count every placed net across the cuts, the spine's own logic included
+cuts-placed: $(RESULTS)/3_place.def
+	python3 flow/scripts/count_cuts.py --floorplan $(FLOORPLAN)/floorplan.json \
+	  --tile-lef $(TILE_VIEWS)/lmx_tile.lef --netlist $(RESULTS)/1_2_yosys.v --def $<
+
 # Draw the placed block
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-picture: place
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(RESULTS)/3_place.def \
-	  openroad -no_init -exit flow/lmx_fabric/picture.tcl
+picture: $(RESULTS)/3_place.def
 	LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/lmx_tile.lef" \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TILE_VIEWS)/lmx_tile.lef)" \
 	  DEF=$(RESULTS)/3_place.def PNG=$(BUILD)/lmx_fabric_placed.png klayout -zz -r flow/lmx_fabric/picture.py

@@ -45,6 +45,42 @@ def read_placement(def_path):
     return position
 
 
+def read_def_nets(def_path, tile_pins, tile_mid_y, origin):
+    """Return {net: [(x, region)]} for every signal net of a placed DEF."""
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    position = read_placement(def_path)
+    ports = {}
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for block in section.split(";"):
+        name = re.search(r"-\s+(\S+)", block)
+        place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        if name and place:
+            ports[name.group(1).replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units)
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for block in section.split(";"):
+        name = re.search(r"-\s+(\S+)", block)
+        if not name or "+ USE CLOCK" in block:
+            continue
+        points = []
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block):
+            inst = inst.replace("\\", "")
+            pin = pin.replace("\\", "")
+            if inst == "PIN":
+                x, y = ports.get(pin, (None, None))
+                if x is not None:
+                    points.append((x, "north" if y > tile_mid_y else "spine"))
+            elif inst in origin:
+                x, y = tile_pins.get(pin, (None, None))
+                if x is not None:
+                    points.append((origin[inst][0] + x, "north" if origin[inst][1] + y > tile_mid_y else "spine"))
+            elif inst in position:
+                points.append((position[inst], None))
+        nets[name.group(1)] = points
+    return nets
+
+
 def split_top(text, separator=","):
     """Split at separators that are outside braces."""
     parts, depth, start = [], 0, 0
@@ -230,19 +266,15 @@ def main():
             else:
                 anchors.setdefault(net, []).append((0.0, "spine"))
 
-    # Take cell positions from the placement, or relax free cells toward the mean of their nets
-    net_cells = {}
-    for cell, nets in cell_nets.items():
-        for net in nets:
-            net_cells.setdefault(net, []).append(cell)
+    # Take the placed nets from the DEF, or relax free cells toward the mean of their nets
     if args.def_file:
-        position = read_placement(args.def_file)
-        missing = [cell for cell in cell_nets if cell not in position]
-        if missing:
-            print(f"count_cuts: {len(missing)} cells are not in {args.def_file}, for example {missing[0]}")
-            return 1
-        print(f"count_cuts: cell positions from {args.def_file}")
+        placed = read_def_nets(args.def_file, tile_pins, tile_mid_y, origin)
+        print(f"count_cuts: {len(placed)} placed nets from {args.def_file}")
     else:
+        net_cells = {}
+        for cell, nets in cell_nets.items():
+            for net in nets:
+                net_cells.setdefault(net, []).append(cell)
         position = {cell: centre for cell in cell_nets}
         for _ in range(60):
             net_mean = {}
@@ -253,19 +285,16 @@ def main():
                 if nets:
                     position[cell] = sum(net_mean[net] for net in nets) / len(nets)
         print("count_cuts: cell positions estimated; nets that reach no tile pin or port are left out")
+        placed = {}
+        for net in set(anchors) | set(net_cells):
+            if net in anchors:
+                placed[net] = anchors[net] + [(position[cell], None) for cell in net_cells.get(net, [])]
 
     # Count nets that span each cut, by region
     cuts = [(channel["west"] + channel["east"]) / 2 for channel in plan["channels"]]
     counts = {"spine": [0] * len(cuts), "north": [0] * len(cuts)}
-    skip = {"VDD", "VSS"}
-    all_nets = set(anchors) | set(net_cells)
-    for net in all_nets:
-        if net in skip:
-            continue
-        points = anchors.get(net, []) + [(position[cell], None) for cell in net_cells.get(net, [])]
-        if len(points) < 2:
-            continue
-        if not args.def_file and net not in anchors:
+    for net, points in placed.items():
+        if net in ("VDD", "VSS") or len(points) < 2:
             continue
         xs = [x for x, _ in points]
         regions = {region for _, region in points if region}
