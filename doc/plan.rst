@@ -874,3 +874,47 @@ rail's columns every 100 um, so every tile meets the bump array at its own
 offset. The floorplan is symmetric about its centre line to within 0.05 um,
 and the mirror swaps the rails, so VDD of tile ``7-k`` sees what VSS of tile
 ``k`` sees. Tiles 0 to 3 on both rails therefore cover all eight offsets.
+
+Timing exceptions
+-----------------
+
+Every exception of the block's constraints (``flow/lmx_fabric/lmx_fabric.sdc``)
+is listed here with the reason that it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_max_delay`` of one core period and ``set_false_path -hold`` from
+       ``rst_n`` and ``ring_rst_n``
+     - all
+     - Both resets are asserted asynchronously and reach only their two-flop
+       synchronisers, so they have no clock. The bound keeps their wires short.
+   * - ``set_max_delay -ignore_clock_latency`` of one core period and
+       ``set_false_path -hold`` between ``clk`` and ``ring_clk``
+     - all
+     - The two clocks are asynchronous. Only the register crossing joins
+       them, and its request, acknowledge and reset-flag levels pass through
+       two-flop synchronisers while the address, data and result beside them
+       are held stable until the level has been seen. The bound limits the
+       skew of the held bits against their level to one core cycle.
+   * - ``set_multicycle_path -setup 10 -hold 9`` from ``scan_enable`` and
+       ``scan_in[7:0]``, and to ``scan_out[7:0]``
+     - ``func``
+     - A scan flop captures ``SI`` only while ``SE`` is high, and ``SE`` is
+       ``scan_enable``. In the functional mode ``scan_enable`` is held at 0
+       (case analysis at sign-off), so no path from ``scan_in`` to a
+       register and no path from a chain to ``scan_out`` is ever captured, and
+       ``scan_enable`` itself does not change. The tester moves these ports
+       only in the shift mode, where they are timed in one 10 ns cycle. Ten
+       core cycles keep the implementation flow from buffering 600 um chains
+       for a path that never carries data at 941 ps.
+   * - ``set_max_delay`` of ten core periods from ``scan_enable``
+     - implementation flow only
+     - The flow leaves ``scan_enable`` free so that repair sees the shift
+       paths. It reaches the ring node's flops as well, where the crossing
+       bound would otherwise time it in one core cycle.
+
+The tile's constraints carry no exception.

@@ -46,7 +46,28 @@ the stage did not reach that figure.
      - \-
      - 3,818
 
+   * - ``lmx_fabric`` ``base``, 28 um spine
+     - ``5ce3cd8``
+     - global route on placement
+     - \-
+     - \-
+     - \-
+     - 70,242
+     - \-
+     - \-
+   * - ``lmx_fabric`` ``s36``, 36 um spine
+     - ``5ce3cd8``
+     - global route on placement
+     - -39.75
+     - -278.7
+     - \-
+     - 13,290
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
 - ``lmx_tile/placement.rst``: the tile's placement runs.
+- ``lmx_fabric/placement.rst``: the block's floorplan, placement and global
+  route.
