@@ -10,15 +10,18 @@ under a block top (`lmx_fabric`) that holds the schedule table, the select
 generator, the register ring node and the error counters. The target process
 is the ASAP7 kit.
 
-<img src="runs/lmx_tile/placed.png" width="240" alt="Placed lmx_tile, registers coloured by rank">
+<img src="runs/lmx_fabric/placed.png" width="640" alt="Placed lmx_fabric: eight tiles in one row over the spine">
 
-*Placed `lmx_tile`, registers coloured by pipeline rank: memory ports at the
-north edge, stage ports and select registers at the south edge (run
-`tile-place`, commit `7844df7`).*
+*Placed `lmx_fabric`: the eight tiles (hatched) in one row, the top's cells
+(orange) in the spine along the south edge, and the power straps (run `s36`
+of `runs/lmx_fabric/placement.rst`).*
 
 The design is **not signed off**. The RTL, the testbench, the reference model
-and the flow through placement exist; routing, the clock trees at the top, the
-power analysis and the sign-off runs are the next work.
+and both levels' flows through placement exist, and the figures below come
+from commits up to `7844df7`. Open: the spine of the block still overflows in
+global routing (R1), the top's own scan flops are not stitched, and the clock
+trees, routing, power and IR analysis and the full sign-off runs have not been
+run.
 
 ## Targets and measured results
 
@@ -28,6 +31,11 @@ power analysis and the sign-off runs are the next work.
 | Request latency | at most 5 cycles | 5 | bench `test=power_virus` |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | bench `test=power_virus` |
 | Core clock at SS, setup | 941 ps | tile placed: +81 ps worst slack, TNS 0 | tile placement, commit `7844df7` |
+| Core clock at SS, setup | 941 ps | block placed: -39.75 ps worst slack, TNS -278.7 ps | block placement `s36`, RTL of `5ce3cd8` |
+| Block outline | about 5:1 | 648.96 x 139.86 um (4.64:1) | block floorplan `s36` |
+| Channels between tiles | at most 10 um | 5.04 um | block floorplan `s36` |
+| Top's own cells | about 15,000 | 20,512 synthesised | block synthesis `s36` |
+| Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block `s36`, on placement |
 | Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | `runs/middle_count.rst` |
 | Tile starting utilization | 52% | 52.0% at the floorplan | tile placement |
 | SLVT share | at most 28% | 0% at placement | tile placement |
