@@ -28,8 +28,11 @@ named below passed in signoff's bench check at commit ``802f043``.
      - Spine sized from the count of nets that cross each cut. Error flags
        ORed along the spine so that 48 cross any cut. Valid pins at the
        middle of their edges, block valid outputs from tile 3.
-     - ``flow/scripts/count_cuts.py`` on the block floorplan; global route of
-       the top on the tile abstracts, overflow by layer
+     - ``make -f flow/lmx_fabric/Makefile cuts`` and ``cuts-placed``
+       (``flow/scripts/count_cuts.py``); global route of the top on the tile
+       abstracts, overflow by layer. With a 36 um spine the cut between
+       tiles 3 and 4 carries 1,454 placed nets against 1,354 usable tracks, and
+       global route overflows by 13,290 (``runs/lmx_fabric/placement.rst``)
      - open
    * - R2
      - A frame for fabric 1 reaches fabric 1 at hop 0 and is executed again
@@ -91,7 +94,9 @@ named below passed in signoff's bench check at commit ``802f043``.
      - Moderate
      - The 10% rule covers the core-domain chains. The ring chain is
        specified on its own.
-     - scan target check and scan shift simulation (after chain stitching)
+     - ``make check-floorplan`` holds the tile's 8 chains within 10% (626 to
+       650 flops, passed); block chains and the scan shift simulation wait
+       for the top's chain stitching
      - open
    * - R9
      - A checkerboard bump array puts VDD and VSS pads in one column, so an M9
@@ -99,8 +104,10 @@ named below passed in signoff's bench check at commit ``802f043``.
      - Serious
      - Bump polarity alternates by column, the array is centred on the die,
        and only whole pads on the die feed it.
-     - pdngen on the bare block floorplan with ``check_power_grid``; flat IR
-       at the virus power for tiles 0 to 3
+     - pdngen on the bare block floorplan with ``check_power_grid`` and a
+       check that no VDD strap touches a VSS strap (``flow/lmx_fabric/bumps.tcl``,
+       clean in every block floorplan run); flat IR at the virus power for
+       tiles 0 to 3 (not yet run)
      - open
    * - R10
      - With valid-gated lanes and only requested memories answering, at most
