@@ -313,7 +313,7 @@ results are delivered as described above.
 
 The schedule table, ``PORT_DELAY`` and ``RESPONSE_LAG`` are locked from the
 write that starts the check until ``STATUS.DRAINED`` is set after a stop. A
-write to them while locked is refused. This keeps the result path on the table
+write to them while locked is refused. Reads are allowed at any time. This keeps the result path on the table
 that routed its requests.
 
 Register ring
