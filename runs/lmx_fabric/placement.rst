@@ -119,3 +119,12 @@ Figures
 
 Not run: routing, hold, IR drop and DRC. The top's own scan flops are not yet
 stitched into chains.
+
+Grid check on a bad input
+-------------------------
+
+The strap-contact check in ``flow/lmx_fabric/bumps.tcl`` was run once on a
+copy of the ``s36`` grid with one VSS strip on M9 drawn across a VDD column
+(``tests/faults/bridge_supply_straps.tcl``). It stopped with
+``grid: 14 places where VDD and VSS straps touch``, and it passes on every
+floorplan that the flow builds.
