@@ -65,6 +65,16 @@ the stage did not reach that figure.
      - \-
      - \-
 
+   * - ``lmx_fabric`` ``base``, rebuilt from committed files
+     - ``8b28260``
+     - placement
+     - +12.25
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.

@@ -1,6 +1,7 @@
 # Worst paths of a placed database
 #
-# Usage: PLACED=DB.odb SDC=DB.sdc [MODE=func|flow] openroad -no_splash -exit flow/scripts/report_placed_paths.tcl
+# Usage: PLACED=DB.odb SDC=DB.sdc [MODE=func|flow] [EXTRA_LIBS="MACRO.lib ..."]
+#            openroad -no_splash -exit flow/scripts/report_placed_paths.tcl
 
 set placed $::env(PLACED)
 set mode func
@@ -12,6 +13,9 @@ if {[info exists ::env(MODE)]} {
 read_db $placed
 set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_SS_*.lib* \
                     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_SS_*.lib*]
+if {[info exists ::env(EXTRA_LIBS)]} {
+  lappend libraries {*}$::env(EXTRA_LIBS)
+}
 foreach library $libraries {
   read_liberty $library
 }

@@ -10,9 +10,9 @@ RTL was that of commit ``5ce3cd8``.
 .. image:: placed.png
    :width: 100%
 
-The picture shows the placed block: the tiles (hatched) in one row, the top's
-cells (orange) in the spine along the south edge and in the north row, and
-the power straps.
+The picture shows the placed block (the rebuild from the committed flow, below):
+the tiles (hatched) in one row, the top's cells (orange) in the spine along
+the south edge and in the north row, and the power straps.
 
 Spine height
 ------------
@@ -92,6 +92,19 @@ have ten core cycles (see the plan's timing exceptions).
 A clock tree run with timing repair after it was stopped after about three
 hours at -121 ps (542 endpoints, worst on ``st_req_valid`` to ``u_tile_7``),
 so global routing after the clock tree was not reached.
+
+Rebuild from the committed flow
+-------------------------------
+
+``make fabric-place`` then rebuilt the block from the committed files (commit
+``8b28260``, the 36.18 um spine, the current RTL with the tile's local reset
+register, and the same tile views). Its placed timing at SS, read by
+``flow/scripts/report_placed_paths.tcl`` with the tile's slow Liberty view, is
++12.25 ps worst setup slack with TNS 0, in the functional mode and with the
+flow's constraints alike (``placed_paths_func.txt``). The worst endpoints are
+``mem_rsp_valid`` and ``st_req_valid`` bits reaching ``u_tile_7`` and
+``u_tile_0``, the fan-out of a valid pin at the middle of its edge to the
+outer tiles. The picture at the top of this record is from this run.
 
 Figures
 -------

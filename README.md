@@ -13,12 +13,12 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/placed.png" width="640" alt="Placed lmx_fabric: eight tiles in one row over the spine">
 
 *Placed `lmx_fabric`: the eight tiles (hatched) in one row, the top's cells
-(orange) in the spine along the south edge, and the power straps (run `s36`
-of `runs/lmx_fabric/placement.rst`).*
+(orange) in the spine along the south edge, and the power straps (`make
+fabric-place`, commit `8b28260`).*
 
 The design is **not signed off**. The RTL, the testbench, the reference model
-and both levels' flows through placement exist, and the figures below come
-from commits up to `7844df7`. Open: the spine of the block still overflows in
+and both levels' flows through placement exist, and the figures below name
+the run and commit that made them. Open: the spine of the block still overflows in
 global routing (R1), the top's own scan flops are not stitched, and the clock
 trees, routing, power and IR analysis and the full sign-off runs have not been
 run.
@@ -31,7 +31,7 @@ run.
 | Request latency | at most 5 cycles | 5 | bench `test=power_virus` |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | bench `test=power_virus` |
 | Core clock at SS, setup | 941 ps | tile placed: +81 ps worst slack, TNS 0 | tile placement, commit `7844df7` |
-| Core clock at SS, setup | 941 ps | block placed: -39.75 ps worst slack, TNS -278.7 ps | block placement `s36`, RTL of `5ce3cd8` |
+| Core clock at SS, setup | 941 ps | block placed: +12.25 ps worst slack, TNS 0 | `make fabric-place`, commit `8b28260` |
 | Block outline | about 5:1 | 648.96 x 139.86 um (4.64:1) | block floorplan `s36` |
 | Channels between tiles | at most 10 um | 5.04 um | block floorplan `s36` |
 | Top's own cells | about 15,000 | 20,512 synthesised | block synthesis `s36` |
