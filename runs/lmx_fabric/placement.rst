@@ -122,6 +122,9 @@ Figures
      - 32,746, of which 10,521 port buffers
    * - Top flops
      - 3,961 scan flops and 4 reset synchroniser flops
+   * - Utilization at the floorplan
+     - 71% of the core with the tiles counted (63,928 um2); the top's own
+       3,330 um2 of cells fill about 13% of the spine and the north row
    * - SLVT share
      - 0%
    * - Power grid
