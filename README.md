@@ -32,10 +32,11 @@ run.
 | Result latency | at most 5 cycles plus the programmed delay | 5 | bench `test=power_virus` |
 | Core clock at SS, setup | 941 ps | tile placed: +81 ps worst slack, TNS 0 | tile placement, commit `7844df7` |
 | Core clock at SS, setup | 941 ps | block placed: +12.25 ps worst slack, TNS 0 | `make fabric-place`, commit `8b28260` |
-| Block outline | about 5:1 | 648.96 x 139.86 um (4.64:1) | block floorplan `s36` |
-| Channels between tiles | at most 10 um | 5.04 um | block floorplan `s36` |
-| Top's own cells | about 15,000 | 20,512 synthesised | block synthesis `s36` |
-| Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block `s36`, on placement |
+| Block outline | about 5:1 | 648.96 x 139.86 um (4.64:1) | `make fabric-place`, commit `8b28260` |
+| Channels between tiles | at most 10 um | 5.04 um | `make fabric-place`, commit `8b28260` |
+| Top's own cells | about 15,000 | 20,512 synthesised | `make fabric-place`, commit `8b28260` |
+| Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block run `s36` on placement, RTL of `5ce3cd8` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `runs/mutants.rst` |
 | Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | `runs/middle_count.rst` |
 | Tile starting utilization | 52% | 52.0% at the floorplan | tile placement |
 | SLVT share | at most 28% | 0% at placement | tile placement |
@@ -45,9 +46,10 @@ run.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-`signoff` function checks and mutants of the block, the tile flow through
-placement with `signoff --early`, and the floorplan and scan check, and ends
-with a line `ci: N passed, N failed`.
+`signoff` lock, design, bench and mutant checks of the block, the tile flow
+through placement with `signoff --early` and the floorplan and scan check,
+and the block's synthesis with `signoff --early` on its netlist. It takes
+about 20 minutes and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -55,7 +57,7 @@ with a line `ci: N passed, N failed`.
 | `make tile-place` | tile synthesis, floorplan with scan flops, placement |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
 | `make tile-image` | layout picture of the placed tile |
-| `make fabric-place` | block top synthesis, floorplan and placement |
+| `make fabric-place` | block top synthesis, floorplan and placement, on tile views after the tile's clock tree |
 | `make signoff-function` | `signoff` lock, design and bench checks of both levels |
 
 Build output goes to `build/`, which can be a link to a cache folder.
