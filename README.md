@@ -37,6 +37,7 @@ run.
 | Top's own cells | about 15,000 | 20,512 synthesised | `make fabric-place`, commit `8b28260` |
 | Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block run `s36` on placement, RTL of `5ce3cd8` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `runs/mutants.rst` |
+| RTL coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage` on the block, commit `9d51c60` |
 | Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | `runs/middle_count.rst` |
 | Tile starting utilization | 52% | 52.0% at the floorplan | tile placement |
 | SLVT share | at most 28% | 0% at placement | tile placement |
