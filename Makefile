@@ -5,7 +5,7 @@ TILE_CONFIG := flow/lmx_tile/config.mk
 TILE_RESULTS := build/lmx_tile/results/asap7/lmx_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG)
 
-.PHONY: all test ci model tile-synth tile-floorplan tile-place tile-image \
+.PHONY: all test ci model reset-check tile-synth tile-floorplan tile-place tile-image \
         check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
         fabric-cuts signoff-function clean
 
@@ -14,6 +14,10 @@ all: tile-place fabric-place
 # Reference model tests
 model test:
 	python3 -m pytest -q tests
+
+# Four-state reset check
+reset-check:
+	bash tests/reset_check/run.sh
 
 # Landing checks, as CI runs them
 ci:

@@ -36,7 +36,9 @@ Clocks and resets
        two-flop synchroniser on ``ring_clk``.
 
 The core is *in reset* from the assertion of ``rst_n`` until two ``clk``
-edges after its release. The ring is in reset likewise on ``ring_clk``.
+edges after its release. The ring is in reset likewise on ``ring_clk``. At
+power-up, hold both resets asserted for at least three cycles of each clock
+with the clocks running.
 Section `Resets`_ says what a reset of one domain alone does.
 
 Stage ports
@@ -305,8 +307,8 @@ Writing ``CONTROL.RUN`` as 0 stops the fabric. A check in progress is
 abandoned. When running, acceptance ends with the requests sampled in the cycle
 after the write executes. This also holds for a stop that executes in the cycle
 before the first slot-0 request of a start, which is then still accepted.
-``STATUS.DRAINED`` is clear from the first accepted request of a start, and
-after the stop it is set again
+``STATUS.DRAINED`` stays set while the fabric starts and runs. A stop that
+ends acceptance clears it, and it is set again
 ``RESPONSE_LAG + 8`` cycles after the last cycle in which requests were
 accepted. Requests already accepted continue to their memory ports, and their
 results are delivered as described above.
@@ -465,8 +467,9 @@ A core reset alone:
 A ring reset alone:
 
 - clears the node's open access, so that a later collect is answered INVALID.
-- holds ``ring_out_data`` and ``ring_out_frame`` at 0 until the ring leaves
-  reset. Frames are neither passed nor answered.
+- holds ``ring_out_data`` and ``ring_out_frame`` at 0 from the second
+  ``ring_clk`` edge after ``ring_rst_n`` falls until the ring leaves reset.
+  Frames are neither passed nor answered.
 - leaves traffic running. An access that the core has already taken is
   completed, and its acknowledge is discarded. The node opens no new access
   until the core has lowered that acknowledge, and answers BUSY until then,

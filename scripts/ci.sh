@@ -49,9 +49,10 @@ make tile-place >build/ci/tile_place.log 2>&1 &
 place_job=$!
 
 step model python3 -m pytest -q tests
+step reset_check bash tests/reset_check/run.sh
 step lock signoff lock
 step fabric_function signoff_step build/ci/fabric_function.log run signoff/lmx_fabric.toml \
-  --only lock,design,bench,mutants -j 8 --out build/ci/fabric_function
+  --only lock,design,bench,coverage,mutants -j 8 --out build/ci/fabric_function
 step tile_function signoff_step build/ci/tile_function.log run signoff/lmx_tile.toml \
   --only lock,design -j 2 --out build/ci/tile_function
 
