@@ -75,9 +75,20 @@ the stage did not reach that figure.
      - \-
      - \-
 
+   * - ``lmx_tile`` clock tree and global route trial
+     - ``975185f``
+     - global route, stopped
+     - +10.1 (after the tree)
+     - 0
+     - -4.5
+     - 3,601 (1,427 places)
+     - \-
+     - about 4,270
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
 - ``lmx_tile/placement.rst``: the tile's placement runs.
+- ``lmx_tile/routing_trial.rst``: the tile's clock tree and global route trial.
 - ``lmx_fabric/placement.rst``: the block's floorplan, placement and global
   route.
