@@ -19,9 +19,10 @@ fabric-place`, commit `8b28260`).*
 The design is **not signed off**. The RTL, the testbench, the reference model
 and both levels' flows through placement exist, and the figures below name
 the run and commit that made them. Open: the spine of the block still overflows in
-global routing (R1), the top's own scan flops are not stitched, and the clock
-trees, routing, power and IR analysis and the full sign-off runs have not been
-run.
+global routing (R1); the tile's first global route overflows along both pin
+edges (`runs/lmx_tile/routing_trial.rst`); the top's own scan flops are not
+stitched; and the block's clock tree, detailed routing, power and IR
+analysis and the full sign-off runs have not been run.
 
 ## Targets and measured results
 
@@ -37,6 +38,7 @@ run.
 | Top's own cells | about 15,000 | 20,512 synthesised | `make fabric-place`, commit `8b28260` |
 | Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block run `s36` on placement, RTL of `5ce3cd8` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `runs/mutants.rst` |
+| No unknown control output after each reset | four-state simulation | passes (996 core and 232 ring cycles checked) | `make reset-check`, commit `950cbee` |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage` on the block, commit `9d51c60` |
 | Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | `runs/middle_count.rst` |
 | Tile starting utilization | 52% | 52.0% at the floorplan | tile placement |
@@ -47,14 +49,16 @@ run.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-`signoff` lock, design, bench and mutant checks of the block, the tile flow
+four-state reset check, the `signoff` lock, design, bench, coverage and
+mutant checks of the block, the tile flow
 through placement with `signoff --early` and the floorplan and scan check,
 and the block's synthesis with `signoff --early` on its netlist. It takes
-about 20 minutes and ends with a line `ci: N passed, N failed`.
+about 25 minutes and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make test` | reference model and schedule generator tests (pytest) |
+| `make reset-check` | four-state reset check of the block in Icarus |
 | `make tile-place` | tile synthesis, floorplan with scan flops, placement |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
 | `make tile-image` | layout picture of the placed tile |
