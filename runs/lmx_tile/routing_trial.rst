@@ -55,3 +55,9 @@ change to the tile's size.
 
 Not reached: detailed routing, parasitics, and every sign-off check of the
 routed tile.
+
+A first try at that band, with ``create_blockage -max_density 30`` over 8 um
+along each pin edge in a scratch flow variant, stopped in detailed placement
+(``DPL-0033``): the legality check flags the tap cells that lie inside the
+blockages. The band must leave the tap columns out, or be placed before the
+taps are inserted.
