@@ -135,7 +135,11 @@ named below passed in signoff's bench check at commit ``802f043``.
      - After a core reset the core executes nothing until it has seen the
        synchronised request low, and holds a reset flag to the ring until
        then. The ring ends the open access with CORE_RESET.
-     - bench run ``test=reset``
+     - bench run ``test=reset``: eight core resets of 1.5 ns, 6 to 20 ns
+       after a write opens, each followed by a read-back that must find the
+       register at its reset value. On a copy of the RTL without the reset
+       flag (``tests/faults/ring_target_no_reset_flag.patch``) three of the
+       eight find the write replayed, and the run fails.
      - passed
    * - S2
      - The plan did not say who sends the frame that returns a result. A node

@@ -1449,6 +1449,39 @@ module lmx_fabric_tb;
       ring_reset_in_traffic(round == 0, round == 1);
       core_reset_in_traffic(round == 0, schedule);
     end
+    short_core_resets();
+  endtask
+
+  // Core resets shorter than a ring cycle around an executed write. The ring
+  // has raised its request before each pulse, so the core must not execute
+  // the write again after the reset, and the register must read back 0.
+  task automatic short_core_resets();
+    int tries;
+
+    quiet();
+    for (int offset = 0; offset < 8; offset++) begin
+      progress($sformatf("1.5 ns core reset %0d ns after a PORT_DELAY[5] write opens", 6 + 2 * offset));
+      open_access(OP_WRITE, PORT_DELAY_BASE + 16'd5, 16'h0002);
+      check(last_answer.status == ANSWER_ACCEPTED,
+            $sformatf("delay write opened with %s", answer_name(last_answer.status)));
+      #(6.0 + 2.0 * offset);
+      rst_n = 1'b0;
+      #1.5;
+      rst_n = 1'b1;
+      model_core_reset();
+
+      collect_until_final();
+      check(last_answer.status == ANSWER_CORE_RESET || last_answer.status == ANSWER_DONE,
+            $sformatf("write cut by a short core reset closed with %s", answer_name(last_answer.status)));
+      tries = 0;
+      do begin
+        access(OP_READ, PORT_DELAY_BASE + 16'd5, 16'($urandom()));
+        tries++;
+      end while (last_result.status == ANSWER_CORE_RESET && tries < 4);
+      check(last_result.status == ANSWER_DONE && last_result.data == 16'h0000,
+            $sformatf("PORT_DELAY[5] after a short core reset: %s %h, expected DONE 0000 (a replayed write)",
+                      answer_name(last_result.status), last_result.data));
+    end
   endtask
 
   task automatic make_parity(logic odd);
