@@ -53,3 +53,7 @@ size, so they count as survivors. The bench now takes 41.3 s for all runs on
 a quiet machine, just over signoff's aim of 40 s, and the table read-back
 covers 32 of the 256 entries, because reading every entry over the ring takes
 about 18,000 core cycles.
+
+The short core-reset test added later to the reset run (commit ``c3c6c73``)
+left both counts unchanged in the landing checks' own run, where signoff's
+bench check measured 43 s for all runs.
