@@ -56,23 +56,23 @@ output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = "stage_enable*"
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 
 [[timing.port]]
 name = "rsp_*"
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 
 [[timing.port]]
 name = "port_delay*"
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.55]
+input_ns = [0.02, 0.55]
 
 [[timing.port]]
 name = "scan_enable"
@@ -80,7 +80,7 @@ input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 
 [[timing.port]]
 name = "st_parity_error*"

@@ -53,14 +53,15 @@ set_input_delay {*}$outside -min 0 [get_ports {mem_rsp_*}]
 set_output_delay {*}$outside -max 530 [get_ports {mem_req_*}]
 set_output_delay {*}$outside -min 0 [get_ports {mem_req_*}]
 
-# Selects, enables and delays from the top's registers
+# Selects, enables and delays from the top's registers. The earliest change
+# is the top register's clock-to-output at FF, which is at least 20 ps.
 set controls [get_ports {stage_enable[*] req_*_select[*] req_egress_enable[*] rsp_*_select[*] rsp_egress_enable[*] port_delay[*]}]
 set_input_delay {*}$outside -max 700 $controls
-set_input_delay {*}$outside -min 0 $controls
+set_input_delay {*}$outside -min 20 $controls
 
 # Core reset from the top's synchroniser
 set_input_delay {*}$outside -max 550 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Parity error flags to the top's OR chain
 set flags [get_ports {st_parity_error[*] mem_parity_error[*]}]
@@ -71,6 +72,6 @@ set_output_delay {*}$outside -min 0 $flags
 set_input_delay {*}$outside -max 500 [get_ports scan_enable]
 set_input_delay {*}$outside -min 0 [get_ports scan_enable]
 set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
