@@ -7,7 +7,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 .PHONY: all test ci model reset-check tile-synth tile-floorplan tile-place tile-image \
         check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
-        fabric-cuts signoff-function clean
+        fabric-cuts signoff-function virus-activity toggle-share clean
 
 all: tile-place fabric-place
 
@@ -47,10 +47,21 @@ check-floorplan: tile-place
 fabric-synth fabric-floorplan fabric-place fabric-grt fabric-cuts:
 	$(MAKE) --no-print-directory -f flow/lmx_fabric/Makefile $(patsubst fabric-%,%,$@)
 
+# Virus activity file
+ACTIVITY_VCD := build/activity/lmx_fabric_virus.vcd
+$(ACTIVITY_VCD): designs/lmx_fabric.json $(wildcard rtl/*.sv tb/*.sv tests/activity/* tests/cases/*.hex) scripts/virus_activity.sh
+	bash scripts/virus_activity.sh
+
+virus-activity: $(ACTIVITY_VCD)
+
+# Toggle share of the virus run, rank by rank
+toggle-share: $(ACTIVITY_VCD)
+	python3 scripts/toggle_share.py $(ACTIVITY_VCD) --csv build/activity/toggle_share.csv
+
 # Function checks of both levels
 signoff-function:
 	signoff run signoff/lmx_fabric.toml --only lock,design,bench --out build/signoff/function_fabric
 	signoff run signoff/lmx_tile.toml --only lock,design --out build/signoff/function_tile
 
 clean:
-	rm -rf build/lmx_tile build/lmx_fabric build/ci build/signoff
+	rm -rf build/lmx_tile build/lmx_fabric build/ci build/signoff build/activity
