@@ -7,7 +7,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 .PHONY: all test ci model reset-check tile-synth tile-floorplan tile-place tile-image \
         check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
-        fabric-cuts signoff-function virus-activity toggle-share clean
+        fabric-cuts signoff-function virus-activity toggle-share scan-shift clean
 
 all: tile-place fabric-place
 
@@ -57,6 +57,11 @@ virus-activity: $(ACTIVITY_VCD)
 # Toggle share of the virus run, rank by rank
 toggle-share: $(ACTIVITY_VCD)
 	python3 scripts/toggle_share.py $(ACTIVITY_VCD) --csv build/activity/toggle_share.csv
+
+# Scan shift through every chain of the tile and the block netlists
+scan-shift:
+	bash tests/scan_shift/run.sh tile
+	bash tests/scan_shift/run.sh fabric
 
 # Function checks of both levels
 signoff-function:
