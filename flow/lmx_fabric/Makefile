@@ -6,11 +6,13 @@ TILE_VIEWS ?= $(BUILD)/tile
 FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(FLOW_VARIANT)
 FLOORPLAN := $(BUILD)/floorplan_$(FLOW_VARIANT)
-SPINE ?= 36
+SPINE ?= 48
+CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
-  TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
+  TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \
+  TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb
 
-.PHONY: tile-views synth floorplan place grt cuts cuts-placed picture
+.PHONY: tile-views synth floorplan place grt route finish views cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/base
@@ -26,7 +28,7 @@ $(TILE_RESULTS)/3_place.odb:
 
 $(TILE_VIEWS)/lmx_tile.lef: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	for corner in SS TT FF; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/tile TILE_STAGE=$(TILE_STAGE) \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) TILE_STAGE=$(TILE_STAGE) \
 	  TILE_RESULTS=$(TILE_RESULTS) openroad -no_init -threads 4 -exit flow/lmx_fabric/tile_views.tcl || exit 1; \
 	done
 
@@ -44,6 +46,25 @@ place: floorplan
 
 grt: place
 	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# Hand-off views of the routed block, one corner to a session, with the M7
+# bands left open in the abstract
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/lmx_fabric.lef
+
+$(VIEWS)/lmx_fabric.lef: $(RESULTS)/6_final.odb
+	for corner in SS TT FF; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) BLOCK_RESULTS=$(RESULTS) \
+	  TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -threads $(CORES) -exit flow/lmx_fabric/block_views.tcl || exit 1; \
+	done
+	python3 flow/scripts/free_bands.py --floorplan $(FLOORPLAN)/floorplan.json \
+	  $(VIEWS)/lmx_fabric.bloated.lef $@
 
 cuts: synth
 	python3 flow/scripts/count_cuts.py --floorplan $(FLOORPLAN)/floorplan.json \

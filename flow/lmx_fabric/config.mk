@@ -32,8 +32,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/lmx_fabric/pdn.tcl
 export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
 
-# Placement
+# Placement. The top's own scan flops join the tiles' chains after global
+# placement, by location.
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 
 # Clock tree
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
@@ -41,6 +43,9 @@ export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/lmx_fabric/final_report.tcl
 
 # Reports: the stock metrics take minutes a stage on ten thousand ports
 export SKIP_REPORT_METRICS = 1

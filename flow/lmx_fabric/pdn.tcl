@@ -33,12 +33,13 @@ set first_column [lindex $::lmx_bump_columns 0]
 add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
   -pitch [expr {2 * $::lmx_bump_pitch}] -offset [expr {$first_column - $m9_width / 2}] -starts_with POWER
 
-# Via stacks; the cut pitches above M6 keep the kit's via spacing rules
+# Via stacks. The cut pitches above M6 keep the kit's via spacing rules
+# (V6 cuts 34 nm apart by default, where 45 are needed).
 add_pdn_connect -grid block -layers {M1 M2}
-add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Drop M7 onto the tiles' M6 straps
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells lmx_tile
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
