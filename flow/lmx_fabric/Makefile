@@ -16,10 +16,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/base
-TILE_STAGE ?= 4_cts
+TILE_STAGE ?= 6_final
 tile-views: $(TILE_VIEWS)/lmx_tile.lef
 
 # Build the tile up to the stage that the views come from
+$(TILE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk finish
+
 $(TILE_RESULTS)/4_cts.odb:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk cts
 
