@@ -460,9 +460,13 @@ top. The reset reaches every valid register and clock gate, and the scan enable
 every scan flop, so the tile keeps more of the cycle for them. The scan enable
 is held at 0 in functional sign-off, and its budget binds only in the
 implementation flow and against the 10 ns shift clock. The error flags leave tile registers and pass the top's OR
-chain to one register at the centre. Every minimum delay is 0 ps, which
-assumes no delay in the top. In scan shift the clock is 10 ns and the same
-delays apply.
+chain to one register at the centre. The selects, enables, port delays, the
+reset and ``scan_in`` leave registers (the top's, or the previous tile's last
+scan flop), so their minimum delay is 20 ps, the least clock-to-output of a
+scan flop at FF. Every other minimum delay is 0 ps, which assumes no delay in
+the top. With 0 ps on the controls, the tile's clock tree step added 11.9% of
+area in hold buffers, and they crowded the pin edges until global routing
+failed. In scan shift the clock is 10 ns and the same delays apply.
 
 Constraints and modes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -65,3 +65,10 @@ input_ns = [0.0, 1.8]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 1.8]
+
+# Scan chains, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL leaves the chains open and the flow links every scan flop's SI by location"

@@ -93,3 +93,10 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.65]
+
+# Scan chains, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL leaves the chains open and the flow links every scan flop's SI by location"

@@ -37,6 +37,11 @@ export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 
+# Place for wirelength and timing alone. With the routability mode on and the
+# tile views from the clock tree, global placement diverged after its last
+# routability iteration, and the wirelength rose twentyfold.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Clock tree
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
