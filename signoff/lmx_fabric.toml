@@ -72,3 +72,34 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL leaves the chains open and the flow links every scan flop's SI by location"
+
+# Register crossing between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_ring_target.core_acknowledge", "u_ring_target.core_reset_flag"]
+reason = "four-phase request and acknowledge levels, and the core-reset flag, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_write", "u_ring_node.ring_write_data"]
+reason = "held by the ring node from before the request level rises until the acknowledge is seen, and taken by the core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_target.core_read_data", "u_ring_target.core_refused"]
+reason = "held by the ring target from before the acknowledge level rises until the request falls, and taken by the ring node on the synchronised acknowledge"
+
+# Resets, asserted asynchronously and released through two-flop synchronisers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.reset_out_n"]
+reason = "core reset, released on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.reset_out_n"]
+reason = "ring reset, released on ring_clk"
