@@ -146,11 +146,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     $buffer_input connect $previous
   } else {
+    # Give the port a buffer of its own, since the tie that drove it had none
     if {$out_net ne "NULL"} {
       $out_port disconnect
       remove_unloaded $out_net
     }
-    $out_port connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] < 1000 ? 2000 : [$pin_box yMin] - 3000}]
+    $buffer setPlacementStatus PLACED
   }
   puts "scan_stitch: chain $chain has [llength $order] flops in [llength $strip] clock groups"
 }
