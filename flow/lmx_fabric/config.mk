@@ -34,7 +34,7 @@ export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
 
 # Placement. The top's own scan flops join the tiles' chains after global
 # placement, by location.
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 
 # Place for wirelength and timing alone. With the routability mode on and the

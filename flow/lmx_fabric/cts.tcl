@@ -1,5 +1,37 @@
 # Block clock tree hook
 
+# Take the tree's buffers off the schedule table's entry clocks. Each of the
+# 256 entries clocks 7 flops from its own gate, and the builder put about 900
+# buffers under those gates, which overflowed global routing over the table.
+# A gate drives its 7 flops within a few um directly. Building no tree under
+# the gates (clock_tree_synthesis -clk_nets) lost the tiles' balance instead.
+# Bypass them in the database, since remove_buffers strips every buffer of
+# the block when one name in its list fails to match.
+set bypassed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match {*entry_clk*} [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "cts: bypassed $bypassed buffers under the table's entry clocks"
+
+# Estimate the changed nets again before repair
+estimate_parasitics -placement
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival at the registers
 set ::clock_tree_built 1
