@@ -32,7 +32,11 @@ named below passed in signoff's bench check at commit ``802f043``.
        (``flow/scripts/count_cuts.py``); global route of the top on the tile
        abstracts, overflow by layer. With a 36 um spine the cut between
        tiles 3 and 4 carries 1,454 placed nets against 1,354 usable tracks, and
-       global route overflows by 13,290 (``runs/lmx_fabric/placement.rst``)
+       global route overflows by 13,290 (``runs/lmx_fabric/placement.rst``).
+       At 48.06 um the placed block routes globally with no overflow; after
+       the clock tree, 605 to 1,685 overflow remain over the schedule table
+       (``runs/lmx_fabric/routing.rst``), and the valid fan-outs miss setup
+       by up to 115 ps
      - open
    * - R2
      - A frame for fabric 1 reaches fabric 1 at hop 0 and is executed again
@@ -95,8 +99,11 @@ named below passed in signoff's bench check at commit ``802f043``.
      - The 10% rule covers the core-domain chains. The ring chain is
        specified on its own.
      - ``make check-floorplan`` holds the tile's 8 chains within 10% (626 to
-       650 flops, passed); block chains and the scan shift simulation wait
-       for the top's chain stitching
+       650 flops, passed). The block's stitch (``flow/lmx_fabric/scan_stitch.tcl``)
+       gives core chains of 5,590 and 5,591 flops and a ring chain of 76.
+       ``make scan-shift`` shifted through all 8 tile chains and all 9 block
+       chains of placed netlists at their expected lengths; not yet run on
+       the routed netlists
      - open
    * - R9
      - A checkerboard bump array puts VDD and VSS pads in one column, so an M9
@@ -115,8 +122,13 @@ named below passed in signoff's bench check at commit ``802f043``.
      - Serious
      - The virus drives all 32 memory result ports valid every cycle,
        ``PORT_DELAY`` 2 on every port, and complemented payloads.
-     - bench run ``test=power_virus`` (passed); toggle-share script on its
-       activity (not yet written)
+     - bench run ``test=power_virus`` (passed); ``make toggle-share`` on its
+       activity fails: request ranks 1 and 2 at 80.0%, response rank 1 and
+       the delay line at 84.2%, request ranks 4 and 5 at 40.0% in the worst
+       cycle, since only 16 of the 32 memory request ports are valid in a
+       slot, and request rank 3 and response ranks 2 to 5 dip to 42 to 54%
+       every eighth cycle, when the schedule changes source. Parity and valid never
+       toggle under complemented bytes
      - open
    * - R11
      - An error-flag chain with a register at every tile delays tile ``k``'s

@@ -627,26 +627,28 @@ Die
      - Contents
    * - Spine
      - 0 to 648.960
-     - 0 to 36.180
+     - 0 to 48.060
      - top logic, stage port buffers
    * - Tile ``u_tile_k``
      - 2.736 + 81.072 k, 76.032 wide
-     - 36.180 to 135.810
+     - 48.060 to 147.690
      - ``lmx_tile`` in R0, ``k`` = 0 to 7 from west to east
    * - Channel
      - 5.040 wide
-     - 36.180 to 135.810
+     - 48.060 to 147.690
      - no cells
    * - North row
      - 0 to 648.960
-     - 135.810 to 139.860
+     - 147.690 to 151.740
      - memory port buffers, ``mem_rsp_valid`` fan-out
 
 The width follows from the row of tiles. Eight tiles of 76.032 um and seven
 channels of 5.040 um take 643.536 um. With at least 2.5 um at each end, and
 rounded up to a whole number of M7 band periods (9.984 um, below), the die is
 65 periods or 648.960 um wide. The height is the spine, the tile and the north
-row, 36.180 + 99.630 + 4.050 = 139.860 um, which gives an aspect of 4.64. The
+row, 48.060 + 99.630 + 4.050 = 151.740 um, which gives an aspect of 4.28,
+short of the 5:1 that the requirements ask for, because the spine's height
+is set by its routing (below). The
 rows stop 0.54 um inside the north and south edges so that the outer rails
 have room for their vias.
 
@@ -716,7 +718,9 @@ and in a flat strip their wiring runs mostly east and west, on the same
 tracks as the crossing nets. At 28.080 um, global routing of the placed block
 overflowed M2 and M4 over the middle 250 um of the spine. At 36.180 um (134
 rows, 1,354 nets at 60%) the overflow fell by a factor of five with the same
-wirelength, so the spine is 36.180 um. Spreading the logic along the spine
+wirelength. At 36.180 um, global routing with 30 extra iterations still
+overflowed after 14 of them, while at 48.060 um the placed block routed
+with no overflow after 8, so the spine is 48.060 um. Spreading the logic along the spine
 instead (a lower placement density) tripled the wirelength and made the
 overflow worse. Counted over every placed net (``cuts-placed``), the cuts
 carry 556 to 1,054 nets except the one between tiles 3 and 4, under the
