@@ -7,7 +7,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 .PHONY: all test ci model reset-check tile-synth tile-floorplan tile-place tile-image \
         check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
-        fabric-cuts signoff-function virus-activity toggle-share scan-shift clean
+        fabric-cuts signoff-function virus-activity toggle-share scan-shift signoff clean
 
 all: tile-place fabric-place
 
@@ -62,6 +62,11 @@ toggle-share: $(ACTIVITY_VCD)
 scan-shift:
 	bash tests/scan_shift/run.sh tile
 	bash tests/scan_shift/run.sh fabric
+
+# Both levels from a clean checkout to GDS, signoff on each, and the
+# project's own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # Function checks of both levels
 signoff-function:

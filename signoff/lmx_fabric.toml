@@ -16,11 +16,14 @@ sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 name = "shift"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 
-# Bumps as the grid's sources: one feed point at the centre of each 16 um M9
-# pad, as the flow draws them (flow/lmx_fabric/bumps.tcl writes the same list
-# to bumps.txt beside the results). Columns alternate VDD and VSS at a 50 um
-# pitch, centred on the 648.96 x 151.74 um die.
+# Power over the 2,000 virus cycles alone. The grid is fed at one point in
+# the centre of each 16 um M9 bump pad, as the flow draws them
+# (flow/lmx_fabric/bumps.tcl writes the same list to bumps.txt beside the
+# results). Columns alternate VDD and VSS at a 50 um pitch, centred on the
+# 648.96 x 151.74 um die.
 [power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 sources.VDD = [["M9", 49.48, 25.87], ["M9", 49.48, 75.87], ["M9", 49.48, 125.87], ["M9", 149.48, 25.87], ["M9", 149.48, 75.87], ["M9", 149.48, 125.87], ["M9", 249.48, 25.87], ["M9", 249.48, 75.87], ["M9", 249.48, 125.87], ["M9", 349.48, 25.87], ["M9", 349.48, 75.87], ["M9", 349.48, 125.87], ["M9", 449.48, 25.87], ["M9", 449.48, 75.87], ["M9", 449.48, 125.87], ["M9", 549.48, 25.87], ["M9", 549.48, 75.87], ["M9", 549.48, 125.87]]
 sources.VSS = [["M9", 99.48, 25.87], ["M9", 99.48, 75.87], ["M9", 99.48, 125.87], ["M9", 199.48, 25.87], ["M9", 199.48, 75.87], ["M9", 199.48, 125.87], ["M9", 299.48, 25.87], ["M9", 299.48, 75.87], ["M9", 299.48, 125.87], ["M9", 399.48, 25.87], ["M9", 399.48, 75.87], ["M9", 399.48, 125.87], ["M9", 499.48, 25.87], ["M9", 499.48, 75.87], ["M9", 499.48, 125.87], ["M9", 599.48, 25.87], ["M9", 599.48, 75.87], ["M9", 599.48, 125.87]]
 

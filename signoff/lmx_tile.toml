@@ -7,6 +7,11 @@ synth = "build/lmx_tile/results/asap7/lmx_tile/base/1_2_yosys.v"
 odb = "build/lmx_tile/results/asap7/lmx_tile/base/6_final.odb"
 gds = "build/lmx_tile/results/asap7/lmx_tile/base/6_final.gds"
 
+# Power over the 2,000 virus cycles alone, not the configuration before them
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 # Modes
 [[mode]]
 name = "func"

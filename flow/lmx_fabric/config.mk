@@ -45,7 +45,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
-# Routing
+# Routing. Repair after global routing takes the worst path only, as after
+# the tree. The global route keeps what overflow is left after 8 iterations
+# and leaves it to the detailed router, because over the schedule table it
+# swung between 605 and 1,685 from iteration 5 to 20 without converging.
+export TNS_END_PERCENT = 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
