@@ -50,6 +50,7 @@ export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 # and leaves it to the detailed router, because over the schedule table it
 # swung between 605 and 1,685 from iteration 5 to 20 without converging.
 export TNS_END_PERCENT = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
