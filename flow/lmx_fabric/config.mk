@@ -46,12 +46,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
 # Routing. Repair after global routing takes the worst path only, as after
-# the tree. The global route keeps what overflow is left after 8 iterations
-# and leaves it to the detailed router, because over the schedule table it
-# swung between 605 and 1,685 from iteration 5 to 20 without converging.
+# the tree. The first global route may end with overflow, which the detailed
+# router then clears; the incremental routes after repair may not, and stop
+# the flow (GRT-0116).
 export TNS_END_PERCENT = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
