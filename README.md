@@ -10,41 +10,62 @@ under a block top (`lmx_fabric`) that holds the schedule table, the select
 generator, the register ring node and the error counters. The target process
 is the ASAP7 kit.
 
-<img src="runs/lmx_fabric/placed.png" width="640" alt="Placed lmx_fabric: eight tiles in one row over the spine">
+<img src="runs/lmx_tile/routed.png" width="240" alt="Routed lmx_tile">
 
-*Placed `lmx_fabric`: the eight tiles (hatched) in one row, the top's cells
-(orange) in the spine along the south edge, and the power straps (`make
-fabric-place`, commit `8b28260`).*
+*Routed `lmx_tile`, 76.03 x 99.63 um (flow final report of the tile run at
+commit `30212e0`).*
 
-The design is **not signed off**. The RTL, the testbench, the reference model
-and both levels' flows through placement exist, and the figures below name
-the run and commit that made them. Open: the spine of the block still overflows in
-global routing (R1); the tile's first global route overflows along both pin
-edges (`runs/lmx_tile/routing_trial.rst`); the top's own scan flops are not
-stitched; and the block's clock tree, detailed routing, power and IR
-analysis and the full sign-off runs have not been run.
+The design is **not signed off**. Both levels have been taken through the
+clock tree and routing from the committed flow; the figures below name the
+run and commit that made them. The tile passed 25 of `signoff`'s checks
+(setup, hold, DRC, LVS, equivalence, bench and coverage among them) and fails
+on its scan output buffers, since fixed in the flow, and on VSS drop at the
+virus power. What is open stands in `signoff/pending`, and the list at the
+end of this page gives the main items.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle | 16 | 16.00 | bench `test=power_virus`, commit `802f043` |
-| Request latency | at most 5 cycles | 5 | bench `test=power_virus` |
-| Result latency | at most 5 cycles plus the programmed delay | 5 | bench `test=power_virus` |
-| Core clock at SS, setup | 941 ps | tile placed: +81 ps worst slack, TNS 0 | tile placement, commit `7844df7` |
-| Core clock at SS, setup | 941 ps | block placed: +12.25 ps worst slack, TNS 0 | `make fabric-place`, commit `8b28260` |
-| Block outline | about 5:1 | 648.96 x 139.86 um (4.64:1) | `make fabric-place`, commit `8b28260` |
-| Channels between tiles | at most 10 um | 5.04 um | `make fabric-place`, commit `8b28260` |
-| Top's own cells | about 15,000 | 20,512 synthesised | `make fabric-place`, commit `8b28260` |
-| Global route of the block | no overflow | 13,290 overflow (M2 6,397, M4 4,661, M6 1,681) | block run `s36` on placement, RTL of `5ce3cd8` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `runs/mutants.rst` |
-| No unknown control output after each reset | four-state simulation | passes (996 core and 232 ring cycles checked) | `make reset-check`, commit `950cbee` |
-| RTL coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | `signoff --only coverage` on the block, commit `9d51c60` |
-| Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | `runs/middle_count.rst` |
-| Tile starting utilization | 52% | 52.0% at the floorplan | tile placement |
-| SLVT share | at most 28% | 0% at placement | tile placement |
-| Scan chains | 8 a tile, within 10% | 8 chains of 626 to 650 flops | `make check-floorplan` |
-| Hold at FF, skew, IR drop, DRC, LVS | see the specification | not run yet | |
+| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run at `30212e0` |
+| Request latency | at most 5 cycles | 5 | same |
+| Result latency | at most 5 cycles plus the programmed delay | 5 | same |
+| Tile setup at SS, 941 ps | slack at least 0 | +7.1 ps (func), +9.05 ns (shift) | `signoff` tile run at `30212e0` |
+| Tile hold at FF | slack at least 0 | +8.2 ps | same |
+| Tile clock skew | at most 100 ps | 61.5 ps, latency 243 ps at SS | same |
+| Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
+| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VSS 0.90%, VDD under 0.8% at 43 mW | `signoff --only power,ir` on the same layout, virus window |
+| Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4), 30,248 placed | same |
+| Tile utilization | 52% at the start | 52.0% at the floorplan, 63.0% routed | same |
+| SLVT share | at most 28% | tile 0.24% after global routing | `check_block.py` on the tile's `5_1_grt` |
+| Block global route | no overflow | 0 after 30 iterations | block run `c35a`, commit `0cda6df` (placement of run `d35`) |
+| Block setup at SS | slack at least 0 | -168.9 ps after global routing (738 endpoints, valid fan-outs) | block run `c35a` |
+| Block hold at FF | slack at least 0 | met at the flow's 10 ps margin after global routing | block run `c35a` |
+| Block outline | about 5:1 | 648.96 x 151.74 um (4.28:1) | block runs since `e9feef0` |
+| Channels between tiles | at most 10 um | 5.04 um | same |
+| Scan chains | 8 core chains within 10%, ring chain alone | 5,590 to 5,591 flops, ring chain 76 | block placement, `flow/lmx_fabric/scan_stitch.tcl` |
+| Virus toggle share | at least 80% of datapath flops each cycle | 73.3% over all ranks in the worst cycle; request ranks 4 and 5 at 40% | `make toggle-share` at `6156e49` |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20; block 29 of 30 and 16 of 20 | `signoff` tile run at `30212e0`; `runs/mutants.rst` |
+| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block 99.2% and 98.3% | `signoff` tile run at `30212e0`; block at `9d51c60` |
+| No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
+
+## Open items
+
+- The block's setup misses come from the valid inputs at the middle of each
+  edge, which fan out to all eight tiles up to 300 um away within 200 ps
+  (`mem_rsp_valid` and `st_req_valid`). No repair has closed them; they need
+  a change of plan for the valid fan-out.
+- The block's detailed routing, GDS, full `signoff` run, flat timing, flat IR
+  and the routed scan shift are this pass's remaining work (see
+  `runs/lmx_fabric/routing.rst`).
+- The tile's VSS drop (0.90% against 0.8%) is worst in the rows north of
+  its last M6 strap pair, which only M5 feeds.
+- The virus reaches 80% in no more than request ranks 1 and 2, because
+  complementing a byte leaves its parity unchanged, valid stays high, and only
+  16 of the 32 memory request ports can be valid in a slot.
+- The aspect ratio is 4.28, short of about 5:1, because the spine needs 48 um
+  for its routing.
+- RTL freeze has not been declared.
 
 ## Building and testing
 
@@ -61,8 +82,11 @@ about 25 minutes and ends with a line `ci: N passed, N failed`.
 | `make reset-check` | four-state reset check of the block in Icarus |
 | `make tile-place` | tile synthesis, floorplan with scan flops, placement |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
-| `make tile-image` | layout picture of the placed tile |
-| `make fabric-place` | block top synthesis, floorplan and placement, on tile views after the tile's clock tree |
+| `make fabric-place` | block top synthesis, floorplan and placement on the routed tile's views |
+| `make -f flow/lmx_fabric/Makefile finish views` | block to GDS, then its abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make scan-shift` | shifts patterns through every chain of the tile and block netlists |
+| `make toggle-share` | virus activity file and the toggle share by rank |
+| `make signoff` | both levels to GDS, `signoff` on each, and every check of the project's own |
 | `make signoff-function` | `signoff` lock, design and bench checks of both levels |
 
 Build output goes to `build/`, which can be a link to a cache folder.
@@ -71,8 +95,9 @@ Build output goes to `build/`, which can be a link to a cache folder.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-Verilator, KLayout, and Python 3 with pytest.
+OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest and
+NumPy.
 
 ## Documents
 
