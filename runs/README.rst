@@ -85,6 +85,76 @@ the stage did not reach that figure.
      - \-
      - about 4,270
 
+   * - ``lmx_tile`` routed, ``signoff`` in full
+     - ``30212e0``
+     - GDS
+     - +7.1 (signoff, SS)
+     - 0
+     - +8.2 (signoff, FF)
+     - 0
+     - 0
+     - 4,528
+
+   * - ``lmx_fabric`` ``s48``, 48.06 um spine
+     - ``30212e0``
+     - global route on placement
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``base``, routability mode, tile views from ``4_cts``
+     - ``e9feef0``
+     - global placement, diverged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``base``, density 0.50
+     - ``a2413e5``
+     - global route, stopped
+     - -136.8 (after the tree)
+     - \-
+     - -33.5
+     - 20,712 at iteration 5
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``d35`` and ``d42``
+     - ``a2413e5``
+     - global route, stopped
+     - -114.5 and -142.0 (after the tree)
+     - \-
+     - \-
+     - 6,185 and 8,496 at iteration 5
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``c35``, entry clock buffers bypassed
+     - ``160aa57``
+     - global route, stopped
+     - -114.7 (after the tree)
+     - -4,451
+     - -21.9
+     - 605 to 1,685
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``c35a``, clock rules cleared
+     - ``0cda6df``
+     - detailed route
+     - -168.9 (after global route)
+     - -9,762
+     - +10.0 (flow margin)
+     - 0
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -92,3 +162,6 @@ Records:
 - ``lmx_tile/routing_trial.rst``: the tile's clock tree and global route trial.
 - ``lmx_fabric/placement.rst``: the block's floorplan, placement and global
   route.
+- ``lmx_tile/routing.rst``: the tile's route to GDS.
+- ``lmx_fabric/routing.rst``: the block's spine, clock tree and congestion
+  runs.

@@ -11,6 +11,7 @@ include flow/scripts/asap7.mk
 TILE_VIEWS ?= build/lmx_fabric/tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/lmx_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/lmx_tile_SS.lib
+export ADDITIONAL_GDS = build/lmx_tile/results/asap7/lmx_tile/base/6_final.gds
 export SLOW_LIB_FILES += $(TILE_VIEWS)/lmx_tile_SS.lib
 export FAST_LIB_FILES += $(TILE_VIEWS)/lmx_tile_FF.lib
 

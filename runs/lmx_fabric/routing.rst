@@ -104,10 +104,20 @@ because one name in the list did not match. The hook now bypasses the
 buffers in the database (``flow/lmx_fabric/cts.tcl``).
 
 The overflow of ``c35`` fell by a factor of thirteen against ``base`` but did
-not converge, so run ``c35a`` continues from the same clock tree with
-``-allow_congestion`` in the global route arguments, to take the block to
-detailed routing. The table's own placement (its 1,792 flops, 256 gates and
-write decoder packed into about 1,200 um2) is what remains to be changed.
+not converge. Run ``c35a`` continued from the same clock tree with
+``-allow_congestion``, and the router then showed what held it back: it
+answered the congestion by dropping the non-default rule (double spacing)
+of one clock net at a time and running its extra iterations again for each
+(``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
+u_schedule_table.gen_slot\[6\].gen_stage\[2\].entry_clk``). The clock tree
+had given 287 nets that rule. With the rules cleared before global routing
+(``flow/lmx_fabric/pre_global_route.tcl``), overflow fell to 8 after 8
+iterations and to 0 after 30, and the incremental routes after repair passed.
+
+The first try of ``c35a`` kept 8 iterations and ``-allow_congestion``: the
+incremental route after ``repair_design`` has no such option in the flow
+and stopped with ``[ERROR GRT-0116] Global routing finished with
+congestion``, so the first route now has 30 iterations.
 
 Setup after the tree
 --------------------
