@@ -21,10 +21,22 @@ def fail(text):
     sys.exit(1)
 
 
-# Split a SPEF into its header lines and its nets
+# Replace a name map index (*12 or *12:A) by its name
+def expand(token, names):
+    if not token.startswith("*") or len(token) < 2 or not token[1].isdigit():
+        return token
+    index, colon, rest = token.partition(":")
+    if index not in names:
+        fail(f"name map index {index} is not defined")
+    return names[index] + colon + rest
+
+
+# Split a SPEF into its header lines and its nets, with its name map expanded
 def read_spef(path):
     header = []
     nets = []
+    names = {}
+    in_map = False
     net = None
     section = None
     if not os.path.isfile(path):
@@ -34,13 +46,19 @@ def read_spef(path):
             words = line.split()
             if not words:
                 continue
+            if in_map and len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+                continue
+            in_map = False
+            words = [expand(word, names) for word in words]
             if words[0] == "*D_NET":
                 net = {"name": words[1], "total": float(words[2]), "conn": [], "cap": [], "res": []}
                 section = None
             elif net is None:
                 if words[0] == "*NAME_MAP":
-                    fail(f"{path} has a name map, which this script does not expand")
-                header.append(line.rstrip("\n"))
+                    in_map = True
+                    continue
+                header.append(" ".join(words))
             elif words[0] in ("*CONN", "*CAP", "*RES"):
                 section = words[0][1:].lower()
             elif words[0] == "*END":

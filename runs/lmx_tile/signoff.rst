@@ -1,0 +1,64 @@
+Tile sign-off run
+=================
+
+``signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile`` on the
+routed tile of commit ``30212e0`` (``routing.rst``) took 25 minutes and ended
+``SIGNOFF FAIL lmx_tile (not signed off): 25 passed; failed: electrical,
+record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func at SS
+     - +7.1 ps (+79.2 at TT, +109.5 at FF)
+   * - Setup slack, shift at SS
+     - +9,047 ps
+   * - Hold slack at FF
+     - +8.2 ps (+21.6 at SS)
+   * - Clock latency and skew at SS
+     - 243 ps, 61.5 ps; port registers within 37.3 ps of the mean
+   * - Clock slew
+     - 23.1 ps
+   * - DRC, LVS, router violations
+     - 0, passed, 0
+   * - Cells, cell area, utilization
+     - 30,248 placed, 4,528 um2, 63.0%
+   * - Wire
+     - 205,897 um, 328,184 vias
+   * - Mutants, coverage
+     - 29 of 30 and 20 of 20 in control; 100% of lines and branches
+
+The failures:
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 582 s
+           fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lmx_tile: run once with --record, and commit it
+
+The RTL ties ``scan_out`` low, so the port had no buffer, and the stitch
+joined it straight to the last flop. ``flow/scripts/scan_stitch.tcl`` now adds
+a buffer to each such port (``bd8488b``). The tile was built again with it as
+variant ``v2`` on four threads; its own run is recorded below.
+
+Power at the virus
+------------------
+
+This run took power over the whole power-virus run, 9.42 mW, because the
+configuration traffic before the 2,000 virus cycles was counted too. The
+configuration now takes power between the bench's ``virus_start_ns`` and
+``virus_end_ns`` figures. Over that window alone (``signoff --only power,ir``
+on the same layout) the tile draws 43 mW and its VSS rail drops 0.90%,
+against its 0.8% share:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 463 s
+           fail drop/VSS: 0.89971 % (at most 0.8), 6.3 mV at input606 (74.925, 97.74)
+
+The worst drop lies in the rows north of the last M6 strap pair, which
+starts at y = 92.7 um, so those rows are fed by M5 alone. The tile's M6
+straps need an offset that puts a pair within reach of the north edge.
