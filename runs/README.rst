@@ -145,14 +145,24 @@ the stage did not reach that figure.
      - \-
      - \-
 
-   * - ``lmx_fabric`` ``c35a``, clock rules cleared
+   * - ``lmx_fabric`` ``c35a``, clock rules cleared (now ``base``)
      - ``0cda6df``
-     - detailed route
-     - -168.9 (after global route)
-     - -9,762
-     - +10.0 (flow margin)
+     - GDS, ``signoff`` in full
+     - -205.3 (signoff, SS)
+     - 2,366 endpoints
+     - -0.8 (signoff, FF)
      - 0
+     - 0 router violations
+     - 4,769 (top)
+
+   * - ``lmx_tile`` ``v2``, scan_out buffers, four threads
+     - ``bd8488b``
+     - GDS, ``signoff`` in full
+     - -0.8 (signoff, SS)
+     - 1 endpoint
      - \-
+     - 0
+     - 0 router violations
      - \-
 
 Records:
@@ -165,3 +175,5 @@ Records:
 - ``lmx_tile/routing.rst``: the tile's route to GDS.
 - ``lmx_fabric/routing.rst``: the block's spine, clock tree and congestion
   runs.
+- ``lmx_tile/signoff.rst`` and ``lmx_fabric/signoff.rst``: the sign-off runs.
+- ``checks.rst``: the project's own checks on the routed design.

@@ -62,3 +62,18 @@ against its 0.8% share:
 The worst drop lies in the rows north of the last M6 strap pair, which
 starts at y = 92.7 um, so those rows are fed by M5 alone. The tile's M6
 straps need an offset that puts a pair within reach of the north edge.
+
+Rebuild with buffered scan outputs
+----------------------------------
+
+The tile was built again from placement with the buffered ``scan_out``
+ports (variant ``v2``, commit ``bd8488b``, four threads), and
+``signoff`` ran on it with the virus window (configuration copied to
+``build/try/tile_v2`` with the variant's paths). It ended ``SIGNOFF FAIL
+lmx_tile (not signed off): 23 passed; failed: slack, electrical; open: ir,
+record``. The port buffers now pass, and the pending row for them failed
+as "nothing fails under the pending row", which applies to this variant
+only. Setup missed by 0.8 ps on one endpoint (``port_delay[41]`` to its
+register), and VSS dropped 0.872% at 42.9 mW. Placement on four threads
+differs from the run on eight, so the slack moved. The block still uses the
+tile of commit ``30212e0``.
