@@ -31,7 +31,7 @@ Results
      - Result
    * - lock, size, placement, structure, grid, design, parasitics,
        crossings, corners, macros, bench, coverage, gatesim, power,
-       routing, lvs
+       routing, lvs, mutants
      - pass
    * - electrical
      - fail: 379 clock pins over the 320 ps slew limit at SS (worst 437 ps,
@@ -58,8 +58,6 @@ Results
        pads (16 um) and column straps (4 um) in the 208 of 1,040 windows
        that the deck ran on; 184,544 markers in 17 rules that stock blocks
        also break were not judged
-   * - mutants
-     - pass
 
 The power check counted each tile at 9.42 mW, the whole-workload average of
 the tile's run, which predates the virus window. At the window's 43 mW a

@@ -21,9 +21,11 @@ the committed flow and run through `signoff` in full; the figures below name
 the run and commit that made them. The tile passed 25 of `signoff`'s checks
 (setup, hold, DRC, LVS, equivalence, bench and coverage among them) and fails
 on its scan output buffers, since fixed in the flow, and on VSS drop at the
-virus power. The block passes 16 checks, among them routing, LVS, crossings,
-bench and power, and fails setup at the valid fan-outs, clock slew in the
-schedule table, equivalence at four tile scan inputs, and IR drop. What is
+virus power. The block passed 17 checks, among them routing, LVS, crossings,
+bench, mutants and power, and fails setup at the valid fan-outs, clock slew
+in the schedule table, equivalence at four tile scan inputs, M9 width in DRC
+and IR drop; its timing audit checks (clocks, sdc, constrained, exceptions)
+had not ended when this page was written. What is
 open stands in `signoff/pending`, and the list below the table gives the
 main items.
 
