@@ -82,6 +82,17 @@ unbuffered clock gates. The hold misses that only the flat view shows come
 from the same offset. The first flat run stopped on the SPEFs' name maps,
 which ``flat_spef.py`` now expands.
 
+Hand-off views
+--------------
+
+``make -f flow/lmx_fabric/Makefile views`` wrote the block's abstract,
+Liberty at SS, TT and FF (one corner to a session), netlist, SDC and SPEF
+from the routed block in 5 minutes. ``flow/scripts/free_bands.py`` split the
+abstract's M7 obstruction around the 65 bands (``free_bands: 1 M7
+obstructions split around 65 bands``), so the chip can route through them.
+The views rest on the tile's views of commit ``30212e0`` and were not read
+back by a chip-level run.
+
 Not run
 -------
 
