@@ -38,5 +38,7 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_TCL = flow/lmx_tile/place.tcl
 export POST_DETAIL_PLACE_TCL = flow/lmx_tile/detail_place.tcl
 
-# Clock tree
+# Clock tree. Repair keeps 10 ps of setup margin, since a rebuild on four
+# threads ended 0.8 ps short on one port register.
+export SETUP_SLACK_MARGIN = 10
 export POST_CTS_TCL = flow/lmx_tile/cts.tcl
