@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
+export PRE_CTS_TCL = flow/lmx_fabric/pre_cts.tcl
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
 # Routing. Repair after global routing takes the worst path only, as after
