@@ -333,22 +333,27 @@ proc link_flops {block head flops} {
   return $previous
 }
 
-# Insert each band into its core chain. An east chain takes its flops, east
-# to west, on the run from the last tile back to scan_out, and a west chain,
-# west to east, on the run from scan_in to the last tile. A run keeps the
-# buffer at its port and loses the rest, and the placement repair that
-# follows buffers the new run where it needs it.
+# Insert each band into its core chain, on the run from the chain's last
+# tile to scan_out, so that every tile's scan inputs keep the connection that
+# the RTL gives them. An east chain ends at the east tile and takes its flops
+# east to west on the way back. A west chain ends at the west tile and takes
+# its flops east through the south half of its band and back west through the
+# north half. A run keeps the buffer at its port and loses the rest, and the
+# placement repair that follows buffers the new run where it needs it.
 set east_chains {0 1 2 3}
 set top_counts {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set band [lindex $bands $chain]
   if {[lsearch -exact $east_chains $chain] >= 0} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set flops [unit_flops $members [lsort -integer -decreasing -index 1 $band]]
+    set order [lsort -integer -decreasing -index 1 $band]
   } else {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set flops [unit_flops $members [lsort -integer -increasing -index 1 $band]]
+    set by_height [lsort -integer -index 2 $band]
+    set half [expr {[llength $by_height] / 2}]
+    set order [concat [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $by_height $half end]]]
   }
+  set flops [unit_flops $members $order]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   lassign [port_run $port] buffers tile_pin
   if {$tile_pin eq "NULL" || [[[$tile_pin getInst] getMaster] getType] ne "BLOCK"} {
     utl::error FLW 938 "scan_stitch: the run of [$port getName] ends on no tile"
@@ -356,23 +361,13 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set port_buffer [lindex $buffers 0]
 
   # Cut the run at both ends
-  if {[$port getIoType] eq "OUTPUT"} {
-    set head [$tile_pin getNet]
-    if {$port_buffer eq ""} {
-      set tail $port
-    } else {
-      set tail [$port_buffer findITerm A]
-    }
-    $tail disconnect
+  set head [$tile_pin getNet]
+  if {$port_buffer eq ""} {
+    set tail $port
   } else {
-    if {$port_buffer eq ""} {
-      set head [$port getNet]
-    } else {
-      set head [[$port_buffer findITerm Y] getNet]
-    }
-    set tail $tile_pin
-    $tail disconnect
+    set tail [$port_buffer findITerm A]
   }
+  $tail disconnect
   remove_run_buffers [lrange $buffers 1 end]
 
   # Link the flops into the cut
@@ -409,15 +404,25 @@ if {[llength $buffers] > 0} {
   remove_run_buffers [lrange $buffers 1 end]
 }
 
-# Move scan_out from its tie to the last flop, keeping its port buffer
+# Move scan_out from its tie to the last flop, through a port buffer. The
+# tie had none, so one is added beside the pin.
 set out_port [$block findBTerm "scan_out\[$ring_chain\]"]
 lassign [port_run $out_port] buffers tie_pin
-set tail $out_port
 if {[llength $buffers] > 0} {
   set tail [[lindex $buffers 0] findITerm A]
+  $tail disconnect
+  remove_run_buffers [lrange $buffers 1 end]
+} else {
+  $out_port disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$ring_chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$ring_chain"]
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set tail [$buffer findITerm A]
 }
-$tail disconnect
-remove_run_buffers [lrange $buffers 1 end]
 if {$tie_pin ne "NULL"} {
   set tie_net [$tie_pin getNet]
   if {![regexp {^TIE} [[[$tie_pin getInst] getMaster] getName]]} {
