@@ -778,11 +778,45 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. The top's tree runs from there
 through the spine to the eight tile clock pins, each at the middle of its
-tile's south edge, and to the spine's registers, balanced against the tiles'
-insertion delay. After the tree is built, the flow reads the constraints again
-so that the port budgets count from the mean clock arrival at the registers,
-then repairs timing. ``ring_clk`` enters on the west edge and reaches only the
-ring node, which lies beside it.
+tile's south edge, and to the spine's registers. A tile clocks its registers
+its own insertion delay after its pin (238 ps at SS, the mean of the tile
+view's clock tree paths), so the tile pins must be reached that much earlier
+than the top's registers.
+
+The tree builder balances the tile pins against the registers itself, but
+with the platform's clock wire estimate (51 ohm/um) it judged the long
+branches to the tiles slow, and on the routed block the tiles' registers were
+clocked about 180 ps before the top's. The flow therefore estimates clock
+wires as M5 (19 ohm/um) while the tree is built, and then puts a chain of
+BUFx24 cells (about 25.7 ps each at SS) in front of each tile's clock pin, so
+that pin plus insertion delay meets the mean arrival at the top's registers.
+The target carries 80 ps more, which is how much faster the routed tile
+branches and slower the routed register tree came out than the estimate on
+the first routed block.
+
+The schedule table's 256 entries each gate the clock of their 7 flops with
+an ICG. The builder's buffers under these gates (about 900) overflowed global
+routing over the table, so the flow removes them after the tree is built, and
+each gate, upsized to ICGx3, drives its flops directly. After the tree is
+built, the flow reads the constraints again so that the port budgets count
+from the mean clock arrival at the registers, then repairs timing.
+``ring_clk`` enters on the west edge and reaches only the ring node, which
+lies beside it.
+
+Scan at the top
+~~~~~~~~~~~~~~~
+
+The tiles' chains are joined in the RTL: block chains 0 to 3 enter tile 0 and
+run east through every tile, and chains 4 to 7 enter tile 7 and run west, so
+that ``scan_in`` and ``scan_out`` stay on the west edge. After global
+placement, ``flow/lmx_fabric/scan_stitch.tcl`` shares the top's own core flops
+out among the eight chains, in bands of the spine from south to north, so
+that the chains come within 10% of each other. Each band goes between the
+chain's last tile and ``scan_out``: an east chain's band is taken from east
+to west on the way back, and a west chain's band east through its south half
+and back west through its north half. The tiles' scan pins therefore keep
+the connections of the RTL. The ring node's 76 flops form chain 8 alone, with
+a buffer at ``scan_out[8]``, which the RTL ties low.
 
 M7 bands
 ~~~~~~~~
@@ -823,14 +857,9 @@ Power grid
      - crosses M7 and M9
    * - M9
      - vertical
-     - 4.0
-     - 100 for each net
-     - one strap under each bump column
-   * - M9 pads
-     - 
-     - 16 x 16
-     - 50
-     - one at each bump
+     - 1.6
+     - four strips 4.8 apart under each bump column, 100 for each net
+     - the bump pads land on them
 
 Vias from M2 to M7 and from M7 to M8 use a cut pitch of 0.08 um, the vias
 from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um,
@@ -838,13 +867,19 @@ because the kit's default arrays break its via spacing rules above M6.
 
 The bump array has a pitch of 50 um in both directions and is centred on the
 die, with two columns on either side of the centre line. Its 12 columns lie at
-x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 19.93, 69.93
-and 119.93 um. The next columns (x = -0.52 and 649.48 um) and rows would not
-lie wholly on the die, so they are left out, which leaves 36 pads, 18 on each
+x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 25.87, 75.87
+and 125.87 um. The next columns (x = -0.52 and 649.48 um) and rows would not
+lie wholly on the die, so they are left out, which leaves 36 bumps, 18 on each
 net. VDD is on the column at x = 49.48 um and the nets alternate by column, so
-each M9 strap belongs to one net over the full height. Each bump is a 16 um
-square M9 pad, fed at its centre. The floorplan stage writes the pads to
-``bumps.txt`` beside the databases, as the feed points for IR analysis.
+each M9 strip belongs to one net over the full height.
+
+The kit allows M9 no wider than 2 um, so a bump's 16 um pad is not drawn as
+one shape. The four M9 strips of its column span the pad's width, 16.0 um
+from edge to edge, and the pad joins all four. Each bump therefore feeds
+the grid at four points, one on each strip at the pad's centre row. The
+floorplan stage writes these points to ``bumps.txt`` beside the databases,
+and ``flow/lmx_fabric/bump_sources.py`` turns that file into the sources of
+the block's sign-off configuration.
 
 The floorplan stage runs ``check_power_grid`` on both nets, with the tiles and
 tap cells placed, and compares every VDD strap with every VSS strap on each

@@ -77,7 +77,7 @@ def main():
     root = Path(__file__).resolve().parent.parent
     top_run, tile_run, bumps_path = (root / Path(path) for path in (args.top_run, args.tile_run, args.bumps))
 
-    # Count the bumps of each rail
+    # Count the bumps' feed points of each rail
     if not bumps_path.is_file():
         fail(f"{bumps_path} not found")
     bumps = {rail: 0 for rail in RAILS}
@@ -86,7 +86,7 @@ def main():
         if len(fields) != 4 or fields[0] not in bumps:
             fail(f"{bumps_path}: unparsed line '{line}'")
         bumps[fields[0]] += 1
-    print(f"flat_ir: bumps {bumps['VDD']} VDD, {bumps['VSS']} VSS")
+    print(f"flat_ir: bump feed points {bumps['VDD']} VDD, {bumps['VSS']} VSS")
 
     top_notes, top_drops = read_run(top_run, "lmx_fabric")
     _, tile_drops = read_run(tile_run, "lmx_tile")
@@ -96,7 +96,7 @@ def main():
     # through the bumps, so any other feed fails here.
     for rail in RAILS:
         if not re.search(rf"\b{rail} at the {bumps[rail]} points of power\.sources", top_notes):
-            fail(f"lmx_fabric: {rail} is not fed at its {bumps[rail]} bumps (ir notes: {top_notes or 'none'})")
+            fail(f"lmx_fabric: {rail} is not fed at its {bumps[rail]} bump feed points (ir notes: {top_notes or 'none'})")
 
     failures = 0
     worst = 0.0

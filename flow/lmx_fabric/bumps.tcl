@@ -5,18 +5,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# Draw each whole bump pad on M9 over its column strap
+# List the feed points of each bump: one on each M9 strip under its pad, at
+# the pad's centre row. A pad joins every strip below it, so each is fed.
 set half [expr {$::lmx_bump_pad / 2.0}]
 set pad_list [open $::env(RESULTS_DIR)/bumps.txt w]
 foreach bump $::lmx_bumps {
   lassign $bump net_name x y
-  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  odb::dbSBox_create $wire $m9 [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-    [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-  puts $pad_list "$net_name M9 $x $y"
+  set strips 0
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} {
+        continue
+      }
+      set left [expr {[$box xMin] / double($dbu)}]
+      set right [expr {[$box xMax] / double($dbu)}]
+      if {$left < $x - $half || $right > $x + $half} {
+        continue
+      }
+      puts $pad_list "$net_name M9 [format %.3f [expr {($left + $right) / 2}]] $y"
+      incr strips
+    }
+  }
+  if {$strips == 0} {
+    error "grid: no M9 strip of $net_name under the bump at ($x $y)"
+  }
 }
 close $pad_list
-puts "grid: [llength $::lmx_bumps] bump pads on M9"
+puts "grid: [llength $::lmx_bumps] bumps on M9 strips, feed points in bumps.txt"
 
 # Check that the tiles and taps reach the grid; other cells are not placed yet
 foreach net_name {VDD VSS} {

@@ -27,11 +27,20 @@ add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_ba
 # Cross with M8
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 0.8 -starts_with POWER
 
-# Run M9 under the bump columns, VDD and VSS alternating by column
-set m9_width 4.0
+# Run M9 under the bump columns, VDD and VSS alternating by column. The
+# deck allows M9 no wider than 2 um, so each column is a bundle of four
+# 1.6 um strips that spans the 16 um bump pad, and the bump lands on all of
+# them. Strips 3.2 um apart are the closest that the grid generator keeps.
+# The offset places a strip's centre line.
+set m9_width 1.6
+set m9_strips 4
+set m9_step 4.8
 set first_column [lindex $::lmx_bump_columns 0]
-add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $::lmx_bump_pitch}] -offset [expr {$first_column - $m9_width / 2}] -starts_with POWER
+for {set strip 0} {$strip < $m9_strips} {incr strip} {
+  set centre [expr {$first_column + ($strip - ($m9_strips - 1) / 2.0) * $m9_step}]
+  add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $::lmx_bump_pitch}] -offset $centre -starts_with POWER
+}
 
 # Via stacks. The cut pitches above M6 keep the kit's via spacing rules
 # (V6 cuts 34 nm apart by default, where 45 are needed).
