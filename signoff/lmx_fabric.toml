@@ -16,16 +16,16 @@ sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 name = "shift"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 
-# Power over the 2,000 virus cycles alone. The grid is fed at one point in
-# the centre of each 16 um M9 bump pad, as the flow draws them
-# (flow/lmx_fabric/bumps.tcl writes the same list to bumps.txt beside the
-# results). Columns alternate VDD and VSS at a 50 um pitch, centred on the
-# 648.96 x 151.74 um die.
+# Power over the 2,000 virus cycles alone. Each of the 36 bumps feeds the
+# four 1.6 um M9 strips under its 16 um pad, at the pad's centre row. The
+# sources below are written by flow/lmx_fabric/bump_sources.py from the
+# bumps.txt that the grid step leaves beside the results. Columns alternate
+# VDD and VSS at a 50 um pitch, centred on the 648.96 x 151.74 um die.
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 49.48, 25.87], ["M9", 49.48, 75.87], ["M9", 49.48, 125.87], ["M9", 149.48, 25.87], ["M9", 149.48, 75.87], ["M9", 149.48, 125.87], ["M9", 249.48, 25.87], ["M9", 249.48, 75.87], ["M9", 249.48, 125.87], ["M9", 349.48, 25.87], ["M9", 349.48, 75.87], ["M9", 349.48, 125.87], ["M9", 449.48, 25.87], ["M9", 449.48, 75.87], ["M9", 449.48, 125.87], ["M9", 549.48, 25.87], ["M9", 549.48, 75.87], ["M9", 549.48, 125.87]]
-sources.VSS = [["M9", 99.48, 25.87], ["M9", 99.48, 75.87], ["M9", 99.48, 125.87], ["M9", 199.48, 25.87], ["M9", 199.48, 75.87], ["M9", 199.48, 125.87], ["M9", 299.48, 25.87], ["M9", 299.48, 75.87], ["M9", 299.48, 125.87], ["M9", 399.48, 25.87], ["M9", 399.48, 75.87], ["M9", 399.48, 125.87], ["M9", 499.48, 25.87], ["M9", 499.48, 75.87], ["M9", 499.48, 125.87], ["M9", 599.48, 25.87], ["M9", 599.48, 75.87], ["M9", 599.48, 125.87]]
+sources.VDD = [["M9", 56.68, 25.87], ["M9", 51.88, 25.87], ["M9", 47.08, 25.87], ["M9", 42.28, 25.87], ["M9", 56.68, 75.87], ["M9", 51.88, 75.87], ["M9", 47.08, 75.87], ["M9", 42.28, 75.87], ["M9", 56.68, 125.87], ["M9", 51.88, 125.87], ["M9", 47.08, 125.87], ["M9", 42.28, 125.87], ["M9", 156.68, 25.87], ["M9", 151.88, 25.87], ["M9", 147.08, 25.87], ["M9", 142.28, 25.87], ["M9", 156.68, 75.87], ["M9", 151.88, 75.87], ["M9", 147.08, 75.87], ["M9", 142.28, 75.87], ["M9", 156.68, 125.87], ["M9", 151.88, 125.87], ["M9", 147.08, 125.87], ["M9", 142.28, 125.87], ["M9", 256.68, 25.87], ["M9", 251.88, 25.87], ["M9", 247.08, 25.87], ["M9", 242.28, 25.87], ["M9", 256.68, 75.87], ["M9", 251.88, 75.87], ["M9", 247.08, 75.87], ["M9", 242.28, 75.87], ["M9", 256.68, 125.87], ["M9", 251.88, 125.87], ["M9", 247.08, 125.87], ["M9", 242.28, 125.87], ["M9", 356.68, 25.87], ["M9", 351.88, 25.87], ["M9", 347.08, 25.87], ["M9", 342.28, 25.87], ["M9", 356.68, 75.87], ["M9", 351.88, 75.87], ["M9", 347.08, 75.87], ["M9", 342.28, 75.87], ["M9", 356.68, 125.87], ["M9", 351.88, 125.87], ["M9", 347.08, 125.87], ["M9", 342.28, 125.87], ["M9", 456.68, 25.87], ["M9", 451.88, 25.87], ["M9", 447.08, 25.87], ["M9", 442.28, 25.87], ["M9", 456.68, 75.87], ["M9", 451.88, 75.87], ["M9", 447.08, 75.87], ["M9", 442.28, 75.87], ["M9", 456.68, 125.87], ["M9", 451.88, 125.87], ["M9", 447.08, 125.87], ["M9", 442.28, 125.87], ["M9", 556.68, 25.87], ["M9", 551.88, 25.87], ["M9", 547.08, 25.87], ["M9", 542.28, 25.87], ["M9", 556.68, 75.87], ["M9", 551.88, 75.87], ["M9", 547.08, 75.87], ["M9", 542.28, 75.87], ["M9", 556.68, 125.87], ["M9", 551.88, 125.87], ["M9", 547.08, 125.87], ["M9", 542.28, 125.87]]
+sources.VSS = [["M9", 106.68, 25.87], ["M9", 101.88, 25.87], ["M9", 97.08, 25.87], ["M9", 92.28, 25.87], ["M9", 106.68, 75.87], ["M9", 101.88, 75.87], ["M9", 97.08, 75.87], ["M9", 92.28, 75.87], ["M9", 106.68, 125.87], ["M9", 101.88, 125.87], ["M9", 97.08, 125.87], ["M9", 92.28, 125.87], ["M9", 206.68, 25.87], ["M9", 201.88, 25.87], ["M9", 197.08, 25.87], ["M9", 192.28, 25.87], ["M9", 206.68, 75.87], ["M9", 201.88, 75.87], ["M9", 197.08, 75.87], ["M9", 192.28, 75.87], ["M9", 206.68, 125.87], ["M9", 201.88, 125.87], ["M9", 197.08, 125.87], ["M9", 192.28, 125.87], ["M9", 306.68, 25.87], ["M9", 301.88, 25.87], ["M9", 297.08, 25.87], ["M9", 292.28, 25.87], ["M9", 306.68, 75.87], ["M9", 301.88, 75.87], ["M9", 297.08, 75.87], ["M9", 292.28, 75.87], ["M9", 306.68, 125.87], ["M9", 301.88, 125.87], ["M9", 297.08, 125.87], ["M9", 292.28, 125.87], ["M9", 406.68, 25.87], ["M9", 401.88, 25.87], ["M9", 397.08, 25.87], ["M9", 392.28, 25.87], ["M9", 406.68, 75.87], ["M9", 401.88, 75.87], ["M9", 397.08, 75.87], ["M9", 392.28, 75.87], ["M9", 406.68, 125.87], ["M9", 401.88, 125.87], ["M9", 397.08, 125.87], ["M9", 392.28, 125.87], ["M9", 506.68, 25.87], ["M9", 501.88, 25.87], ["M9", 497.08, 25.87], ["M9", 492.28, 25.87], ["M9", 506.68, 75.87], ["M9", 501.88, 75.87], ["M9", 497.08, 75.87], ["M9", 492.28, 75.87], ["M9", 506.68, 125.87], ["M9", 501.88, 125.87], ["M9", 497.08, 125.87], ["M9", 492.28, 125.87], ["M9", 606.68, 25.87], ["M9", 601.88, 25.87], ["M9", 597.08, 25.87], ["M9", 592.28, 25.87], ["M9", 606.68, 75.87], ["M9", 601.88, 75.87], ["M9", 597.08, 75.87], ["M9", 592.28, 75.87], ["M9", 606.68, 125.87], ["M9", 601.88, 125.87], ["M9", 597.08, 125.87], ["M9", 592.28, 125.87]]
 
 # Hardened tile
 [[macro]]
