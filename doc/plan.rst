@@ -626,37 +626,41 @@ Die
      - y (um)
      - Contents
    * - Spine
-     - 0 to 648.960
+     - 0 to 668.928
      - 0 to 48.060
      - top logic, stage port buffers
    * - Tile ``u_tile_k``
-     - 2.736 + 81.072 k, 76.032 wide
+     - 2.592 + 83.952 k, 76.032 wide
      - 48.060 to 147.690
      - ``lmx_tile`` in R0, ``k`` = 0 to 7 from west to east
    * - Channel
-     - 5.040 wide
+     - 7.920 wide
      - 48.060 to 147.690
      - no cells
    * - North row
-     - 0 to 648.960
+     - 0 to 668.928
      - 147.690 to 151.740
      - memory port buffers, ``mem_rsp_valid`` fan-out
 
-The width follows from the row of tiles. Eight tiles of 76.032 um and seven
-channels of 5.040 um take 643.536 um. With at least 2.5 um at each end, and
-rounded up to a whole number of M7 band periods (9.984 um, below), the die is
-65 periods or 648.960 um wide. The height is the spine, the tile and the north
-row, 48.060 + 99.630 + 4.050 = 151.740 um, which gives an aspect of 4.28,
-short of the 5:1 that the requirements ask for, because the spine's height
-is set by its routing (below). The
-rows stop 0.54 um inside the north and south edges so that the outer rails
-have room for their vias.
+The width follows from the row of tiles and the bump array. Eight tiles of
+76.032 um and seven channels of 5.040 um would take 643.536 um, or 65 band
+periods (9.984 um, below) with 2.5 um at each end, 648.960 um. That die holds
+12 bump columns, alternating VDD and VSS from the west, so the east end tile
+lay 60 um from the nearest VDD column and the west end tile as far from VSS,
+and they had the largest drop. The channels are therefore 7.920 um wide,
+which makes the die 67 periods or 668.928 um wide. That holds 14 columns, and
+every tile has a column of each rail within its width or beside it. The
+height is the spine, the tile and the north row, 48.060 + 99.630 + 4.050 =
+151.740 um, which gives an aspect of 4.41, short of the 5:1 that the
+requirements ask for, because the spine's height is set by its routing
+(below). The rows stop 0.54 um inside the north and south edges so that the
+outer rails have room for their vias.
 
-The channels are 5.040 um wide, the first multiple of 0.144 um above the
-planned 5 um. 0.144 um is the smallest step that keeps the tile's M3 pins
-(0.036 um pitch) and M5 pins (0.048 um pitch) on the top's tracks, and every
-tile origin is a multiple of it. Rows are cut 3.0 um from each tile, so the
-channels and the 2.7 um at the east and west ends hold no cells.
+The channel width is a multiple of 0.144 um, the smallest step that keeps the
+tile's M3 pins (0.036 um pitch) and M5 pins (0.048 um pitch) on the top's
+tracks, and every tile origin is a multiple of it. Rows are cut 4.0 um from
+each tile, so the channels and the 2.6 um at the east and west ends hold no
+cells.
 
 Spine height
 ~~~~~~~~~~~~
@@ -763,7 +767,7 @@ net to the tile pins that it reaches.
    * - ``clk``
      - south
      - M5
-     - x = 324.492 um, under the channel between tiles 3 and 4
+     - under the channel between tiles 3 and 4, on the nearest M5 track
    * - ``st_slot``
      - south
      - M5
@@ -822,7 +826,7 @@ M7 bands
 ~~~~~~~~
 
 The chip keeps one third of the M7 tracks for its own routes. The die is
-divided into 65 periods of 156 M7 tracks (9.984 um at the 0.064 um pitch), and
+divided into 67 periods of 156 M7 tracks (9.984 um at the 0.064 um pitch), and
 the middle 52 tracks (3.328 um) of each period are reserved by an M7
 obstruction over the full height. The routers see the obstructions, and the
 power grid puts its M7 straps in the outer thirds, so no metal of the block
@@ -866,17 +870,19 @@ from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um,
 because the kit's default arrays break its via spacing rules above M6.
 
 The bump array has a pitch of 50 um in both directions and is centred on the
-die, with two columns on either side of the centre line. Its 12 columns lie at
-x = 49.48 + 50 k um (``k`` = 0 to 11) and its three rows at y = 25.87, 75.87
-and 125.87 um. The next columns (x = -0.52 and 649.48 um) and rows would not
-lie wholly on the die, so they are left out, which leaves 36 bumps, 18 on each
-net. VDD is on the column at x = 49.48 um and the nets alternate by column, so
+die, with two columns on either side of the centre line. Its 14 columns lie at
+x = 9.464 + 50 k um (``k`` = 0 to 13) and its three rows at y = 25.87, 75.87
+and 125.87 um. The next columns and rows would not lie wholly on the die, so
+they are left out, which leaves 42 bumps, 21 on each
+net. VDD is on the column at x = 9.464 um and the nets alternate by column, so
 each M9 strip belongs to one net over the full height.
 
 The kit allows M9 no wider than 2 um, so a bump's 16 um pad is not drawn as
 one shape. The four M9 strips of its column span the pad's width, 16.0 um
 from edge to edge, and the pad joins all four. Each bump therefore feeds
 the grid at four points, one on each strip at the pad's centre row. The
+westmost column has three strips, since the grid generator leaves out the
+one that would start 1.5 um from the die's edge. The
 floorplan stage writes these points to ``bumps.txt`` beside the databases,
 and ``flow/lmx_fabric/bump_sources.py`` turns that file into the sources of
 the block's sign-off configuration.
@@ -912,7 +918,7 @@ becomes a limit at the virus power itself.
      - 11.2
 
 The top's share covers the pads, the M9 and M8 straps, the M7 straps and the
-vias onto the tiles' M6 straps. The tiles repeat every 81.072 um and each
+vias onto the tiles' M6 straps. The tiles repeat every 83.952 um and each
 rail's columns every 100 um, so every tile meets the bump array at its own
 offset. The floorplan is symmetric about its centre line to within 0.05 um,
 and the mirror swaps the rails, so VDD of tile ``7-k`` sees what VSS of tile

@@ -16,16 +16,16 @@ sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 name = "shift"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 
-# Power over the 2,000 virus cycles alone. Each of the 36 bumps feeds the
+# Power over the 2,000 virus cycles alone. Each of the 42 bumps feeds the
 # four 1.6 um M9 strips under its 16 um pad, at the pad's centre row. The
 # sources below are written by flow/lmx_fabric/bump_sources.py from the
 # bumps.txt that the grid step leaves beside the results. Columns alternate
-# VDD and VSS at a 50 um pitch, centred on the 648.96 x 151.74 um die.
+# VDD and VSS at a 50 um pitch, centred on the 668.928 x 151.74 um die.
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 56.68, 25.87], ["M9", 51.88, 25.87], ["M9", 47.08, 25.87], ["M9", 42.28, 25.87], ["M9", 56.68, 75.87], ["M9", 51.88, 75.87], ["M9", 47.08, 75.87], ["M9", 42.28, 75.87], ["M9", 56.68, 125.87], ["M9", 51.88, 125.87], ["M9", 47.08, 125.87], ["M9", 42.28, 125.87], ["M9", 156.68, 25.87], ["M9", 151.88, 25.87], ["M9", 147.08, 25.87], ["M9", 142.28, 25.87], ["M9", 156.68, 75.87], ["M9", 151.88, 75.87], ["M9", 147.08, 75.87], ["M9", 142.28, 75.87], ["M9", 156.68, 125.87], ["M9", 151.88, 125.87], ["M9", 147.08, 125.87], ["M9", 142.28, 125.87], ["M9", 256.68, 25.87], ["M9", 251.88, 25.87], ["M9", 247.08, 25.87], ["M9", 242.28, 25.87], ["M9", 256.68, 75.87], ["M9", 251.88, 75.87], ["M9", 247.08, 75.87], ["M9", 242.28, 75.87], ["M9", 256.68, 125.87], ["M9", 251.88, 125.87], ["M9", 247.08, 125.87], ["M9", 242.28, 125.87], ["M9", 356.68, 25.87], ["M9", 351.88, 25.87], ["M9", 347.08, 25.87], ["M9", 342.28, 25.87], ["M9", 356.68, 75.87], ["M9", 351.88, 75.87], ["M9", 347.08, 75.87], ["M9", 342.28, 75.87], ["M9", 356.68, 125.87], ["M9", 351.88, 125.87], ["M9", 347.08, 125.87], ["M9", 342.28, 125.87], ["M9", 456.68, 25.87], ["M9", 451.88, 25.87], ["M9", 447.08, 25.87], ["M9", 442.28, 25.87], ["M9", 456.68, 75.87], ["M9", 451.88, 75.87], ["M9", 447.08, 75.87], ["M9", 442.28, 75.87], ["M9", 456.68, 125.87], ["M9", 451.88, 125.87], ["M9", 447.08, 125.87], ["M9", 442.28, 125.87], ["M9", 556.68, 25.87], ["M9", 551.88, 25.87], ["M9", 547.08, 25.87], ["M9", 542.28, 25.87], ["M9", 556.68, 75.87], ["M9", 551.88, 75.87], ["M9", 547.08, 75.87], ["M9", 542.28, 75.87], ["M9", 556.68, 125.87], ["M9", 551.88, 125.87], ["M9", 547.08, 125.87], ["M9", 542.28, 125.87]]
-sources.VSS = [["M9", 106.68, 25.87], ["M9", 101.88, 25.87], ["M9", 97.08, 25.87], ["M9", 92.28, 25.87], ["M9", 106.68, 75.87], ["M9", 101.88, 75.87], ["M9", 97.08, 75.87], ["M9", 92.28, 75.87], ["M9", 106.68, 125.87], ["M9", 101.88, 125.87], ["M9", 97.08, 125.87], ["M9", 92.28, 125.87], ["M9", 206.68, 25.87], ["M9", 201.88, 25.87], ["M9", 197.08, 25.87], ["M9", 192.28, 25.87], ["M9", 206.68, 75.87], ["M9", 201.88, 75.87], ["M9", 197.08, 75.87], ["M9", 192.28, 75.87], ["M9", 206.68, 125.87], ["M9", 201.88, 125.87], ["M9", 197.08, 125.87], ["M9", 192.28, 125.87], ["M9", 306.68, 25.87], ["M9", 301.88, 25.87], ["M9", 297.08, 25.87], ["M9", 292.28, 25.87], ["M9", 306.68, 75.87], ["M9", 301.88, 75.87], ["M9", 297.08, 75.87], ["M9", 292.28, 75.87], ["M9", 306.68, 125.87], ["M9", 301.88, 125.87], ["M9", 297.08, 125.87], ["M9", 292.28, 125.87], ["M9", 406.68, 25.87], ["M9", 401.88, 25.87], ["M9", 397.08, 25.87], ["M9", 392.28, 25.87], ["M9", 406.68, 75.87], ["M9", 401.88, 75.87], ["M9", 397.08, 75.87], ["M9", 392.28, 75.87], ["M9", 406.68, 125.87], ["M9", 401.88, 125.87], ["M9", 397.08, 125.87], ["M9", 392.28, 125.87], ["M9", 506.68, 25.87], ["M9", 501.88, 25.87], ["M9", 497.08, 25.87], ["M9", 492.28, 25.87], ["M9", 506.68, 75.87], ["M9", 501.88, 75.87], ["M9", 497.08, 75.87], ["M9", 492.28, 75.87], ["M9", 506.68, 125.87], ["M9", 501.88, 125.87], ["M9", 497.08, 125.87], ["M9", 492.28, 125.87], ["M9", 606.68, 25.87], ["M9", 601.88, 25.87], ["M9", 597.08, 25.87], ["M9", 592.28, 25.87], ["M9", 606.68, 75.87], ["M9", 601.88, 75.87], ["M9", 597.08, 75.87], ["M9", 592.28, 75.87], ["M9", 606.68, 125.87], ["M9", 601.88, 125.87], ["M9", 597.08, 125.87], ["M9", 592.28, 125.87]]
+sources.VDD = [["M9", 16.664, 25.87], ["M9", 11.864, 25.87], ["M9", 7.064, 25.87], ["M9", 16.664, 75.87], ["M9", 11.864, 75.87], ["M9", 7.064, 75.87], ["M9", 16.664, 125.87], ["M9", 11.864, 125.87], ["M9", 7.064, 125.87], ["M9", 116.664, 25.87], ["M9", 111.864, 25.87], ["M9", 107.064, 25.87], ["M9", 102.264, 25.87], ["M9", 116.664, 75.87], ["M9", 111.864, 75.87], ["M9", 107.064, 75.87], ["M9", 102.264, 75.87], ["M9", 116.664, 125.87], ["M9", 111.864, 125.87], ["M9", 107.064, 125.87], ["M9", 102.264, 125.87], ["M9", 216.664, 25.87], ["M9", 211.864, 25.87], ["M9", 207.064, 25.87], ["M9", 202.264, 25.87], ["M9", 216.664, 75.87], ["M9", 211.864, 75.87], ["M9", 207.064, 75.87], ["M9", 202.264, 75.87], ["M9", 216.664, 125.87], ["M9", 211.864, 125.87], ["M9", 207.064, 125.87], ["M9", 202.264, 125.87], ["M9", 316.664, 25.87], ["M9", 311.864, 25.87], ["M9", 307.064, 25.87], ["M9", 302.264, 25.87], ["M9", 316.664, 75.87], ["M9", 311.864, 75.87], ["M9", 307.064, 75.87], ["M9", 302.264, 75.87], ["M9", 316.664, 125.87], ["M9", 311.864, 125.87], ["M9", 307.064, 125.87], ["M9", 302.264, 125.87], ["M9", 416.664, 25.87], ["M9", 411.864, 25.87], ["M9", 407.064, 25.87], ["M9", 402.264, 25.87], ["M9", 416.664, 75.87], ["M9", 411.864, 75.87], ["M9", 407.064, 75.87], ["M9", 402.264, 75.87], ["M9", 416.664, 125.87], ["M9", 411.864, 125.87], ["M9", 407.064, 125.87], ["M9", 402.264, 125.87], ["M9", 511.864, 25.87], ["M9", 507.064, 25.87], ["M9", 502.264, 25.87], ["M9", 511.864, 75.87], ["M9", 507.064, 75.87], ["M9", 502.264, 75.87], ["M9", 511.864, 125.87], ["M9", 507.064, 125.87], ["M9", 502.264, 125.87], ["M9", 616.664, 25.87], ["M9", 611.864, 25.87], ["M9", 607.064, 25.87], ["M9", 602.264, 25.87], ["M9", 616.664, 75.87], ["M9", 611.864, 75.87], ["M9", 607.064, 75.87], ["M9", 602.264, 75.87], ["M9", 616.664, 125.87], ["M9", 611.864, 125.87], ["M9", 607.064, 125.87], ["M9", 602.264, 125.87]]
+sources.VSS = [["M9", 66.664, 25.87], ["M9", 61.864, 25.87], ["M9", 57.064, 25.87], ["M9", 52.264, 25.87], ["M9", 66.664, 75.87], ["M9", 61.864, 75.87], ["M9", 57.064, 75.87], ["M9", 52.264, 75.87], ["M9", 66.664, 125.87], ["M9", 61.864, 125.87], ["M9", 57.064, 125.87], ["M9", 52.264, 125.87], ["M9", 166.664, 25.87], ["M9", 161.864, 25.87], ["M9", 157.064, 25.87], ["M9", 152.264, 25.87], ["M9", 166.664, 75.87], ["M9", 161.864, 75.87], ["M9", 157.064, 75.87], ["M9", 152.264, 75.87], ["M9", 166.664, 125.87], ["M9", 161.864, 125.87], ["M9", 157.064, 125.87], ["M9", 152.264, 125.87], ["M9", 266.664, 25.87], ["M9", 261.864, 25.87], ["M9", 257.064, 25.87], ["M9", 252.264, 25.87], ["M9", 266.664, 75.87], ["M9", 261.864, 75.87], ["M9", 257.064, 75.87], ["M9", 252.264, 75.87], ["M9", 266.664, 125.87], ["M9", 261.864, 125.87], ["M9", 257.064, 125.87], ["M9", 252.264, 125.87], ["M9", 366.664, 25.87], ["M9", 361.864, 25.87], ["M9", 357.064, 25.87], ["M9", 352.264, 25.87], ["M9", 366.664, 75.87], ["M9", 361.864, 75.87], ["M9", 357.064, 75.87], ["M9", 352.264, 75.87], ["M9", 366.664, 125.87], ["M9", 361.864, 125.87], ["M9", 357.064, 125.87], ["M9", 352.264, 125.87], ["M9", 466.664, 25.87], ["M9", 461.864, 25.87], ["M9", 457.064, 25.87], ["M9", 452.264, 25.87], ["M9", 466.664, 75.87], ["M9", 461.864, 75.87], ["M9", 457.064, 75.87], ["M9", 452.264, 75.87], ["M9", 466.664, 125.87], ["M9", 461.864, 125.87], ["M9", 457.064, 125.87], ["M9", 452.264, 125.87], ["M9", 566.664, 25.87], ["M9", 561.864, 25.87], ["M9", 557.064, 25.87], ["M9", 552.264, 25.87], ["M9", 566.664, 75.87], ["M9", 561.864, 75.87], ["M9", 557.064, 75.87], ["M9", 552.264, 75.87], ["M9", 566.664, 125.87], ["M9", 561.864, 125.87], ["M9", 557.064, 125.87], ["M9", 552.264, 125.87], ["M9", 666.664, 25.87], ["M9", 661.864, 25.87], ["M9", 657.064, 25.87], ["M9", 652.264, 25.87], ["M9", 666.664, 75.87], ["M9", 661.864, 75.87], ["M9", 657.064, 75.87], ["M9", 652.264, 75.87], ["M9", 666.664, 125.87], ["M9", 661.864, 125.87], ["M9", 657.064, 125.87], ["M9", 652.264, 125.87]]
 
 # Hardened tile
 [[macro]]

@@ -7,6 +7,12 @@ FLOW_VARIANT ?= base
 RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(FLOW_VARIANT)
 FLOORPLAN := $(BUILD)/floorplan_$(FLOW_VARIANT)
 SPINE ?= 48
+
+# Channels of 7.9 um widen the die to 67 band periods, 668.928 um, which
+# holds 14 bump columns instead of 12. Each end tile then has a column of
+# each rail above it; with 12, tile 7 was 60 um from the nearest VDD column
+# and tile 0 as far from VSS, and they dropped the most.
+CHANNEL ?= 7.9
 CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \
@@ -36,7 +42,7 @@ $(TILE_VIEWS)/lmx_tile.lef: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	done
 
 $(FLOORPLAN)/floorplan.mk: flow/lmx_fabric/floorplan.py $(TILE_VIEWS)/lmx_tile.lef
-	python3 flow/lmx_fabric/floorplan.py --tile-lef $(TILE_VIEWS)/lmx_tile.lef --spine $(SPINE) --out $(FLOORPLAN)
+	python3 flow/lmx_fabric/floorplan.py --tile-lef $(TILE_VIEWS)/lmx_tile.lef --spine $(SPINE) --channel $(CHANNEL) --out $(FLOORPLAN)
 
 synth: $(FLOORPLAN)/floorplan.mk
 	$(ORFS) synth
