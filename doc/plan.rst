@@ -793,10 +793,15 @@ branches to the tiles slow, and on the routed block the tiles' registers were
 clocked about 180 ps before the top's. The flow therefore estimates clock
 wires as M5 (19 ohm/um) while the tree is built, and then puts a chain of
 BUFx24 cells (about 25.7 ps each at SS) in front of each tile's clock pin, so
-that pin plus insertion delay meets the mean arrival at the top's registers.
-The target carries 80 ps more, which is how much faster the routed tile
-branches and slower the routed register tree came out than the estimate on
-the first routed block.
+that pin plus insertion delay meets the mean arrival at the top's registers
+in the estimate that repair sees. On the first routed block the routed tile
+branches came out faster and the routed register tree slower than this
+estimate, by 84 ps together. A target that allowed for that put the tiles
+80 ps late in the estimate, and hold repair then met 7,176 misses at the
+tiles' inputs. The global route step therefore routes the block once before
+its own route, measures the arrivals again on the global route's parasitics
+and extends the chains where a tile is early
+(``flow/lmx_fabric/tile_clock_balance.tcl``).
 
 The schedule table's 256 entries each gate the clock of their 7 flops with
 an ICG. The builder's buffers under these gates (about 900) overflowed global
