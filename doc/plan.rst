@@ -453,7 +453,7 @@ The shares are set by distance. A stage-side block pin lies directly under its
 tile pin, across the 28 um spine, so the top needs one buffer and about 30 um
 of wire. A memory-side block pin lies over its tile pin, across the 4 um north
 row. A valid pin lies at the middle of its edge and fans out to all eight
-tiles, up to about 300 um away, so its share is twice that of the data. The
+tiles, up to about 336 um away, so its share is twice that of the data. The
 controls leave top registers in the spine and reach all eight tiles, and the
 tile registers them right at its south edge, so most of the cycle goes to the
 top. The reset reaches every valid register and clock gate, and the scan enable
@@ -686,31 +686,31 @@ every net. At ``MIDDLE_COUNT`` = 4 the estimate from the netlist is:
      - Nets in the spine
      - Nets in the north row
    * - 0-1
-     - 81.3
+     - 82.6
      - 535
      - 32
    * - 1-2
-     - 162.4
+     - 166.5
      - 569
      - 32
    * - 2-3
-     - 243.4
+     - 250.5
      - 519
      - 32
    * - 3-4
-     - 324.5
-     - 474
+     - 334.4
+     - 477
      - 32
    * - 4-5
-     - 405.6
+     - 418.4
      - 519
      - 32
    * - 5-6
-     - 486.6
+     - 502.3
      - 563
      - 32
    * - 6-7
-     - 567.7
+     - 586.3
      - 515
      - 32
 
@@ -886,8 +886,8 @@ The kit allows M9 no wider than 2 um, so a bump's 16 um pad is not drawn as
 one shape. The four M9 strips of its column span the pad's width, 16.0 um
 from edge to edge, and the pad joins all four. Each bump therefore feeds
 the grid at four points, one on each strip at the pad's centre row. The
-westmost column has three strips, since the grid generator leaves out the
-one that would start 1.5 um from the die's edge. The
+pad itself, the bump's landing above M9, is not drawn, so the four feed
+points stand for it in the IR analysis. The
 floorplan stage writes these points to ``bumps.txt`` beside the databases,
 and ``flow/lmx_fabric/bump_sources.py`` turns that file into the sources of
 the block's sign-off configuration.

@@ -24,7 +24,7 @@ sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 16.664, 25.87], ["M9", 11.864, 25.87], ["M9", 7.064, 25.87], ["M9", 16.664, 75.87], ["M9", 11.864, 75.87], ["M9", 7.064, 75.87], ["M9", 16.664, 125.87], ["M9", 11.864, 125.87], ["M9", 7.064, 125.87], ["M9", 116.664, 25.87], ["M9", 111.864, 25.87], ["M9", 107.064, 25.87], ["M9", 102.264, 25.87], ["M9", 116.664, 75.87], ["M9", 111.864, 75.87], ["M9", 107.064, 75.87], ["M9", 102.264, 75.87], ["M9", 116.664, 125.87], ["M9", 111.864, 125.87], ["M9", 107.064, 125.87], ["M9", 102.264, 125.87], ["M9", 216.664, 25.87], ["M9", 211.864, 25.87], ["M9", 207.064, 25.87], ["M9", 202.264, 25.87], ["M9", 216.664, 75.87], ["M9", 211.864, 75.87], ["M9", 207.064, 75.87], ["M9", 202.264, 75.87], ["M9", 216.664, 125.87], ["M9", 211.864, 125.87], ["M9", 207.064, 125.87], ["M9", 202.264, 125.87], ["M9", 316.664, 25.87], ["M9", 311.864, 25.87], ["M9", 307.064, 25.87], ["M9", 302.264, 25.87], ["M9", 316.664, 75.87], ["M9", 311.864, 75.87], ["M9", 307.064, 75.87], ["M9", 302.264, 75.87], ["M9", 316.664, 125.87], ["M9", 311.864, 125.87], ["M9", 307.064, 125.87], ["M9", 302.264, 125.87], ["M9", 416.664, 25.87], ["M9", 411.864, 25.87], ["M9", 407.064, 25.87], ["M9", 402.264, 25.87], ["M9", 416.664, 75.87], ["M9", 411.864, 75.87], ["M9", 407.064, 75.87], ["M9", 402.264, 75.87], ["M9", 416.664, 125.87], ["M9", 411.864, 125.87], ["M9", 407.064, 125.87], ["M9", 402.264, 125.87], ["M9", 511.864, 25.87], ["M9", 507.064, 25.87], ["M9", 502.264, 25.87], ["M9", 511.864, 75.87], ["M9", 507.064, 75.87], ["M9", 502.264, 75.87], ["M9", 511.864, 125.87], ["M9", 507.064, 125.87], ["M9", 502.264, 125.87], ["M9", 616.664, 25.87], ["M9", 611.864, 25.87], ["M9", 607.064, 25.87], ["M9", 602.264, 25.87], ["M9", 616.664, 75.87], ["M9", 611.864, 75.87], ["M9", 607.064, 75.87], ["M9", 602.264, 75.87], ["M9", 616.664, 125.87], ["M9", 611.864, 125.87], ["M9", 607.064, 125.87], ["M9", 602.264, 125.87]]
+sources.VDD = [["M9", 16.664, 25.87], ["M9", 11.864, 25.87], ["M9", 7.064, 25.87], ["M9", 2.264, 25.87], ["M9", 16.664, 75.87], ["M9", 11.864, 75.87], ["M9", 7.064, 75.87], ["M9", 2.264, 75.87], ["M9", 16.664, 125.87], ["M9", 11.864, 125.87], ["M9", 7.064, 125.87], ["M9", 2.264, 125.87], ["M9", 116.664, 25.87], ["M9", 111.864, 25.87], ["M9", 107.064, 25.87], ["M9", 102.264, 25.87], ["M9", 116.664, 75.87], ["M9", 111.864, 75.87], ["M9", 107.064, 75.87], ["M9", 102.264, 75.87], ["M9", 116.664, 125.87], ["M9", 111.864, 125.87], ["M9", 107.064, 125.87], ["M9", 102.264, 125.87], ["M9", 216.664, 25.87], ["M9", 211.864, 25.87], ["M9", 207.064, 25.87], ["M9", 202.264, 25.87], ["M9", 216.664, 75.87], ["M9", 211.864, 75.87], ["M9", 207.064, 75.87], ["M9", 202.264, 75.87], ["M9", 216.664, 125.87], ["M9", 211.864, 125.87], ["M9", 207.064, 125.87], ["M9", 202.264, 125.87], ["M9", 316.664, 25.87], ["M9", 311.864, 25.87], ["M9", 307.064, 25.87], ["M9", 302.264, 25.87], ["M9", 316.664, 75.87], ["M9", 311.864, 75.87], ["M9", 307.064, 75.87], ["M9", 302.264, 75.87], ["M9", 316.664, 125.87], ["M9", 311.864, 125.87], ["M9", 307.064, 125.87], ["M9", 302.264, 125.87], ["M9", 416.664, 25.87], ["M9", 411.864, 25.87], ["M9", 407.064, 25.87], ["M9", 402.264, 25.87], ["M9", 416.664, 75.87], ["M9", 411.864, 75.87], ["M9", 407.064, 75.87], ["M9", 402.264, 75.87], ["M9", 416.664, 125.87], ["M9", 411.864, 125.87], ["M9", 407.064, 125.87], ["M9", 402.264, 125.87], ["M9", 516.664, 25.87], ["M9", 511.864, 25.87], ["M9", 507.064, 25.87], ["M9", 502.264, 25.87], ["M9", 516.664, 75.87], ["M9", 511.864, 75.87], ["M9", 507.064, 75.87], ["M9", 502.264, 75.87], ["M9", 516.664, 125.87], ["M9", 511.864, 125.87], ["M9", 507.064, 125.87], ["M9", 502.264, 125.87], ["M9", 616.664, 25.87], ["M9", 611.864, 25.87], ["M9", 607.064, 25.87], ["M9", 602.264, 25.87], ["M9", 616.664, 75.87], ["M9", 611.864, 75.87], ["M9", 607.064, 75.87], ["M9", 602.264, 75.87], ["M9", 616.664, 125.87], ["M9", 611.864, 125.87], ["M9", 607.064, 125.87], ["M9", 602.264, 125.87]]
 sources.VSS = [["M9", 66.664, 25.87], ["M9", 61.864, 25.87], ["M9", 57.064, 25.87], ["M9", 52.264, 25.87], ["M9", 66.664, 75.87], ["M9", 61.864, 75.87], ["M9", 57.064, 75.87], ["M9", 52.264, 75.87], ["M9", 66.664, 125.87], ["M9", 61.864, 125.87], ["M9", 57.064, 125.87], ["M9", 52.264, 125.87], ["M9", 166.664, 25.87], ["M9", 161.864, 25.87], ["M9", 157.064, 25.87], ["M9", 152.264, 25.87], ["M9", 166.664, 75.87], ["M9", 161.864, 75.87], ["M9", 157.064, 75.87], ["M9", 152.264, 75.87], ["M9", 166.664, 125.87], ["M9", 161.864, 125.87], ["M9", 157.064, 125.87], ["M9", 152.264, 125.87], ["M9", 266.664, 25.87], ["M9", 261.864, 25.87], ["M9", 257.064, 25.87], ["M9", 252.264, 25.87], ["M9", 266.664, 75.87], ["M9", 261.864, 75.87], ["M9", 257.064, 75.87], ["M9", 252.264, 75.87], ["M9", 266.664, 125.87], ["M9", 261.864, 125.87], ["M9", 257.064, 125.87], ["M9", 252.264, 125.87], ["M9", 366.664, 25.87], ["M9", 361.864, 25.87], ["M9", 357.064, 25.87], ["M9", 352.264, 25.87], ["M9", 366.664, 75.87], ["M9", 361.864, 75.87], ["M9", 357.064, 75.87], ["M9", 352.264, 75.87], ["M9", 366.664, 125.87], ["M9", 361.864, 125.87], ["M9", 357.064, 125.87], ["M9", 352.264, 125.87], ["M9", 466.664, 25.87], ["M9", 461.864, 25.87], ["M9", 457.064, 25.87], ["M9", 452.264, 25.87], ["M9", 466.664, 75.87], ["M9", 461.864, 75.87], ["M9", 457.064, 75.87], ["M9", 452.264, 75.87], ["M9", 466.664, 125.87], ["M9", 461.864, 125.87], ["M9", 457.064, 125.87], ["M9", 452.264, 125.87], ["M9", 566.664, 25.87], ["M9", 561.864, 25.87], ["M9", 557.064, 25.87], ["M9", 552.264, 25.87], ["M9", 566.664, 75.87], ["M9", 561.864, 75.87], ["M9", 557.064, 75.87], ["M9", 552.264, 75.87], ["M9", 566.664, 125.87], ["M9", 561.864, 125.87], ["M9", 557.064, 125.87], ["M9", 552.264, 125.87], ["M9", 666.664, 25.87], ["M9", 661.864, 25.87], ["M9", 657.064, 25.87], ["M9", 652.264, 25.87], ["M9", 666.664, 75.87], ["M9", 661.864, 75.87], ["M9", 657.064, 75.87], ["M9", 652.264, 75.87], ["M9", 666.664, 125.87], ["M9", 661.864, 125.87], ["M9", 657.064, 125.87], ["M9", 652.264, 125.87]]
 
 # Hardened tile

@@ -5,33 +5,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# List the feed points of each bump: one on each M9 strip under its pad, at
-# the pad's centre row. A pad joins every strip below it, so each is fed.
-set half [expr {$::lmx_bump_pad / 2.0}]
+# List the feed points of each bump: one on each of the four M9 strips under
+# its pad (flow/lmx_fabric/pdn.tcl), at the pad's centre row. A pad joins
+# every strip below it, so each is fed. Edges are compared in database
+# units, since in microns 9.464 - 8.0 lands above a strip edge at 1.464.
+set half [expr {round($::lmx_bump_pad / 2.0 * $dbu)}]
 set pad_list [open $::env(RESULTS_DIR)/bumps.txt w]
 foreach bump $::lmx_bumps {
   lassign $bump net_name x y
+  set centre [expr {round($x * $dbu)}]
   set strips 0
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m9} {
         continue
       }
-      set left [expr {[$box xMin] / double($dbu)}]
-      set right [expr {[$box xMax] / double($dbu)}]
-      if {$left < $x - $half || $right > $x + $half} {
+      if {[$box xMin] < $centre - $half || [$box xMax] > $centre + $half} {
         continue
       }
-      puts $pad_list "$net_name M9 [format %.3f [expr {($left + $right) / 2}]] $y"
+      puts $pad_list "$net_name M9 [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] $y"
       incr strips
     }
   }
-  if {$strips == 0} {
-    error "grid: no M9 strip of $net_name under the bump at ($x $y)"
+  if {$strips != 4} {
+    error "grid: $strips M9 strips of $net_name under the bump at ($x $y), where 4 are drawn"
   }
 }
 close $pad_list
-puts "grid: [llength $::lmx_bumps] bumps on M9 strips, feed points in bumps.txt"
+puts "grid: [llength $::lmx_bumps] bumps on four M9 strips each, feed points in bumps.txt"
 
 # Check that the tiles and taps reach the grid; other cells are not placed yet
 foreach net_name {VDD VSS} {

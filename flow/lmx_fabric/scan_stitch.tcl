@@ -454,5 +454,5 @@ set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "scan_stitch: core chains from %d to %d flops, the longest %.1f%% above the shortest" \
   $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
 if {$longest > 1.1 * $shortest} {
-  utl::warn FLW 942 "scan_stitch: core chains differ by more than 10%"
+  utl::error FLW 942 "scan_stitch: core chains differ by more than 10%"
 }
