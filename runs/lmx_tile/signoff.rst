@@ -1,6 +1,63 @@
 Tile sign-off run
 =================
 
+Run of commit ``331a707``
+-------------------------
+
+The tile was built again from the committed files (``make -f
+$FLOW_HOME/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk NUM_CORES=8
+finish``, 99 minutes, 79 of them in detailed routing, 7 iterations to 0
+violations, 0 global route overflow). Two changes went in: the M5 straps are
+centred and the M6 pitch reaches the north edge of the core (the rows there
+had no strap above them in the run below), and repair keeps 10 ps of setup
+margin. ``signoff run signoff/lmx_tile.toml -j 4 --record`` took 22 minutes
+and ended:
+
+::
+
+   OPEN  ir           1 of 2 items passed, 870 s
+           fail drop/VSS: 0.80314 % (at most 0.8), 5.62 mV at clkbuf_3_0__f_clk (22.14, 19.44)
+   SIGNOFF OPEN lmx_tile (not signed off): 25 passed; open: ir; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
+
+Every other check passed, and ``runs/signoff.csv`` now holds the tile's row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``30212e0``
+     - Commit ``331a707``
+   * - Setup slack, func at SS
+     - +7.1 ps
+     - +8.2 ps
+   * - Hold slack at FF
+     - +8.2 ps
+     - +5.5 ps
+   * - Clock latency and skew at SS
+     - 243 ps, 61.5 ps
+     - 242 ps, 51.1 ps
+   * - Power over the virus window
+     - 43 mW
+     - 42.9 mW
+   * - Worst VSS drop at that power
+     - 0.90%, in the rows north of the last M6 pair
+     - 0.803%, at a clock buffer between M5 pairs
+   * - Cells placed, utilization
+     - 30,248, 63.0%
+     - 30,191, 62.9%
+   * - DRC, LVS, electrical
+     - 0, passed, fail (scan_out buffers)
+     - 0, passed, passed
+
+The drop now peaks in the interior, at a BUFx24 of the clock tree, 2.7 um
+from the nearest M5 pair, so the flow now runs M5 at a 4.32 um pitch. That
+tile is being built as variant ``v3`` and is not yet signed off. The block
+uses the tile of this run.
+
+Run of commit ``30212e0``
+-------------------------
+
 ``signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile`` on the
 routed tile of commit ``30212e0`` (``routing.rst``) took 25 minutes and ended
 ``SIGNOFF FAIL lmx_tile (not signed off): 25 passed; failed: electrical,
