@@ -57,3 +57,20 @@ repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
 # Legalise
 detailed_placement
 check_placement -verbose
+
+# Balance the tiles again on global-route parasitics. On run c35a the routed
+# tile branches came out faster and the routed register tree slower than the
+# placement estimate above. Route once without the tree's non-default rules,
+# as the global route step will, and extend the delay chains where a tile is
+# early. Done in this step, since edits after a global route in the global
+# route step leave its parasitics inconsistent (EST-0104).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+balance_tile_clocks cts_global_route
+detailed_placement
+check_placement -verbose

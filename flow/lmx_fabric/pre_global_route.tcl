@@ -12,13 +12,3 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_global_route: cleared the non-default rule of $cleared nets"
 
-# Balance the tiles again on global-route parasitics. On run c35a the routed
-# tile branches came out faster and the routed register tree slower than the
-# placement estimate of the tree step, so the tiles' registers were clocked
-# early. Route once, extend the tiles' delay chains where they are early,
-# and leave the step's own route to include the new buffers.
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-source flow/lmx_fabric/tile_clock_balance.tcl
-balance_tile_clocks pre_global_route
-detailed_placement
