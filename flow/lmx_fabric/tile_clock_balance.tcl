@@ -5,7 +5,8 @@
 # mean of the view's clock tree paths), and the target is the mean clock
 # arrival at the top's own registers. The delay is a chain of BUFx24 cells
 # (about 25.7 ps each at SS) in front of the pin, and a later call adds to
-# the chain where its parasitics show the tile early. The flow sources this
+# the chain where its parasitics show the tile early. Nets and cells get
+# different names, since a netlist cannot hold a wire and a cell of one name. The flow sources this
 # inside a proc, so the procedure is global.
 proc ::balance_tile_clocks {stage} {
   set view [open [lindex $::env(ADDITIONAL_LIBS) 0]]
@@ -59,7 +60,7 @@ proc ::balance_tile_clocks {stage} {
     for {set index $first} {$index < $first + $stages} {incr index} {
       set buffer [odb::dbInst_create $block $delay_master "tile_clock_delay_${name}_$index"]
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "tile_clock_delay_${name}_$index"]
+      set net [odb::dbNet_create $block "tile_clock_${name}_$index"]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
       $buffer setLocation [expr {$x + [$box xMin] + 3000 * ($index % 4)}] [expr {$y - 3000 - 600 * ($index / 4)}]
