@@ -4,10 +4,12 @@ Design review
 The plan was reviewed against the statement of work alone before design work,
 by reading concrete cases through it. A second reading of the plan added cases
 S1 and S2, and the tile contract added R11 when the error-flag chain was
-specified. Each row gives the failing case, its severity, the fix that the
-specification now carries, and the test or run that shows it. A row is open
-until that test or run exists in this repository and passes. The bench runs
-named below passed in signoff's bench check at commit ``802f043``.
+specified. A reading of the block's changes in its first routed pass (wider
+channels, tile clock delay chains, the top's scan bands and the M9 strips)
+added cases T1 to T5. Each row gives the failing case, its severity, the fix
+that the specification now carries, and the test or run that shows it. A row
+is open until that test or run exists in this repository and passes. The bench
+runs named below passed in signoff's bench check at commit ``802f043``.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +35,11 @@ named below passed in signoff's bench check at commit ``802f043``.
        abstracts, overflow by layer. With a 36 um spine the cut between
        tiles 3 and 4 carries 1,454 placed nets against 1,354 usable tracks, and
        global route overflows by 13,290 (``runs/lmx_fabric/placement.rst``).
-       At 48.06 um the placed block routes globally with no overflow; after
-       the clock tree, 605 to 1,685 overflow remain over the schedule table
-       (``runs/lmx_fabric/routing.rst``), and the valid fan-outs miss setup
-       by up to 115 ps
+       At 48.06 um the routed block has no global route overflow and no
+       router violation (``runs/lmx_fabric/signoff.rst``). With the tile
+       clocks balanced against the top's registers, the valid fan-outs
+       still miss setup by 115 ps at sign-off, since the routed wire to a
+       tile 336 um away takes about 250 ps of the 200 ps planned
      - open
    * - R2
      - A frame for fabric 1 reaches fabric 1 at hop 0 and is executed again
@@ -102,9 +105,9 @@ named below passed in signoff's bench check at commit ``802f043``.
        650 flops, passed). The block's stitch (``flow/lmx_fabric/scan_stitch.tcl``)
        gives core chains of 5,590 and 5,591 flops and a ring chain of 76.
        ``make scan-shift`` shifted through all 8 tile chains and all 9 block
-       chains of placed netlists at their expected lengths; not yet run on
-       the routed netlists
-     - open
+       chains of the routed netlists at their expected lengths
+       (``runs/checks.rst``)
+     - passed
    * - R9
      - A checkerboard bump array puts VDD and VSS pads in one column, so an M9
        strap under the column shorts them.
@@ -114,7 +117,8 @@ named below passed in signoff's bench check at commit ``802f043``.
      - pdngen on the bare block floorplan with ``check_power_grid`` and a
        check that no VDD strap touches a VSS strap (``flow/lmx_fabric/bumps.tcl``,
        clean in every block floorplan run); flat IR at the virus power for
-       tiles 0 to 3 (not yet run)
+       every tile instance fails (``runs/checks.rst``), since the top's
+       grid drops about three times its share
      - open
    * - R10
      - With valid-gated lanes and only requested memories answering, at most
@@ -161,4 +165,49 @@ named below passed in signoff's bench check at commit ``802f043``.
      - Nodes never start frames. A collect operation returns PENDING or the
        final status and read data, and closes the access.
      - bench run ``test=ring``
+     - passed
+   * - T1
+     - The tile delay chains set the mean of the tiles' registers to the mean
+       of the top's. The tile's own clock tree paths span 205 to 269 ps, the
+       chain step is 25.7 ps, and the top's registers spread too, so the
+       flat skew over the core domain can exceed 100 ps with the means equal.
+     - Serious
+     - None yet. A finer trim stage and a target at the centre of the
+       domain's window rather than its mean are the candidates.
+     - ``scripts/flat_timing.sh``: 117.3 ps at SS, 103.4 ps at FF, the
+       spread now inside the top (``runs/checks.rst``)
+     - open
+   * - T2
+     - The chains are sized at SS. From SS to FF the tile's insertion delay
+       and the top's tree shrink by different factors (0.65 and 0.61 in the
+       flat run), so at FF the tiles are clocked late, and data inputs with
+       a 0 ps minimum delay lose hold.
+     - Moderate
+     - None yet. Size the chains against both corners.
+     - block sign-off: hold -3.4 ps at FF on 33 inputs of tile 7
+     - open
+   * - T3
+     - The grid step compared strip edges in microns, where 9.464 - 8.0 lands
+       above 1.464, and dropped the outer strip of two VDD bumps, so the IR
+       analysis fed those bumps at three points.
+     - Moderate
+     - Edges are compared in database units, and the step stops unless
+       every bump has its four strips.
+     - the grid step on the block floorplan (168 feed points); seen to stop
+       with a 10 um pad
+     - passed
+   * - T4
+     - The bump pad is not drawn. The four feed points per bump stand for a
+       16 um pad that joins the M9 strips, which the layout does not hold.
+     - Moderate
+     - None yet. A pad on the kit's Pad layer with its vias to the strips
+       would put it in the layout.
+     - not run
+     - open
+   * - T5
+     - The block's stitch only warned when its core chains differed by more
+       than 10%.
+     - Minor
+     - The stitch stops with an error.
+     - the block's placement step (chains of 5,590 and 5,591 flops)
      - passed

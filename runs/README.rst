@@ -165,6 +165,66 @@ the stage did not reach that figure.
      - 0 router violations
      - \-
 
+   * - ``lmx_tile``, spread straps and 10 ps setup margin
+     - ``331a707``
+     - GDS, ``signoff`` in full
+     - +8.2 (signoff, SS)
+     - 0
+     - +5.5 (signoff, FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - 4,521
+
+   * - ``lmx_fabric`` ``k4``, tree step alone with tile delay chains
+     - ``7ff3acd``
+     - clock tree, on the placement of ``c35a``
+     - -33.8 (before repair)
+     - -234
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``r1``, chains aimed 80 ps late
+     - ``f523294``
+     - clock tree, stopped
+     - +0.0
+     - 0
+     - -49.2 (7,176 misses before repair)
+     - \-
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``r2``, chains aimed at the estimate
+     - ``f523294``
+     - global route, stopped
+     - -97.0 (global route)
+     - -2,487
+     - +10.0 (flow)
+     - 0
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``r3``, top nets buffered to 100 ps after the tree
+     - ``f523294``
+     - clock tree, dropped
+     - -60.7
+     - -1,109
+     - +10.0 (flow)
+     - \-
+     - \-
+     - +1.8% buffers
+
+   * - ``lmx_fabric`` ``base``, balanced tiles, 7.92 um channels, M9 strips
+     - ``f748879``
+     - GDS, ``signoff`` in full
+     - -115.4 (signoff, SS)
+     - -6,360 (223 endpoints)
+     - -3.4 (signoff, FF)
+     - 0
+     - 0 router violations
+     - TOPAREA
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -175,5 +235,6 @@ Records:
 - ``lmx_tile/routing.rst``: the tile's route to GDS.
 - ``lmx_fabric/routing.rst``: the block's spine, clock tree and congestion
   runs.
+- ``lmx_fabric/clock_balance.rst``: the block's tile clock balance trials.
 - ``lmx_tile/signoff.rst`` and ``lmx_fabric/signoff.rst``: the sign-off runs.
 - ``checks.rst``: the project's own checks on the routed design.

@@ -1,6 +1,110 @@
 Block sign-off run
 ==================
 
+Run of commit ``f748879``
+-------------------------
+
+The block was built again from the committed files (``make -f
+flow/lmx_fabric/Makefile CORES=10 finish``) on the tile of commit
+``331a707``, with the clock balance of ``clock_balance.rst``, the 7.92 um
+channels (die 668.928 x 151.74 um, 14 bump columns), the M9 strips and the
+top's scan bands between each chain's last tile and ``scan_out``. The first
+attempt stopped in the global route step with ``EST-0104`` (inconsistent
+parasitics), because the tile pins were balanced again after a global route
+inside that step. The balance moved to the end of the tree step (commit
+``f748879``, same flow otherwise), and the run went on from the tree.
+
+.. image:: routed.png
+   :width: 100%
+
+The tree step placed 21 delay stages on the tile pins and the global-route
+balance one more (tile 0). Global routing ended with no overflow (967,687 um)
+and detailed routing took 28 iterations in 47 minutes (22,911 violations
+after the first, 324 after the fifth, 0 at the end). The flow's setup slack
+was -112.8 ps at global route (145 endpoints, all valid inputs) and hold
++10.0 ps after repair.
+
+Netlist names
+~~~~~~~~~~~~~
+
+``signoff``'s netlist checks stopped at once on this database, because the
+delay chains named each net after its cell:
+
+::
+
+   ERROR: Cannot add cell `\tile_clock_delay_u_tile_0_0' because a signal
+   with the same name was already created
+
+The balance now names the nets ``tile_clock_<tile>_<stage>``. The 22 nets
+of this run were renamed the same way in ``6_1_fill.odb`` (``dbNet
+rename``), and the final report stage and the GDS merge were run again, so
+the database matches what the committed flow writes. No cell or wire moved.
+
+Results
+~~~~~~~
+
+``signoff run signoff/lmx_fabric.toml -j 10 --record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run ``c35a``
+     - This run
+   * - equiv, rtl
+     - fail (four tile scan inputs rewired)
+     - pass
+   * - setup at SS, func
+     - -205.3 ps, 2,366 endpoints
+     - -115.4 ps, 223 endpoints (``st_req_valid[2]`` to ``u_tile_0``)
+   * - hold at FF
+     - -0.8 ps (-14.5 at SS)
+     - -3.4 ps, 33 endpoints (``st_req_data[504]`` to ``u_tile_7``)
+   * - output hold, pulse width
+     - -5.2 ps, -15.0 ps
+     - pass
+   * - slew at SS
+     - 379 clock pins, worst 437 ps
+     - 243 data pins, worst 391 ps (``place18751/Y``)
+   * - capacitance
+     - pass
+     - 1 pin, 93.5 fF against 92.16 (``place18761/Y``)
+   * - ``scan_out[8]`` port buffer
+     - missing
+     - pass
+   * - power at the virus
+     - 98.7 mW (tiles at their whole-run 9.42 mW)
+     - 369 mW (tiles at 42.9 mW)
+   * - IR drop, VDD and VSS
+     - 2.29%, 2.15%
+     - 4.68%, 4.53% against 1.6%
+   * - DRC
+     - fail (``M9.W.5``, bump pads and straps over 2 um)
+     - pass (215 of 1,072 windows drawn)
+   * - LVS, routing, crossings, bench, gatesim, coverage, mutants, power
+     - pass
+     - pass
+
+The remaining setup misses are all valid inputs. With the clocks balanced,
+the input's 380 ps (stage side) or 470 ps (memory side) and the tile's own
+share leave the top about 200 ps from the block pin to the farthest tile,
+336 um away, and the routed fan-outs take about 250 ps. The slew misses sit
+on the top's select and valid nets, which leave placement buffers with up to
+90 fF over the spine. Global-route parasitics put them inside 320 ps, the
+extracted ones do not. The hold misses are data inputs into tile 7: the
+delay chains were sized at SS, and at FF the tile's insertion delay shrinks
+a little less than the top's tree, so the tiles come out late.
+
+The IR drop now counts the tiles at their virus power. At 369 mW over
+0.1015 mm2 (3.6 W/mm2) the top's grid drops 32.8 mV on VDD at ``u_tile_6``
+and 31.7 mV on VSS at ``u_tile_3``, about three times its 1.6% share. The
+change from 12 to 14 columns and from one 4 um strap to four 1.6 um strips
+per column cut the drop per milliwatt by about 45% (2.29% at 98.7 mW before,
+4.68% at 369 mW now), far from enough.
+
+Run ``c35a``
+------------
+
 ``signoff run signoff/lmx_fabric.toml -j 10 --out build/signoff/lmx_fabric``
 ran on the routed block of run ``c35a`` (``routing.rst``, commit ``0cda6df``),
 with the tile's views and GDS from the tile run of commit ``30212e0``. When

@@ -12,75 +12,83 @@ is the ASAP7 kit.
 
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
-*Routed `lmx_fabric`, 648.96 x 151.74 um: the eight tiles in one row, the
-spine's routing below them (block run `c35a`, commit `0cda6df`, on the tile
-of commit `30212e0`).*
+*Routed `lmx_fabric`, 668.928 x 151.74 um: the eight tiles in one row, the
+spine's routing below them (block of commit `f748879` on the tile of commit
+`331a707`).*
 
-The design is **not signed off**. Both levels have been routed to GDS from
-the committed flow and run through `signoff` in full; the figures below name
-the run and commit that made them. The tile passed 25 of `signoff`'s checks
-(setup, hold, DRC, LVS, equivalence, bench and coverage among them) and fails
-on its scan output buffers, since fixed in the flow, and on VSS drop at the
-virus power. The block passed 17 checks, among them routing, LVS, crossings,
-bench, mutants and power, and fails setup at the valid fan-outs, clock slew
-in the schedule table, equivalence at four tile scan inputs, M9 width in DRC
-and IR drop; its timing audit checks (clocks, sdc, constrained, exceptions)
-had not ended when this page was written. What is
-open stands in `signoff/pending`, and the list below the table gives the
-main items.
+The design is **not signed off**. Both levels were rebuilt from the committed
+flow to GDS and run through `signoff` in full, and the figures below name the
+run that made them. The tile passed 25 of `signoff`'s checks and is open on
+one item alone, its VSS drop of 0.803% against its 0.8% share. The block
+passes equivalence, LVS, routing, crossings, bench, gatesim, coverage,
+mutants and power, and fails setup at the valid fan-outs (-115 ps), hold by
+3.4 ps at FF, slew on the top's select and valid nets, and IR drop, which
+at the virus power is about three times the top's share. RTL freeze has not
+been declared, since the valid fan-out still calls for a change of plan.
+What is open stands in `signoff/pending`, and the list below the table gives
+the main items.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run at `30212e0` |
+| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run at `331a707` |
 | Request latency | at most 5 cycles | 5 | same |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | same |
-| Tile setup at SS, 941 ps | slack at least 0 | +7.1 ps (func), +9.05 ns (shift) | `signoff` tile run at `30212e0` |
-| Tile hold at FF | slack at least 0 | +8.2 ps | same |
-| Tile clock skew | at most 100 ps | 61.5 ps, latency 243 ps at SS | same |
+| Tile setup at SS, 941 ps | slack at least 0 | +8.2 ps (func), +9.05 ns (shift) | `signoff` tile run at `331a707` |
+| Tile hold at FF | slack at least 0 | +5.5 ps | same |
+| Tile clock skew | at most 100 ps | 51.1 ps, latency 242 ps at SS | same |
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
-| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VSS 0.90%, VDD under 0.8% at 43 mW | `signoff --only power,ir` on the same layout, virus window |
-| Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4), 30,248 placed | same |
-| Tile utilization | 52% at the start | 52.0% at the floorplan, 63.0% routed | same |
-| SLVT share | at most 28% | 0.45% flat (1,245 of 277,682 cells) | `check_block.py` on `c35a` |
-| M7 bands free of block metal | one third of the tracks | 65 bands, 33.3% of the tracks, no metal in them | same |
-| Block global route | no overflow | 0 after 30 iterations | block run `c35a`, commit `0cda6df` (placement of run `d35`) |
-| Block detailed route, DRC, LVS | clean | 0 router violations, LVS passed; DRC fails M9.W.5 at the bump pads and M9 straps | `signoff` block run on `c35a` |
-| Block setup at SS | slack at least 0 | -205.3 ps, 2,366 endpoints (valid fan-outs) | `signoff` block run on `c35a` |
-| Block hold at FF | slack at least 0 | -0.8 ps (-14.5 at SS) | same |
-| Skew across the core domain, flat | at most 100 ps | 259 ps at SS, 139 ps at FF | `scripts/flat_timing.sh` on `c35a` and the tile of `30212e0` |
-| Block IR drop, top's share | at most 1.6% | VDD 2.29%, VSS 2.15% (tiles at 9.42 mW each) | `signoff` block run on `c35a` |
-| Block outline | about 5:1 | 648.96 x 151.74 um (4.28:1) | block runs since `e9feef0` |
-| Channels between tiles | at most 10 um | 5.04 um | same |
-| Scan chains | 8 core chains within 10%, ring chain alone | 5,590 to 5,591 flops, ring chain 76; shift passes through all 9 on the routed netlist | `make scan-shift` on `c35a` |
+| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VSS 0.803%, VDD under 0.8%, at 42.9 mW | same |
+| Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4), 30,191 placed | same |
+| Tile utilization | 52% at the start | 52.0% at the floorplan, 62.9% routed | same |
+| SLVT share | at most 28% | 0.53% flat (1,479 of 278,995 cells) | `check_block.py` on the block of `f748879` |
+| M7 bands free of block metal | one third of the tracks | 67 bands, 33.3% of the tracks, no metal in them | same |
+| Block global route | no overflow | 0 | block of `f748879` |
+| Block detailed route, DRC, LVS | clean | 0 router violations, 0 DRC in the 215 windows drawn, LVS passed | `signoff` block run on `f748879` |
+| Block setup at SS | slack at least 0 | -115.4 ps, 223 endpoints (valid fan-outs) | same |
+| Block hold at FF | slack at least 0 | -3.4 ps, 33 endpoints (data inputs of tile 7) | same |
+| Skew across the core domain, flat | at most 100 ps | 117.3 ps at SS, 103.4 ps at FF | `scripts/flat_timing.sh` on the block of `f748879` |
+| Flat timing | slack at least 0 | setup -248.2 ps at SS, hold -9.0 ps at FF | same |
+| Block IR drop, top's share | at most 1.6% | VDD 4.68%, VSS 4.53% at 369 mW | `signoff` block run on `f748879` |
+| Flat IR per tile instance | at most 2.4% at the virus power | see `runs/checks.rst` | `scripts/flat_ir.py` on both runs |
+| Block outline | about 5:1 | 668.928 x 151.74 um (4.41:1) | block of `f748879` |
+| Channels between tiles | at most 10 um | 7.92 um | same |
+| Scan chains | 8 core chains within 10%, ring chain alone | 5,590 to 5,591 flops, ring chain 76; shift passes through all 9 on the routed netlist | `make scan-shift` on the block of `f748879` |
 | Virus toggle share | at least 80% of datapath flops each cycle | 73.3% over all ranks in the worst cycle; request ranks 4 and 5 at 40% | `make toggle-share` at `6156e49` |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20; block 29 of 30 and 16 of 20 | `signoff` tile run at `30212e0`; `runs/mutants.rst` |
-| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block 99.2% and 98.3% | `signoff` tile run at `30212e0`; block at `9d51c60` |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20; block passed | `signoff` runs above |
+| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block passed | same |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
 
 ## Open items
 
-- The block's setup misses come from the valid inputs at the middle of each
-  edge, which fan out to all eight tiles up to 300 um away within 200 ps
-  (`mem_rsp_valid` and `st_req_valid`). No repair has closed them; they need
-  a change of plan for the valid fan-out.
-- The top's clock tree meets the tile pins without allowing for the tiles'
-  own insertion delay, so the table's flops are clocked 260 ps after the
-  tiles' at SS, and the table's entry clocks break the slew limit since
-  their buffers were bypassed to clear global routing
-  (`runs/lmx_fabric/signoff.rst`, `runs/checks.rst`).
-- The block's IR drop exceeds its share at the north row's corners, and the
-  block's power check still counts each tile at its whole-run average rather
-  than its 43 mW at the virus. Flat IR per tile instance has not been run.
-- The tile's VSS drop (0.90% against 0.8%) is worst in the rows north of
-  its last M6 strap pair, which only M5 feeds.
-- The block's M9 bump pads and straps are wider than the deck's 2 um
-  maximum for M9.
+- Valid fan-out. The block's setup misses all start at a valid input in the
+  middle of an edge and end at a tile up to 336 um away. With the clocks
+  balanced, the top has about 200 ps for that wire and the routed fan-outs
+  take about 250 ps. This needs repeaters placed and routed on the upper
+  layers for these 48 nets, or a change of plan for the valid budget, and
+  RTL freeze waits for it.
+- Slew on the top's select and valid nets (243 pins over 320 ps at SS), and
+  one driver 1.3 fF over its capacitance limit. Repair at global route saw
+  them inside the limits. An ECO repair on the routed block with the
+  extracted parasitics is the next step. Flat timing shows its worst path
+  on one such net, 133 ps worse than the block's own timing of it.
+- Hold by 3.4 ps at FF on data inputs of tile 7, and 9.0 ps flat. The tile
+  clock delay chains are sized at SS, and at FF the tiles come out late.
+- Skew across the core domain is 117 ps at SS, inside the top itself (table
+  flops at 584 ps, error counters at 701 ps).
+- IR drop. At the virus power the block draws 369 mW over 0.1015 mm2, and
+  the top's grid drops about three times its share. Fourteen bump columns
+  and M9 strips cut the drop per milliwatt by 45%. The grid needs more
+  metal on M8 and M9 and a check of where the rest of the drop lies.
+  The bump pads themselves are not drawn; four feed points per bump stand
+  for each.
+- The tile's VSS drop is 0.003 points over its share, at a clock buffer. A
+  denser M5 pitch is in the flow and not yet signed off.
 - The virus reaches 80% in no more than request ranks 1 and 2, because
   complementing a byte leaves its parity unchanged, valid stays high, and only
   16 of the 32 memory request ports can be valid in a slot.
-- The aspect ratio is 4.28, short of about 5:1, because the spine needs 48 um
+- The aspect ratio is 4.41, short of about 5:1, because the spine needs 48 um
   for its routing.
 - RTL freeze has not been declared.
 
