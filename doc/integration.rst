@@ -78,3 +78,23 @@ the next cycle. Its request is then sampled by the fabric in the slot that
 ``st_slot`` named. A stage may leave ``st_req_valid`` low in any slot. A valid
 request in a slot where the stage has no schedule entry is dropped and counted
 in ``UNSCHEDULED_REQUESTS``.
+
+Power and routing over the block
+--------------------------------
+
+The block takes its supplies from the chip's bump array at a 50 um pitch,
+centred on the block. Its M9 carries four 1.6 um strips under each of 14
+bump columns, at x = 9.464 + 50 k um from the block's west edge, VDD on the
+first column and the nets alternating by column. The bump rows lie at
+y = 25.87, 75.87 and 125.87 um. Each bump's 16 um pad must land on the four
+strips of its column, since the block's abstract draws no pad. M8 and M9
+carry power only.
+
+One third of the M7 tracks, in 67 bands of 3.328 um every 9.984 um across
+the block's full height, hold no metal of the block. The abstract
+(``lmx_fabric.lef`` from ``make -f flow/lmx_fabric/Makefile views``) leaves
+them open, so the chip can route through them.
+
+Under the virus load the block draws about 369 mW (42.9 mW in each tile),
+which you need for the chip's own grid analysis. The block's own drop at
+that power is not yet within its share.
