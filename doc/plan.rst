@@ -964,7 +964,11 @@ is listed here with the reason that it holds.
        ``scan_enable`` itself does not change. The tester moves these ports
        only in the shift mode, where they are timed in one 10 ns cycle. Ten
        core cycles keep the implementation flow from buffering 600 um chains
-       for a path that never carries data at 941 ps.
+       for a path that never carries data at 941 ps. The proof that no
+       ``scan_in`` value reaches a register in ``func`` is ``signoff``'s
+       equivalence of the routed block with its RTL and its synthesised
+       netlist, both run with ``scan_enable`` held at 0 (passed on the block
+       of commit ``f748879``). ``scan_out`` carries no functional data.
    * - ``set_max_delay`` of ten core periods from ``scan_enable``
      - implementation flow only
      - The flow leaves ``scan_enable`` free so that repair sees the shift

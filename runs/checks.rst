@@ -107,7 +107,27 @@ traced further in this run.
 Flat IR
 -------
 
-Written when the block's run ends.
+``python3 scripts/flat_ir.py`` read both ``signoff`` runs over the virus
+window: the block at 369 mW fed at its 84 feed points on each rail, and the
+tile at 42.9 mW, whose own worst drop (0.666% on VDD, 0.803% on VSS) it adds
+to the top's drop at each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top's drop at the tiles (%)
+     - Sum, worst instance (%)
+   * - VDD
+     - 2.90 to 4.68
+     - 5.35 (``u_tile_6``)
+   * - VSS
+     - 2.67 to 4.53
+     - 5.33 (``u_tile_3``)
+
+Every instance fails on both rails against 2.4% at the virus power, and the
+worst is 6.68% at 1.25 times the virus power against 3%. The top's grid
+carries about three times its share.
 
 Hand-off views
 --------------

@@ -43,7 +43,31 @@ the database matches what the committed flow writes. No cell or wire moved.
 Results
 ~~~~~~~
 
-``signoff run signoff/lmx_fabric.toml -j 10 --record``:
+``signoff run signoff/lmx_fabric.toml -j 10 --record`` ran every check for
+the first time to its end, in 63 minutes (the timing audits behind clocks,
+sdc, constrained and exceptions took 62 of them), and wrote the block's
+figures to ``runs/signoff.csv``. It ended:
+
+::
+
+   SIGNOFF FAIL lmx_fabric (not signed off): 21 passed; failed: equiv, rtl, drc, slack,
+   clocks, electrical, record; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+equiv, rtl, drc and record failed only on pending rows that nothing failed
+under any more (the tile scan inputs, the M9 width, the missing record),
+which are now removed. The checks that failed on the design:
+
+::
+
+   fail setup/func/SS: -0.11535 ns (at least 0), st_req_valid[2] to u_tile_0/st_req_valid[2]; 223 of 17852 endpoints miss
+   fail hold/func/FF: -0.003361 ns (at least 0), st_req_data[504] to u_tile_7/st_req_data[56]; 33 of 17849 endpoints miss
+   fail port_skew/func/SS/clk: 0.050894 ns (at most 0.04705), u_error_counters.gen_memory[6].u_memory_parity.count[1]$_SDFFE_PP0P_/CLK at 0.699, mean 0.6481
+   fail slew/func/TT: 145.45 ps (at most 60), u_schedule_table.gen_slot[15].gen_stage[5].memory[1]$_DFF_P_/CLK; 822 of 3965 pins over
+   fail slew/func/SS: 243 pins over; worst place18751/Y 0.3909 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst place18761/Y 93.5 fF (at most 92.16)
+   fail drop/VDD: 4.681 % (at most 1.6), 32.8 mV at u_tile_6 (544.32, 97.884)
+   fail drop/VSS: 4.5279 % (at most 1.6), 31.7 mV at u_tile_3 (292.464, 100.18)
+
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +118,10 @@ on the top's select and valid nets, which leave placement buffers with up to
 extracted ones do not. The hold misses are data inputs into tile 7: the
 delay chains were sized at SS, and at FF the tile's insertion delay shrinks
 a little less than the top's tree, so the tiles come out late.
+
+The table's gated flops now have 145 ps of clock slew at TT against the
+clock limit of 60 ps, since each upsized gate drives its 7 flops over up to
+200 um with no buffer, so a buffer under each gate is needed after all.
 
 The IR drop now counts the tiles at their virus power. At 369 mW over
 0.1015 mm2 (3.6 W/mm2) the top's grid drops 32.8 mV on VDD at ``u_tile_6``

@@ -48,16 +48,18 @@ the main items.
 | Block detailed route, DRC, LVS | clean | 0 router violations, 0 DRC in the 215 windows drawn, LVS passed | `signoff` block run on `f748879` |
 | Block setup at SS | slack at least 0 | -115.4 ps, 223 endpoints (valid fan-outs) | same |
 | Block hold at FF | slack at least 0 | -3.4 ps, 33 endpoints (data inputs of tile 7) | same |
+| Block port register skew | at most 47 ps about the mean | 50.9 ps at SS (5 of 28 error counters) | same |
+| Block clock slew at TT | at most 60 ps | 145 ps on the table's gated flops (822 of 3,965 pins) | same |
 | Skew across the core domain, flat | at most 100 ps | 117.3 ps at SS, 103.4 ps at FF | `scripts/flat_timing.sh` on the block of `f748879` |
 | Flat timing | slack at least 0 | setup -248.2 ps at SS, hold -9.0 ps at FF | same |
 | Block IR drop, top's share | at most 1.6% | VDD 4.68%, VSS 4.53% at 369 mW | `signoff` block run on `f748879` |
-| Flat IR per tile instance | at most 2.4% at the virus power | see `runs/checks.rst` | `scripts/flat_ir.py` on both runs |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 5.35% (6.68% at 1.25 times), VDD at `u_tile_6`; every instance fails on both rails | `scripts/flat_ir.py` on both runs |
 | Block outline | about 5:1 | 668.928 x 151.74 um (4.41:1) | block of `f748879` |
 | Channels between tiles | at most 10 um | 7.92 um | same |
 | Scan chains | 8 core chains within 10%, ring chain alone | 5,590 to 5,591 flops, ring chain 76; shift passes through all 9 on the routed netlist | `make scan-shift` on the block of `f748879` |
 | Virus toggle share | at least 80% of datapath flops each cycle | 73.3% over all ranks in the worst cycle; request ranks 4 and 5 at 40% | `make toggle-share` at `6156e49` |
-| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20; block passed | `signoff` runs above |
-| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block passed | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30 and 20 of 20; block 30 of 30 and 19 of 20 | `signoff` runs above |
+| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block 99.2% and 98.3% | same |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
 
 ## Open items
@@ -76,7 +78,10 @@ the main items.
 - Hold by 3.4 ps at FF on data inputs of tile 7, and 9.0 ps flat. The tile
   clock delay chains are sized at SS, and at FF the tiles come out late.
 - Skew across the core domain is 117 ps at SS, inside the top itself (table
-  flops at 584 ps, error counters at 701 ps).
+  flops at 584 ps, error counters at 701 ps), and five error-counter port
+  registers lie 51 ps from the mean, against 47 ps. The table's clock gates,
+  upsized and unbuffered, give their flops 145 ps of clock slew at TT against
+  60 ps, so they need a buffer under each gate after all.
 - IR drop. At the virus power the block draws 369 mW over 0.1015 mm2, and
   the top's grid drops about three times its share. Fourteen bump columns
   and M9 strips cut the drop per milliwatt by 45%. The grid needs more
