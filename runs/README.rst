@@ -175,6 +175,16 @@ the stage did not reach that figure.
      - 0 router violations, 0 DRC
      - 4,521
 
+   * - ``lmx_tile`` ``v3``, M5 at 4.32 um, four threads
+     - ``d2e5530``
+     - GDS, ``signoff`` in full
+     - +4.1 (signoff, SS)
+     - 0
+     - +6.8 (signoff, FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - \-
+
    * - ``lmx_fabric`` ``k4``, tree step alone with tile delay chains
      - ``7ff3acd``
      - clock tree, on the placement of ``c35a``
@@ -223,7 +233,7 @@ the stage did not reach that figure.
      - -3.4 (signoff, FF)
      - 0
      - 0 router violations
-     - TOPAREA
+     - 4,833 (top)
 
 Records:
 

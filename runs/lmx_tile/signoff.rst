@@ -51,9 +51,52 @@ Every other check passed, and ``runs/signoff.csv`` now holds the tile's row.
      - 0, passed, passed
 
 The drop now peaks in the interior, at a BUFx24 of the clock tree, 2.7 um
-from the nearest M5 pair, so the flow now runs M5 at a 4.32 um pitch. That
-tile is being built as variant ``v3`` and is not yet signed off. The block
-uses the tile of this run.
+from the nearest M5 pair, so the flow now runs M5 at a 4.32 um pitch
+(commit ``d2e5530``). The block uses the tile of this run.
+
+Variant ``v3``, M5 at 4.32 um
+-----------------------------
+
+The tile was built with the M5 pitch of commit ``d2e5530`` as variant
+``v3`` on four threads (detailed routing 7 iterations to 0 violations), and
+``signoff`` ran on it with the configuration copied to
+``build/try/tile_v3`` with the variant's paths (``--out
+build/signoff/tile_v3``, not recorded). The drop fell well inside the share,
+and every check passed but one:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 142 s
+           fail slew/func/FF: 13 pins over; worst _37278_/A2 0.3249 ns (at most 0.32)
+   SIGNOFF FAIL lmx_tile (not signed off): 25 passed; failed: ir, electrical
+
+The ir check failed only on the pending row of the base tile, under which
+nothing failed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``331a707``
+     - Variant ``v3``
+   * - VDD, VSS drop at the virus power
+     - under 0.8%, 0.803%
+     - 0.544%, 0.517%
+   * - Setup at SS, hold at FF
+     - +8.2 ps, +5.5 ps
+     - +4.1 ps, +6.8 ps
+   * - Clock skew at SS
+     - 51.1 ps
+     - 56.3 ps
+   * - Cells placed, utilization
+     - 30,191, 62.9%
+     - 30,427, 63.4%
+   * - Slew at FF
+     - pass
+     - 13 pins up to 4.9 ps over 320 ps
+
+The slew misses are 13 inputs of one fanout at FF. They call for a slew
+repair on the routed variant before it replaces the tile under the block.
 
 Run of commit ``30212e0``
 -------------------------

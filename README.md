@@ -88,8 +88,11 @@ the main items.
   metal on M8 and M9 and a check of where the rest of the drop lies.
   The bump pads themselves are not drawn; four feed points per bump stand
   for each.
-- The tile's VSS drop is 0.003 points over its share, at a clock buffer. A
-  denser M5 pitch is in the flow and not yet signed off.
+- The tile's VSS drop is 0.003 points over its share, at a clock buffer.
+  With M5 at 4.32 um (variant `v3`, the committed flow) the tile drops
+  0.544% and 0.517% and passes every check but slew at FF, where 13 pins are
+  up to 4.9 ps over 320 ps. It replaces the tile under the block once that
+  is repaired.
 - The virus reaches 80% in no more than request ranks 1 and 2, because
   complementing a byte leaves its parity unchanged, valid stays high, and only
   16 of the 32 memory request ports can be valid in a slot.
