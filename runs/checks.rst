@@ -144,3 +144,5 @@ Not run
 
 - The four-state reset check on the netlists.
 - The virus toggle share on the netlists' activity.
+- ``make signoff`` end to end from a clean checkout. Its steps ran one at a
+  time as recorded here and in the sign-off records.

@@ -99,6 +99,8 @@ the main items.
 - The aspect ratio is 4.41, short of about 5:1, because the spine needs 48 um
   for its routing.
 - RTL freeze has not been declared.
+- `make signoff` has not been run end to end from a clean checkout. Its
+  steps ran one at a time on the runs recorded in `runs/`.
 
 ## Building and testing
 
