@@ -22,8 +22,9 @@ run that made them. The tile passed 25 of `signoff`'s checks and is open on
 one item alone, its VSS drop of 0.803% against its 0.8% share. The block
 passes equivalence, LVS, routing, crossings, bench, gatesim, coverage,
 mutants and power, and fails setup at the valid fan-outs (-115 ps), hold by
-3.4 ps at FF, slew on the top's select and valid nets, and IR drop, which
-at the virus power is about three times the top's share. RTL freeze has not
+3.4 ps at FF, slew on the top's select and valid nets, the clock slew of the
+schedule table's gated flops, and IR drop, which at the virus power is about
+three times the top's share. RTL freeze has not
 been declared, since the valid fan-out still calls for a change of plan.
 What is open stands in `signoff/pending`, and the list below the table gives
 the main items.
@@ -86,8 +87,8 @@ the main items.
   the top's grid drops about three times its share. Fourteen bump columns
   and M9 strips cut the drop per milliwatt by 45%. The grid needs more
   metal on M8 and M9 and a check of where the rest of the drop lies.
-  The bump pads themselves are not drawn; four feed points per bump stand
-  for each.
+  The bump pads themselves are not drawn, and four feed points per bump
+  stand for each.
 - The tile's VSS drop is 0.003 points over its share, at a clock buffer.
   With M5 at 4.32 um (variant `v3`, the committed flow) the tile drops
   0.544% and 0.517% and passes every check but slew at FF, where 13 pins are
