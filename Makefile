@@ -3,10 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 TILE_CONFIG := flow/lmx_tile/config.mk
 TILE_RESULTS := build/lmx_tile/results/asap7/lmx_tile/base
+TILE_ECO := build/lmx_tile/results/asap7/lmx_tile/eco
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG)
 
 .PHONY: all test ci model reset-check tile-synth tile-floorplan tile-place tile-image \
-        check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
+        tile-finish tile-eco check-floorplan fabric-synth fabric-floorplan fabric-place fabric-grt \
         fabric-cuts signoff-function virus-activity toggle-share scan-shift signoff clean
 
 all: tile-place fabric-place
@@ -32,6 +33,24 @@ tile-floorplan:
 
 tile-place:
 	$(TILE_ORFS) place
+
+tile-finish:
+	$(TILE_ORFS) NUM_CORES=8 finish
+
+# Repair the routed tile and route the changes, then report and stream it
+# again. Four threads keep the run repeatable.
+tile-eco: $(TILE_ECO)/6_final.gds
+
+$(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/lmx_tile/eco.tcl flow/lmx_tile/lmx_tile.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=4 ECO_SOURCE=$(TILE_RESULTS) \
+	  RUN_SCRIPT=flow/lmx_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $@
+
+$(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_1_fill.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
+
+$(TILE_RESULTS)/6_final.odb:
+	$(TILE_ORFS) NUM_CORES=8 finish
 
 $(TILE_RESULTS)/3_place.odb.def: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) $(TILE_RESULTS)/3_place.odb.def

@@ -463,7 +463,11 @@ implementation flow and against the 10 ns shift clock. The error flags leave til
 chain to one register at the centre. The selects, enables, port delays, the
 reset and ``scan_in`` leave registers (the top's, or the previous tile's last
 scan flop), so their minimum delay is 20 ps, the least clock-to-output of a
-scan flop at FF. Every other minimum delay is 0 ps, which assumes no delay in
+scan flop at FF. The valids (``st_req_valid``, ``mem_rsp_valid``) have a
+minimum delay of 40 ps, which the top must provide with its own hold repair on
+the branches to the tiles next to the valid pin. A hold buffer inside the tile
+would slow the valid of every tile, the far ones included, where the top has no
+time to spare. Every other minimum delay is 0 ps, which assumes no delay in
 the top. With 0 ps on the controls, the tile's clock tree step added 11.9% of
 area in hold buffers, and they crowded the pin edges until global routing
 failed. In scan shift the clock is 10 ns and the same delays apply.
@@ -531,13 +535,22 @@ The hooks run at these points:
      - swaps the flops for scan flops (``flow/scripts/scan_swap.tcl``)
    * - Power grid
      - ``flow/lmx_tile/pdn.tcl``
-     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M6 pins
+     - M1 and M2 rails, M5 straps at 4.32 um and M6 straps at 5.36 um, M6 pins
    * - Global placement, at the end
      - ``flow/lmx_tile/place.tcl``
      - stitches the chains (``flow/scripts/scan_stitch.tcl``)
    * - Clock tree, at the end
      - ``flow/lmx_tile/cts.tcl``
      - reads the SDC again with the tree built, then repairs and legalises
+
+The routed tile then gets one ECO stage, ``flow/lmx_tile/eco.tcl``, which
+``make tile-eco`` runs on four threads. It reads the routed database with the
+flow's extraction at both corners, swaps the hold buffers on the valid paths
+for plain ones (the 40 ps minimum delay above makes them unnecessary), repairs
+slew, capacitance and hold, places only the new and resized cells, and routes
+their nets again. Its database, GDS and reports are in
+``build/lmx_tile/results/asap7/lmx_tile/eco/``, and the block and sign-off use
+that tile.
 
 The picture of the placed tile, with each rank in its own colour, is drawn
 from a DEF of the database::

@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-tile_results=build/lmx_tile/results/asap7/lmx_tile/base
+tile_results=build/lmx_tile/results/asap7/lmx_tile/eco
 block_results=build/lmx_fabric/results/asap7/lmx_fabric/base
 passed=0
 failed=0
@@ -28,7 +28,7 @@ step() {
 }
 
 # Build both levels to GDS and the block's hand-off views
-step tile_build make -f "${FLOW_HOME}/Makefile" DESIGN_CONFIG=flow/lmx_tile/config.mk NUM_CORES=8 finish
+step tile_build make tile-finish tile-eco
 step block_build make -f flow/lmx_fabric/Makefile finish views
 
 # Run signoff on each level, the tile first

@@ -32,7 +32,7 @@ sources.VSS = [["M9", 66.664, 25.87], ["M9", 61.864, 25.87], ["M9", 57.064, 25.8
 name = "lmx_tile"
 lef = "build/lmx_fabric/tile/lmx_tile.lef"
 lib = { slow = "build/lmx_fabric/tile/lmx_tile_SS.lib", typical = "build/lmx_fabric/tile/lmx_tile_TT.lib", fast = "build/lmx_fabric/tile/lmx_tile_FF.lib" }
-gds = "build/lmx_tile/results/asap7/lmx_tile/base/6_final.gds"
+gds = "build/lmx_tile/results/asap7/lmx_tile/eco/6_final.gds"
 model = ["rtl/lmx_tile.sv"]
 
 # Port drivers and loads of the chip top

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/lmx_tile/results/asap7/lmx_tile/base/1_2_yosys.v"
-odb = "build/lmx_tile/results/asap7/lmx_tile/base/6_final.odb"
-gds = "build/lmx_tile/results/asap7/lmx_tile/base/6_final.gds"
+odb = "build/lmx_tile/results/asap7/lmx_tile/eco/6_final.odb"
+gds = "build/lmx_tile/results/asap7/lmx_tile/eco/6_final.gds"
 
 # Power over the 2,000 virus cycles alone, not the configuration before them
 [power]
@@ -29,7 +29,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "st_req_valid*"
-input_ns = [0.0, 0.58]
+input_ns = [0.04, 0.58]
 
 [[timing.port]]
 name = "st_req_data*"
@@ -45,7 +45,7 @@ output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = "mem_rsp_valid*"
-input_ns = [0.0, 0.67]
+input_ns = [0.04, 0.67]
 
 [[timing.port]]
 name = "mem_rsp_data*"

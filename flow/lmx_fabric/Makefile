@@ -21,13 +21,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 .PHONY: tile-views synth floorplan place grt route finish views cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
-TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/base
+TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/eco
 TILE_STAGE ?= 6_final
 tile-views: $(TILE_VIEWS)/lmx_tile.lef
 
 # Build the tile up to the stage that the views come from
 $(TILE_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk finish
+	$(MAKE) --no-print-directory -f Makefile tile-eco
 
 $(TILE_RESULTS)/4_cts.odb:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_tile/config.mk cts

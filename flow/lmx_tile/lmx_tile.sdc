@@ -42,14 +42,20 @@ set outside [at_mean_arrival clk]
 # Stage side
 set_input_delay {*}$outside -max 480 [get_ports {st_req_data[*] st_req_parity[*]}]
 set_input_delay {*}$outside -max 580 [get_ports {st_req_valid[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {st_req_*}]
+set_input_delay {*}$outside -min 0 [get_ports {st_req_data[*] st_req_parity[*]}]
 set_output_delay {*}$outside -max 480 [get_ports {st_rsp_*}]
 set_output_delay {*}$outside -min 0 [get_ports {st_rsp_*}]
 
 # Memory side
 set_input_delay {*}$outside -max 530 [get_ports {mem_rsp_data[*] mem_rsp_parity[*]}]
 set_input_delay {*}$outside -max 670 [get_ports {mem_rsp_valid[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {mem_rsp_*}]
+set_input_delay {*}$outside -min 0 [get_ports {mem_rsp_data[*] mem_rsp_parity[*]}]
+
+# Valids arrive at least 40 ps after the mean at every corner. Each valid pin
+# of the block fans out to all eight tiles, and the top puts hold delay on
+# the branches to the tiles next to the pin. Inside the tile, the same delay
+# would slow the valid of every tile.
+set_input_delay {*}$outside -min 40 [get_ports {st_req_valid[*] mem_rsp_valid[*]}]
 set_output_delay {*}$outside -max 530 [get_ports {mem_req_*}]
 set_output_delay {*}$outside -min 0 [get_ports {mem_req_*}]
 
