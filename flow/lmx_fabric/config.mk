@@ -11,7 +11,7 @@ include flow/scripts/asap7.mk
 TILE_VIEWS ?= build/lmx_fabric/tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/lmx_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/lmx_tile_SS.lib
-export ADDITIONAL_GDS = build/lmx_tile/results/asap7/lmx_tile/base/6_final.gds
+export ADDITIONAL_GDS = build/lmx_tile/results/asap7/lmx_tile/eco/6_final.gds
 export SLOW_LIB_FILES += $(TILE_VIEWS)/lmx_tile_SS.lib
 export FAST_LIB_FILES += $(TILE_VIEWS)/lmx_tile_FF.lib
 
@@ -45,6 +45,15 @@ export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 # routability iteration, and the wirelength rose twentyfold.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair. Slew and capacitance keep 30% and 20% below the limits, since the
+# select and valid nets over the spine read within them on global-route
+# parasitics and up to 22% over them once extracted (run f748879). Hold keeps
+# 20 ps, because signoff read the tiles' inputs 13 ps worse at FF than the
+# flow's 10 ps margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
 # Clock tree
 export PRE_CTS_TCL = flow/lmx_fabric/pre_cts.tcl
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
@@ -56,6 +65,11 @@ export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 export TNS_END_PERCENT = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+
+# Put the nets with the least slack on the layers of least resistance. On
+# the tree step's database of run f748879 the flow's worst slack at global
+# route went from -112.8 to -54.4 ps (run ra).
+export ENABLE_RESISTANCE_AWARE = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -29,6 +29,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: bypassed $bypassed buffers under the table's entry clocks"
 
+# Drive each entry's flops from one buffer at their centre. The flops of an
+# entry spread over 60 to 90 um, and a gate alone gave their clock pins
+# 145 ps of slew at TT (run f748879), where 60 is the limit.
+set block [ord::get_db_block]
+set inserted 0
+foreach net [$block getNets] {
+  if {![string match {*entry_clk} [$net getName]]} {
+    continue
+  }
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "GCLK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -location $location -buffer_name entry_clock_buffer_${inserted}_ -net_name entry_clock_${inserted}_
+  incr inserted
+}
+puts "cts: put a buffer under $inserted table clock gates"
+
 # Estimate the changed nets again before repair
 estimate_parasitics -placement
 
@@ -52,7 +84,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 # Repair the worst setup paths only. A repair of every endpoint's total ran
 # for three hours at -121 ps on the first clock tree run without converging.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 1000 -verbose
-repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 
 # Legalise
 detailed_placement
@@ -69,7 +101,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-global_route -congestion_iterations 30 -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
 balance_tile_clocks cts_global_route
 detailed_placement
