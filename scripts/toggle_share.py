@@ -5,6 +5,11 @@
 # To see the check fail, rename one rank in a copy of the dump:
 #   sed 's/scope module g_egress\[/scope module g_outlet[/' build/activity/lmx_fabric_virus.vcd >/tmp/renamed.vcd
 #   python3 scripts/toggle_share.py /tmp/renamed.vcd
+# To see the share over all ranks fail, freeze every vector for one edge in a
+# copy of the dump:
+#   awk '/^#/ { t = substr($0, 2) + 0 } !(t > 21000000 && t <= 21000941 && /^b/)' \
+#     build/activity/lmx_fabric_virus.vcd >/tmp/frozen.vcd
+#   python3 scripts/toggle_share.py /tmp/frozen.vcd
 
 import argparse
 import array
@@ -226,6 +231,8 @@ def main():
     results = []
     all_flops = 0
     all_per_cycle = np.zeros(window, dtype=np.int64)
+    valid_flops = 0
+    valid_per_cycle = np.zeros(window, dtype=np.int64)
     for tile in range(package["TILE_COUNT"]):
         for rank, _, lanes, data_bits, parity_bits in ranks:
             members = [register for register in registers if register[0] == tile and register[1] == rank]
@@ -239,6 +246,8 @@ def main():
                 flops += width
                 if kind == "valid":
                     by_kind["valid"] += int(np.bitwise_count(changes).sum())
+                    valid_flops += width
+                    valid_per_cycle += np.bitwise_count(changes)
                 else:
                     low_mask = np.uint32((1 << low_bits) - 1)
                     by_kind["data"] += int(np.bitwise_count(changes & low_mask).sum())
@@ -285,8 +294,20 @@ def main():
               f"{average('data_pct'):>7.1f} {average('parity_pct'):>9.1f} {average('valid_pct'):>8.1f}  "
               f"{'pass' if passed else 'FAIL'}")
 
+    # Share of the block's data and parity flops in each cycle. The virus
+    # holds every valid at 1, so the valid flops are shown but not held.
+    lane_flops = all_flops - valid_flops
+    lane_per_cycle = all_per_cycle - valid_per_cycle
+    lane_share = 100.0 * lane_per_cycle / lane_flops
+    worst = int(np.argmin(lane_per_cycle))
+    all_passed = 100 * int(lane_per_cycle[worst]) >= arguments.target * lane_flops
+    print(f"{'data, parity':<15} {lane_flops:>6} {lane_share.mean():>7.1f} {lane_share.min():>7.1f} "
+          f"{' ' * 35}  {'pass' if all_passed else 'FAIL'}")
     all_share = 100.0 * all_per_cycle / all_flops
-    print(f"{'all ranks':<15} {all_flops:>6} {all_share.mean():>7.1f} {all_share.min():>7.1f}  (not held)")
+    print(f"{'with valid':<15} {all_flops:>6} {all_share.mean():>7.1f} {all_share.min():>7.1f}"
+          f"{' ' * 36}  (not held)")
+    print(f"\ntoggle_share: worst cycle over the data and parity flops is cycle {first + worst} of the file, "
+          f"edge at {rises[first - 1 + worst]} time units: {int(lane_per_cycle[worst])} of {lane_flops} flops toggle")
 
     # Report the held figure of each tile
     print()
@@ -306,9 +327,12 @@ def main():
         print(f"\ntoggle_share: {arguments.csv} written")
 
     print()
-    print(f"The figure held against the target is min %: in every tile, the share of the rank's flops "
-          f"(data, parity and valid) that toggle, in the cycle of the window where it is lowest, "
-          f"must be at least {arguments.target:.0f}%.")
+    print(f"Two figures are held against the target, both as min %, the share of flops that toggle in "
+          f"the cycle of the window where it is lowest. Over the data and parity flops of all ranks of the "
+          f"block together it must be at least {arguments.target:.0f}%, and so must the share of each "
+          f"rank's data, parity and valid flops in every tile.")
+    if not all_passed:
+        failed.append("data and parity over all ranks")
     if failed:
         print(f"TOGGLE SHARE FAIL: below {arguments.target:.0f}% in {', '.join(failed)}")
         return 1

@@ -92,9 +92,11 @@ module lmx_memory_pool
       logic send;
       send = 1'b0;
       result = '0;
+      // Answer with the complement of memory 0's last result on every port in the virus, so
+      // that a response lane whose route changes between slots still toggles all of its data bits
       if (virus) begin
         send = 1'b1;
-        result = ~mem_rsp_data[128*j +: 128];
+        result = ~mem_rsp_data[127:0];
       end else if (due_valid[j][next]) begin
         send = 1'b1;
         result = due_data[j][next];

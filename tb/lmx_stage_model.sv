@@ -75,9 +75,11 @@ module lmx_stage_model
       end
 
       // Build the payload, complemented every cycle in the virus. Every bit is random otherwise,
-      // so that each data bit reaches the parity checks as 0 and as 1.
+      // so that each data bit reaches the parity checks as 0 and as 1. In the virus every stage
+      // sends the complement of stage 0's last payload, because a lane whose route changes
+      // between slots then still toggles all of its data bits.
       if (virus) begin
-        payload = ~st_req_data[64*i +: 64];
+        payload = ~st_req_data[63:0];
       end else begin
         payload = {$urandom(), $urandom()};
       end
