@@ -28,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr bypassed
 }
 puts "cts: bypassed $bypassed buffers under the table's entry clocks"
+estimate_parasitics -placement
 
 # Drive each entry's flops from one buffer at their centre. The flops of an
 # entry spread over 60 to 90 um, and a gate alone gave their clock pins
