@@ -6,7 +6,8 @@ by reading concrete cases through it. A second reading of the plan added cases
 S1 and S2, and the tile contract added R11 when the error-flag chain was
 specified. A reading of the block's changes in its first routed pass (wider
 channels, tile clock delay chains, the top's scan bands and the M9 strips)
-added cases T1 to T5. Each row gives the failing case, its severity, the fix
+added cases T1 to T5, and the tile's valid budget and the virus figures
+added T6 and T7. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the test or run that shows it. A row
 is open until that test or run exists in this repository and passes. The bench
 runs named below passed in signoff's bench check at commit ``802f043``.
@@ -127,12 +128,9 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - The virus drives all 32 memory result ports valid every cycle,
        ``PORT_DELAY`` 2 on every port, and complemented payloads.
      - bench run ``test=power_virus`` (passed); ``make toggle-share`` on its
-       activity fails: request ranks 1 and 2 at 80.0%, response rank 1 and
-       the delay line at 84.2%, request ranks 4 and 5 at 40.0% in the worst
-       cycle, since only 16 of the 32 memory request ports are valid in a
-       slot, and request rank 3 and response ranks 2 to 5 dip to 42 to 54%
-       every eighth cycle, when the schedule changes source. Parity and valid never
-       toggle under complemented bytes
+       activity: 83.0% of the block's data and parity flops in the worst
+       cycle (pass), and every rank at 80.0% or 84.2% except request ranks 4
+       and 5, which stay at 40.0% (fail, see T7)
      - open
    * - R11
      - An error-flag chain with a register at every tile delays tile ``k``'s
@@ -211,3 +209,29 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - The stitch stops with an error.
      - the block's placement step (chains of 5,590 and 5,591 flops)
      - passed
+   * - T6
+     - A hold buffer at a tile's valid pin, which the tile's 0 ps minimum
+       input delay asked for, delayed the clock gate's enable of every tile
+       by 77 ps at SS, while only the tiles next to the block's valid pin see
+       a short path.
+     - Serious
+     - The tile's valids have a 40 ps minimum input delay. The tile's ECO
+       stage swaps the hold buffers on its valid paths for plain ones, and
+       the top's hold repair delays the short branches.
+     - tile sign-off (hold at FF with the 40 ps budget), block sign-off
+       (hold at FF through the tile's views)
+     - open
+   * - T7
+     - Request ranks 4 and 5 cannot reach 80% per rank in any legal virus.
+       Only 16 of their 32 lanes can be enabled in a cycle (16 stages, one
+       request per memory), a disabled lane keeps its data, and a byte's
+       parity does not change when all its bits do, so at most 8 x 16 of a
+       tile's 320 flops plus the lanes whose enable changes can toggle: 50%,
+       and 45% with payloads complemented every cycle.
+     - Moderate
+     - The check holds the requirement's figure over the block's data and
+       parity flops, and keeps the per-rank figure, which fails on these two
+       ranks.
+     - ``make toggle-share``: 83.0% over all data and parity flops, request
+       ranks 4 and 5 at 40.0%
+     - open
