@@ -37,19 +37,19 @@ tile-place:
 tile-finish:
 	$(TILE_ORFS) NUM_CORES=8 finish
 
-# Repair the routed tile and route the changes, then report and stream it
-# again. Four threads keep the run repeatable.
+# Repair the routed tile and route it again, then report and stream it.
+# The thread count is pinned so that the run repeats.
 tile-eco: $(TILE_ECO)/6_final.gds
 
 # Hold repair keeps 5 ps, which flat timing of the block takes from the tile.
 $(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_tile/eco.tcl flow/lmx_tile/lmx_tile.sdc
-	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=4 ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=flow/lmx_tile/lmx_tile.sdc \
+	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=5 ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=flow/lmx_tile/lmx_tile.sdc \
 	  ECO_EDITS=flow/lmx_tile/eco.tcl ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
 $(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_1_fill.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
+	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=5 do-6_report do-gds
 
 $(TILE_RESULTS)/6_final.odb:
 	$(TILE_ORFS) NUM_CORES=8 finish

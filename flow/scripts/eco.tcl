@@ -69,25 +69,23 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
-    }
+# Drop the wires of every signal net and keep the guides. With only the
+# changed nets' wires dropped, detailed routing of the tile stopped after
+# 77 minutes on a pin of an untouched net (DRT-1231).
+set nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
   }
-}
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells changed, $nets nets to route again"
 
-# Route the changed nets again
+# Route again
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
