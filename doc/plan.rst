@@ -874,14 +874,15 @@ Power grid
        vias to the tiles' M6 straps and via stacks to the M2 rails
    * - M8
      - horizontal
-     - 1.6
-     - 6.4, VDD and VSS 3.2 apart
+     - 2.0
+     - 6.0, VDD and VSS 3.0 apart (1.0 um spacing, the deck's least)
      - crosses M7 and M9
    * - M9
      - vertical
      - 1.6
-     - four strips 4.8 apart under each bump column, 100 for each net
-     - the bump pads land on them
+     - four strips 4.8 apart under each bump column, 100 for each net; six
+       strips of alternating nets 4.8 apart between each pair of columns
+     - the bump pads land on the strips under them
 
 Vias from M2 to M7 and from M7 to M8 use a cut pitch of 0.08 um, the vias
 from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um,
@@ -897,10 +898,12 @@ each M9 strip belongs to one net over the full height.
 
 The kit allows M9 no wider than 2 um, so a bump's 16 um pad is not drawn as
 one shape. The four M9 strips of its column span the pad's width, 16.0 um
-from edge to edge, and the pad joins all four. Each bump therefore feeds
-the grid at four points, one on each strip at the pad's centre row. The
-pad itself, the bump's landing above M9, is not drawn, so the four feed
-points stand for it in the IR analysis. The
+from edge to edge, and the pad joins all four over its whole height. Each
+bump therefore feeds the grid at 16 points, on each strip at four rows 4 um
+apart across the pad. With one point a strip at the centre row, the drop read
+about 0.55 points higher. The pad itself, the bump's landing above M9, is not
+drawn, so the feed points stand for it in the IR analysis. The strips between
+the columns do not lie under a pad and join the others through M8. The
 floorplan stage writes these points to ``bumps.txt`` beside the databases,
 and ``flow/lmx_fabric/bump_sources.py`` turns that file into the sources of
 the block's sign-off configuration.

@@ -5,10 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# List the feed points of each bump: one on each of the four M9 strips under
-# its pad (flow/lmx_fabric/pdn.tcl), at the pad's centre row. A pad joins
-# every strip below it, so each is fed. Edges are compared in database
-# units, since in microns 9.464 - 8.0 lands above a strip edge at 1.464.
+# List the feed points of each bump: four on each of the four M9 strips under
+# its pad (flow/lmx_fabric/pdn.tcl), at rows 4 um apart across the pad. The
+# pad lands on every strip below it over the pad's whole 16 um, so a single
+# point at the centre row would leave 8 um of each strip unfed. Edges are
+# compared in database units, since in microns 9.464 - 8.0 lands above a
+# strip edge at 1.464.
 set half [expr {round($::lmx_bump_pad / 2.0 * $dbu)}]
 set pad_list [open $::env(RESULTS_DIR)/bumps.txt w]
 foreach bump $::lmx_bumps {
@@ -23,7 +25,9 @@ foreach bump $::lmx_bumps {
       if {[$box xMin] < $centre - $half || [$box xMax] > $centre + $half} {
         continue
       }
-      puts $pad_list "$net_name M9 [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] $y"
+      foreach row {-6.0 -2.0 2.0 6.0} {
+        puts $pad_list "$net_name M9 [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] [format %.3f [expr {$y + $row}]]"
+      }
       incr strips
     }
   }
@@ -32,7 +36,7 @@ foreach bump $::lmx_bumps {
   }
 }
 close $pad_list
-puts "grid: [llength $::lmx_bumps] bumps on four M9 strips each, feed points in bumps.txt"
+puts "grid: [llength $::lmx_bumps] bumps on four M9 strips each, four feed points a strip in bumps.txt"
 
 # Check that the tiles and taps reach the grid; other cells are not placed yet
 foreach net_name {VDD VSS} {

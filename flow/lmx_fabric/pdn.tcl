@@ -24,8 +24,8 @@ set vss_offset [expr {$vdd_offset + 2 * $third}]
 add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_offset
 add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_offset
 
-# Cross with M8
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 0.8 -starts_with POWER
+# Cross with M8 at the widest strap and closest spacing that the deck allows
+add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -starts_with POWER
 
 # Run M9 under the bump columns, VDD and VSS alternating by column. The
 # deck allows M9 no wider than 2 um, so each column is a bundle of four
@@ -40,6 +40,19 @@ for {set strip 0} {$strip < $m9_strips} {incr strip} {
   set centre [expr {$first_column + ($strip - ($m9_strips - 1) / 2.0) * $m9_step}]
   add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
     -pitch [expr {2 * $::lmx_bump_pitch}] -offset $centre -starts_with POWER
+}
+
+# Fill the 34 um between column bundles with six strips of alternating nets,
+# at the same step, starting with the net of the column to the west. Each
+# column's own strips stay one net under its pad.
+set fill_count 6
+set fill_span [expr {($fill_count - 1) * $m9_step}]
+foreach {column net other} [list 0 VDD VSS $::lmx_bump_pitch VSS VDD] {
+  set start [expr {$first_column + $column + $::lmx_bump_pitch / 2.0 - $fill_span / 2.0}]
+  for {set strip 0} {$strip < $fill_count} {incr strip} {
+    add_pdn_stripe -grid block -layer M9 -nets [expr {$strip % 2 == 0 ? $net : $other}] -width $m9_width \
+      -pitch [expr {2 * $::lmx_bump_pitch}] -offset [expr {$start + $strip * $m9_step}]
+  }
 }
 
 # Via stacks. The cut pitches above M6 keep the kit's via spacing rules
