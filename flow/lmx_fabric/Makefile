@@ -74,8 +74,9 @@ $(RESULTS)/6_final.odb:
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl
-	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SETUP=1 ECO_HOLD_MARGIN=20 \
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/eco.tcl
+	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_EDITS=flow/lmx_fabric/eco.tcl \
+	  ECO_SETUP=1 ECO_HOLD_MARGIN=20 \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
