@@ -9,6 +9,15 @@ ring node, the configuration registers and the error counters. The behaviour at
 the block's ports is specified in the interface document; this plan gives the
 structure, the tile contract, the floorplan and the clocking.
 
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit ``7844df7``, declared with the
+block's second full pass. No report of that pass asks for an RTL change: the
+valid fan-out, which had called for a change of plan, is handled by the tile's
+valid budget, its ECO stage and the block's routing. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 Parameters
 ----------
 
@@ -610,9 +619,7 @@ before it.
    * - ``make -f flow/lmx_fabric/Makefile tile-views``
      - ``build/lmx_fabric/tile/``: the tile's abstract LEF and one Liberty
        view for each of SS, TT and FF, written in one session per corner from
-       the tile's database after its clock tree (``TILE_STAGE=4_cts``), since
-       an unbuffered tile clock puts about 900 ps of false insertion delay
-       into the views
+       the tile after its ECO stage (``build/lmx_tile/results/asap7/lmx_tile/eco/``)
    * - ``make -f flow/lmx_fabric/Makefile synth``
      - ``1_synth.odb``, with ``lmx_tile`` as a macro
    * - ``make -f flow/lmx_fabric/Makefile floorplan``
@@ -621,6 +628,11 @@ before it.
      - ``3_place.odb``
    * - ``make -f flow/lmx_fabric/Makefile grt``
      - ``5_1_grt.odb``, after the clock tree
+   * - ``make -f flow/lmx_fabric/Makefile finish``
+     - ``6_final.odb``, routed
+   * - ``make -f flow/lmx_fabric/Makefile views``
+     - ``build/lmx_fabric/views/``: the block's abstract, Liberty per
+       corner, netlist, SPEF and SDC
    * - ``make -f flow/lmx_fabric/Makefile cuts``
      - the cut table below, from the synthesized netlist
    * - ``make -f flow/lmx_fabric/Makefile cuts-placed``

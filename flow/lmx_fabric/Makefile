@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \
   TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb
 
-.PHONY: tile-views synth floorplan place grt route finish eco views cuts cuts-placed picture
+.PHONY: tile-views synth floorplan place grt route finish views cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/eco
@@ -62,35 +62,14 @@ route: grt
 finish: route
 	$(ORFS) finish
 
-# Repair the routed block with the flow's extraction, setup included, and
-# route the changes. The result is the block that sign-off and the views take.
-ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/eco
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
-  TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=eco FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=$(CORES)
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory -f flow/lmx_fabric/Makefile finish
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/eco.tcl
-	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_EDITS=flow/lmx_fabric/eco.tcl \
-	  ECO_SETUP=1 ECO_HOLD_MARGIN=20 \
-	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
-
 # Hand-off views of the routed block, one corner to a session, with the M7
 # bands left open in the abstract
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/lmx_fabric.lef
 
-$(VIEWS)/lmx_fabric.lef: $(ECO_RESULTS)/6_final.odb
+$(VIEWS)/lmx_fabric.lef: $(RESULTS)/6_final.odb
 	for corner in SS TT FF; do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) BLOCK_RESULTS=$(ECO_RESULTS) \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) BLOCK_RESULTS=$(RESULTS) \
 	  TILE_VIEWS=$(TILE_VIEWS) openroad -no_init -threads $(CORES) -exit flow/lmx_fabric/block_views.tcl || exit 1; \
 	done
 	python3 flow/scripts/free_bands.py --floorplan $(FLOORPLAN)/floorplan.json \
