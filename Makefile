@@ -49,6 +49,7 @@ $(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/
 	test -f $@
 
 $(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_1_fill.odb
+	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc
 	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=5 do-6_report do-gds
 
 $(TILE_RESULTS)/6_final.odb:
