@@ -66,7 +66,7 @@ step tile_early signoff_step build/ci/tile_early.log run signoff/lmx_tile.toml \
 step floorplan_targets make check-floorplan
 
 # Judge the block's constraints on its synthesised netlist
-step fabric_synth make fabric-synth TILE_STAGE=3_place
+step fabric_synth make fabric-synth TILE_STAGE=3_place TILE_RESULTS=build/lmx_tile/results/asap7/lmx_tile/base
 step fabric_early signoff_step build/ci/fabric_early.log run signoff/lmx_fabric.toml \
   --early build/lmx_fabric/results/asap7/lmx_fabric/base/1_2_yosys.v -j 8 --out build/ci/fabric_early
 
