@@ -1,6 +1,66 @@
 Tile sign-off run
 =================
 
+ECO tile, commit ``604053a``
+----------------------------
+
+The tile of the committed flow (variant ``v3``, renamed ``base``) went
+through the ECO stage of ``runs/lmx_tile/eco.rst`` (``make tile-eco``, five
+threads, 115 minutes, detailed routing 7 iterations to 0 violations).
+``signoff run signoff/lmx_tile.toml -j 4 --record`` took 21 minutes and
+ended:
+
+::
+
+   FAIL  ir           2 of 3 items passed, 1002 s
+           fail pending/drop/VSS: nothing fails under the pending row lmx_tile:ir:drop/VSS: remove the row
+   SIGNOFF FAIL lmx_tile (not signed off): 25 passed; failed: ir; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
+
+Every check passed. The ir check failed only on the pending row of the
+earlier tile, which was then removed, and the run was repeated with
+``-j 3 --record --out build/signoff/lmx_tile_pass`` (35 minutes, beside the
+block's run). It ended:
+
+::
+
+   SIGNOFF PASS lmx_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+   goals, faults, record
+
+That folder then replaced ``build/signoff/lmx_tile``, which the block's checks
+and the project's flat scripts read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``331a707``
+     - ECO tile
+   * - Setup slack, func at SS
+     - +8.2 ps
+     - +20.9 ps
+   * - Hold slack at FF
+     - +5.5 ps
+     - +9.0 ps
+   * - Port register skew at SS
+     - \-
+     - 30.7 ps (limit 47.05 ps)
+   * - Power over the virus window
+     - 42.9 mW
+     - 43.5 mW
+   * - Worst drop, VDD and VSS
+     - under 0.8%, 0.803%
+     - 0.55%, 0.52%
+   * - Slew at FF
+     - passed
+     - passed (the one net of ``v3`` now has a buffer)
+   * - DRC, LVS, coverage, mutants
+     - 0, passed, passed, passed
+     - 0, passed, 100% of lines and branches, passed
+
+The virus window now comes from the bench in which every port sends the same
+complemented payload (commit ``0aabff0``).
+
 Run of commit ``331a707``
 -------------------------
 
