@@ -235,6 +235,36 @@ the stage did not reach that figure.
      - 0 router violations
      - 4,833 (top)
 
+   * - ``lmx_fabric`` ``ra``, resistance-aware global route on the tree of ``f748879``
+     - ``fa85c00``
+     - global route
+     - -54.4 (global route)
+     - -1,620
+     - +10.2 (flow)
+     - 0
+     - \-
+     - \-
+
+   * - ``lmx_tile`` ECO stage on ``v3`` (64 hold buffers swapped, one slew buffer)
+     - ``604053a``
+     - GDS, ``signoff`` in full
+     - +20.9 (signoff, SS)
+     - 0
+     - +9.0 (signoff, FF)
+     - \-
+     - 0 router violations, 0 DRC
+     - 4,555
+
+   * - ``lmx_fabric`` ``base``, table clock buffers, resistance-aware routing, B2 grid
+     - ``604053a``
+     - GDS, ``signoff`` in full
+     - -98.0 (signoff, SS)
+     - -2,336 (110 endpoints)
+     - -25.9 (signoff, FF)
+     - 0
+     - 0 router violations
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -248,3 +278,7 @@ Records:
 - ``lmx_fabric/clock_balance.rst``: the block's tile clock balance trials.
 - ``lmx_tile/signoff.rst`` and ``lmx_fabric/signoff.rst``: the sign-off runs.
 - ``checks.rst``: the project's own checks on the routed design.
+- ``lmx_fabric/valid_fanout.rst``: the valid fan-out's setup misses, cause
+  and fixes.
+- ``lmx_fabric/ir_grid.rst``: where the top's drop lies, and the grid variants.
+- ``lmx_tile/eco.rst``: the tile's ECO stage.

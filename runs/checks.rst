@@ -1,6 +1,51 @@
 Project checks on the routed design
 ===================================
 
+Second pass, commit ``9653a5d``
+-------------------------------
+
+The checks below ran on the ECO tile (``SIGNOFF PASS``) and the routed block
+of commit ``9653a5d``, with the sign-off runs' extractions, and the block's
+drop from ``signoff run signoff/lmx_fabric.toml --only power,ir,levels,macros
+--out build/signoff/lmx_fabric_ir`` (each tile at its own run's 43.49 mW,
+374 mW in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, tile (``tests/scan_shift/run.sh tile``)
+     - pass on the ECO tile's ``6_final.v`` (47 s)
+   * - Scan shift, block
+     - not run: the script reads the chain lengths from the block's
+       placement log, which a stopped rebuild of the placement overwrote
+   * - Block layout (``flow/scripts/check_block.py``)
+     - 13 passed, 1 failed (aspect 4.41 against 4.5 to 5.5); SLVT 0.75% flat;
+       no block metal in the M7 bands; top utilization 15.6%
+   * - Flat timing, SS func
+     - setup -267.2 ps (907 endpoints), hold +14.8 ps, skew 144.6 ps (fail)
+   * - Flat timing, SS shift
+     - setup +6,967.6 ps, hold +14.8 ps, skew 144.6 ps (fail)
+   * - Flat timing, FF func and shift
+     - setup +34.6 ps, hold -6.9 ps (24 endpoints), skew 114.0 ps (fail)
+   * - Flat IR (``scripts/flat_ir.py``)
+     - fail: worst 3.99% at the virus power (4.99% at 1.25 times), VSS at
+       ``u_tile_3`` (top 3.47% + tile 0.52%); the best instance is VSS at
+       ``u_tile_4``, 2.54%
+   * - Virus toggle share (``make toggle-share``, commit ``0aabff0``)
+     - 83.0% of the block's data and parity flops in the worst cycle (pass);
+       request ranks 4 and 5 at 40.0% (fail, design review T7)
+
+The block's full sign-off run started while the tile's was rewriting
+``build/signoff/lmx_tile``, so its power and ir checks counted the tiles at
+0 mW (25.8 mW in all, drop 1.34%) and its levels check found no tile run.
+Those figures in ``runs/signoff.csv`` are wrong for that reason, and the
+``--only`` run above replaces them.
+
+First pass, commit ``f748879``
+------------------------------
+
 These are the project's own checks, for what ``signoff`` does not measure.
 Each ran on the routed tile of commit ``331a707`` and the routed block of
 commit ``f748879`` (``lmx_fabric/signoff.rst``), and each was seen to fail

@@ -1,6 +1,84 @@
 Block sign-off run
 ==================
 
+Run of commit ``9653a5d``
+-------------------------
+
+The block was built again from placement to detailed route with the table's
+clock buffers, the repair margins and resistance-aware global routing of
+commit ``fa85c00`` (ten threads), on tile views written from the tile's ECO
+edits before their final route. Detailed routing took 21 iterations in 61
+minutes to 0 violations, with no global route overflow. The flow's slack at
+global route was -48.5 ps (39 endpoints) and hold +9.2 ps.
+
+Two things happened on the way. The commit of the new grid (``7de2012``)
+changed ``pdn.tcl`` while the run was in its last stage, and the flow's make
+rebuilt the floorplan and started placement again before it was stopped; the
+routed database was kept. The new grid was then put on the routed block with
+``flow/lmx_fabric/grid_eco.tcl``, which gives the same shapes as the new
+``pdn.tcl`` (``runs/lmx_fabric/ir_grid.rst``). A block ECO stage repaired
+setup to +0.1 ps in the flow's view but left hold at -46.6 ps, and its
+incremental global route of 7,540 changed cells ran 25 minutes on one
+thread without ending, so it was stopped and dropped.
+
+``signoff run signoff/lmx_fabric.toml -j 10 --record`` took 61 minutes and
+ended:
+
+::
+
+   SIGNOFF FAIL lmx_fabric (not signed off): 23 passed; failed: macros, ir, clocks, electrical;
+   open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+electrical and the clock slew failed only on pending rows under which nothing
+fails any more: the select and valid nets and the table's gated flops are
+within their limits. ir and levels read the tile's sign-off folder while the
+tile's own run was rewriting it (``runs/checks.rst``); ``--only
+power,ir,levels,macros`` repeated after the tile's pass read VDD 3.41% and
+VSS 3.47% at 374 mW, and levels passed. The checks that failed on the design:
+
+::
+
+   fail setup/func/SS: -0.098042 ns (at least 0), u_ring_target.access_address[0]$_DFFE_PP_/QN to u_ring_target.core_read_data[11]$_DFFE_PP_/D; 110 of 17852 endpoints miss
+   fail hold/func/FF: -0.025873 ns (at least 0), st_req_data[510] to u_tile_7/st_req_data[62]; 913 of 17849 endpoints miss
+   fail port_skew/func/SS/clk: 0.05902 ns (at most 0.04705), u_error_counters.memory_error[0]$_SDFF_PN0_/CLK at 0.7187, mean 0.6597
+   fail lef/lmx_tile: 10 differences from the LEF that the layout was made with
+   fail drop/VDD: 3.4084 % (at most 1.6), 23.9 mV at u_tile_4 (376.416, 97.884)
+   fail drop/VSS: 3.4721 % (at most 1.6), 24.3 mV at u_tile_3 (292.464, 100.18)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run of ``f748879``
+     - This run
+   * - Setup at SS
+     - -115.4 ps, 223 endpoints, all valid inputs
+     - -98.0 ps, 110 endpoints: 100 top register paths, 10 valid pins
+   * - Hold at FF
+     - -3.4 ps, 33 endpoints
+     - -25.9 ps, 913 endpoints, all at tile 7's data inputs
+   * - Slew, capacitance
+     - 243 pins, 1 pin over
+     - passed
+   * - Clock slew at TT
+     - 145 ps on 822 pins
+     - passed
+   * - Port register skew at SS
+     - 50.9 ps
+     - 59.0 ps
+   * - Drop, VDD and VSS
+     - 4.68%, 4.53% at 369 mW
+     - 3.41%, 3.47% at 374 mW
+   * - DRC, LVS
+     - passed, passed
+     - passed, passed
+
+The top's setup misses launch up to 108 ps after they capture, since the top's
+tree now clocks its registers from 627 to 735 ps at SS, and cross nets with
+140 to 270 ps of slew. The hold misses grew because tile 7, clocked late at
+FF, now needs more delay at its inputs than the repair at global route put
+there.
+
 Run of commit ``f748879``
 -------------------------
 
