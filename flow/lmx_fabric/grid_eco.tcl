@@ -51,35 +51,9 @@ if {$after ne $before} {
 }
 puts "grid_eco: grid below M8 unchanged, [llength $after] shapes"
 
-# List the feed points: each M9 strip under a bump's pad, at four rows
-# 4 um apart across the pad, since the pad lands on the strip over its
-# whole 16 um
-set m9 [[ord::get_db_tech] findLayer M9]
-set half [expr {round($::lmx_bump_pad / 2.0 * $dbu)}]
-set pad_list [open $result_dir/bumps.txt w]
-foreach bump $::lmx_bumps {
-  lassign $bump net_name x y
-  set centre [expr {round($x * $dbu)}]
-  set strips 0
-  foreach wire [[$block findNet $net_name] getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m9} {
-        continue
-      }
-      if {[$box xMin] < $centre - $half || [$box xMax] > $centre + $half} {
-        continue
-      }
-      foreach row {-6.0 -2.0 2.0 6.0} {
-        puts $pad_list "$net_name M9 [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] [format %.3f [expr {$y + $row}]]"
-      }
-      incr strips
-    }
-  }
-  if {$strips != 4} {
-    error "grid_eco: $strips M9 strips of $net_name under the bump at ($x $y), where 4 are drawn"
-  }
-}
-close $pad_list
+# List the feed points and check the straps as the grid step does
+set ::env(RESULTS_DIR) $result_dir
+source flow/lmx_fabric/bumps.tcl
 
 # Check the nets and write the database
 foreach net_name {VDD VSS} {
