@@ -33,7 +33,7 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/lmx_fabric/pdn.tcl
-export POST_PDN_TCL = flow/lmx_fabric/bumps.tcl
+export POST_PDN_TCL = flow/lmx_fabric/post_pdn.tcl
 
 # Placement. The top's own scan flops join the tiles' chains after global
 # placement, by location.
@@ -58,11 +58,16 @@ export HOLD_SLACK_MARGIN = 20
 export PRE_CTS_TCL = flow/lmx_fabric/pre_cts.tcl
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
-# Routing. Repair after global routing takes the worst path only, as after
-# the tree. The first global route may end with overflow, which the detailed
-# router then clears; the incremental routes after repair may not, and stop
-# the flow (GRT-0116).
-export TNS_END_PERCENT = 0
+# Routing. Repair after global routing works on every violating endpoint,
+# 10 ps past zero. With the worst endpoint alone (run of commit 61d2aae), it
+# stopped on one valid input that it could not mend, left the other 140
+# endpoints as they were, and sign-off read -98 ps on top register paths
+# whose drivers it had never sized. The iterations are bounded in
+# flow/lmx_fabric/pre_global_route.tcl. The first global route may end with
+# overflow, which the detailed router then clears; the incremental routes
+# after repair may not, and stop the flow (GRT-0116).
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 

@@ -65,6 +65,10 @@ puts "cts: put a buffer under $inserted table clock gates"
 # Estimate the changed nets again before repair
 estimate_parasitics -placement
 
+# Bring the table's flops up to the top's other registers
+source flow/lmx_fabric/table_clock_balance.tcl
+balance_table_clocks cts 8
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -82,9 +86,12 @@ estimate_parasitics -placement
 # Free the hold buffers, which the platform's xp pattern bars
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
-# Repair the worst setup paths only. A repair of every endpoint's total ran
-# for three hours at -121 ps on the first clock tree run without converging.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 1000 -verbose
+# Repair every violating endpoint, 10 ps past zero, within a bound of
+# iterations. A repair of every endpoint's total, unbounded, ran for three
+# hours at -121 ps on the first clock tree run without converging; the worst
+# endpoint alone (run of commit 61d2aae) stopped on one valid input and left
+# the top register paths that sign-off then read at -98 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 3000 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 
 # Legalise
@@ -104,6 +111,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -congestion_iterations 30 -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
+balance_table_clocks cts_global_route 1
 balance_tile_clocks cts_global_route
 detailed_placement
 check_placement -verbose

@@ -43,6 +43,7 @@ foreach name {VDD VSS} {
 }
 source $::env(GRID_ECO_PDN)
 pdngen
+source flow/lmx_fabric/tile_straps.tcl
 
 # Fail on any change below M8, where signal wires lie
 set after [lower_shapes $block]

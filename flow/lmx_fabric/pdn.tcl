@@ -62,6 +62,8 @@ add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Drop M7 onto the tiles' M6 straps
+# Drop M7 onto the tiles' M6 straps with seven cuts across each strap, where
+# the stack above uses two, since each tile pin's whole current passes there.
+# At 80 nm pitch the 32 nm cuts stand 48 nm apart, where the deck wants 45.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells lmx_tile
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
