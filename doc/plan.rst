@@ -883,7 +883,10 @@ Power grid
      - 0.544
      - 9.984 for each net
      - VDD centred in the first third of each band period, VSS in the last;
-       vias to the tiles' M6 straps and via stacks to the M2 rails
+       vias to the tiles' M6 straps and via stacks to the M2 rails. Over each
+       tile, one or two more straps of each net stand beside the tile's pin
+       centre line where the bands allow, and only over the tile
+       (``flow/lmx_fabric/tile_straps.tcl``)
    * - M8
      - horizontal
      - 2.0
@@ -897,8 +900,10 @@ Power grid
      - the bump pads land on the strips under them
 
 Vias from M2 to M7 and from M7 to M8 use a cut pitch of 0.08 um, the vias
-from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um,
-because the kit's default arrays break its via spacing rules above M6.
+from M8 to M9 0.114 um, and those from M7 onto the tiles' M6 straps 0.08 um
+in both directions (three rows of seven cuts on each crossing, where the
+rest of the stack uses two rows), because the kit's default arrays break its
+via spacing rules above M6 and each tile pin's whole current passes there.
 
 The bump array has a pitch of 50 um in both directions and is centred on the
 die, with two columns on either side of the centre line. Its 14 columns lie at

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \
   TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb
 
-.PHONY: tile-views synth floorplan place grt route finish views cuts cuts-placed picture
+.PHONY: tile-views synth floorplan place grt route finish eco views cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/eco
@@ -61,6 +61,26 @@ route: grt
 
 finish: route
 	$(ORFS) finish
+
+# Repair the routed block on its own extraction and route it again in full,
+# then report and stream it. The thread count is pinned so that the run
+# repeats. Hold keeps 20 ps, since the flow's reference register for the
+# port budgets read 12 ps late at FF against sign-off's (run of commit
+# 90e0d0a).
+ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
+  TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=eco FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=8
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/lmx_fabric.sdc
+	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
+	  ECO_FULL_ROUTE=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
+	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 
 # Hand-off views of the routed block, one corner to a session, with the M7
 # bands left open in the abstract

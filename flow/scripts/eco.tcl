@@ -12,20 +12,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Start the incremental route before the constraints are read. With the
-# clocks defined, the global router looked for guides on the clock nets and
-# stopped (GRT-0703).
+# Route again in full where ECO_FULL_ROUTE is 1: every wire is dropped and
+# global routing starts afresh. Otherwise start the incremental route before
+# the constraints are read. With the clocks defined, the global router looked
+# for guides on the clock nets and stopped (GRT-0703). On the block, the
+# incremental route after 7,540 changed cells had not ended in 25 minutes.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
-
-# Constraints and the flow's extraction at both corners
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+if {!$full_route} {
+  global_route -start_incremental
 }
+
+# Constraints and the flow's extraction at both corners. With ECO_SPEF_FIRST
+# set to 1 the extraction is read first, so that the constraints' reference
+# register for the port budgets is chosen on extracted timing; the tile's
+# recorded ECO read the constraints first.
+proc read_eco_extraction {source_dir} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
+}
+set ::clock_tree_built 1
+if {[info exists ::env(ECO_SPEF_FIRST)] && $::env(ECO_SPEF_FIRST)} {
+  read_eco_extraction $source_dir
+  source $::env(ECO_SDC)
+} else {
+  source $::env(ECO_SDC)
+  read_eco_extraction $source_dir
+}
+set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 puts "eco: before"
 report_worst_slack -max
@@ -39,8 +55,12 @@ if {[info exists ::env(ECO_EDITS)]} {
 
 # Repair slew and capacitance at both corners, then setup where asked, then hold
 repair_design -slew_margin 5 -cap_margin 5
+# ECO_SETUP_TNS is the share of violating endpoints to repair (default 0,
+# the worst one) and ECO_SETUP_MARGIN the slack to reach (default 0 ps).
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 1000 -verbose
+  set tns [expr {[info exists ::env(ECO_SETUP_TNS)] ? $::env(ECO_SETUP_TNS) : 0}]
+  set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  repair_timing -setup -setup_margin $margin -repair_tns $tns -max_iterations 3000 -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "eco: after repair"
@@ -86,7 +106,15 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: [llength $changed] cells changed, $nets nets to route again"
 
 # Route again
-global_route -end_incremental
+if {$full_route} {
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  set resistance_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+} else {
+  global_route -end_incremental
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
