@@ -182,7 +182,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        a 0 ps minimum delay lose hold.
      - Moderate
      - None yet. Size the chains against both corners.
-     - block sign-off: hold -3.4 ps at FF on 33 inputs of tile 7
+     - block sign-off: hold -3.4 ps at FF on 33 inputs of tile 7 (run of
+       ``f748879``); on the run of ``90e0d0a`` the hold misses at FF lie at
+       every tile's inputs (1,838 endpoints, -27.2 ps), where the flow's
+       reference register for the port budgets reads 12 ps late at FF
      - open
    * - T3
      - The grid step compared strip edges in microns, where 9.464 - 8.0 lands
@@ -219,7 +222,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        stage swaps the hold buffers on its valid paths for plain ones, and
        the top's hold repair delays the short branches.
      - tile sign-off (hold at FF with the 40 ps budget), block sign-off
-       (hold at FF through the tile's views)
+       (hold at FF through the tile's views). On the block of ``90e0d0a``
+       the block ECO's own view read, after its repairs, setup at +2.5 ps
+       at worst and hold still at -28.0 ps on ``u_tile_4/mem_rsp_valid[21]``
+       (-95.8 ps in all), where its hold repair could not add delay
      - open
    * - T7
      - Request ranks 4 and 5 cannot reach 80% per rank in any legal virus.

@@ -831,9 +831,24 @@ and extends the chains where a tile is early
 The schedule table's 256 entries each gate the clock of their 7 flops with
 an ICG. The builder's buffers under these gates (about 900) overflowed global
 routing over the table, so the flow removes them after the tree is built, and
-each gate, upsized to ICGx3, drives its flops directly. After the tree is
+each gate, upsized to ICGx3, drives its flops through one BUFx12f at their
+centre. That leaves the table's flops early, about 20 ps in the tree step's
+estimate and 70 ps in flat timing of the routed block of commit
+``9653a5d``, so the flow then adds BUFx12f stages between each gate's clock
+net and the gates on it until their flops meet the mean of the top's
+ungated registers within half a stage, and once more on the global route's
+parasitics (``flow/lmx_fabric/table_clock_balance.tcl``). After the tree is
 built, the flow reads the constraints again so that the port budgets count
-from the mean clock arrival at the registers, then repairs timing.
+from the mean clock arrival at the registers, then repairs setup over every
+violating endpoint to +10 ps, within 3,000 iterations, and hold to 20 ps,
+after the tree and again after global routing.
+
+A block ECO stage (``make -f flow/lmx_fabric/Makefile eco``) repairs the
+routed block on its own extraction and routes it again in full. It reads the
+extraction before the constraints, so that the reference register of the
+port budgets is chosen on routed timing: the one that the tree step chooses
+can drift by the route, and on the block of commit ``90e0d0a`` it read 12 ps
+late at FF against the register that sign-off chooses for that corner.
 ``ring_clk`` enters on the west edge and reaches only the ring node, which
 lies beside it.
 

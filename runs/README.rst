@@ -265,6 +265,17 @@ the stage did not reach that figure.
      - 0 router violations
      - \-
 
+   * - ``lmx_fabric`` ``base`` on the final tile views, table clock balance,
+       repair of every endpoint, M7 tile straps
+     - ``90e0d0a``
+     - GDS, ``signoff`` in full
+     - -102.0 (signoff, SS; -6.3 at global route)
+     - -1,290 (72 endpoints)
+     - -27.2 (signoff, FF)
+     - 0
+     - 0 router violations, DRC passed
+     - 5,118 (top)
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.

@@ -1,6 +1,49 @@
 Project checks on the routed design
 ===================================
 
+Third pass, commit ``90e0d0a``
+------------------------------
+
+The checks below ran on the ECO tile of commit ``9653a5d`` (``SIGNOFF
+PASS``) and the block of commit ``90e0d0a``, with both sign-off runs'
+extractions and the block's full sign-off run for the drop (each tile at its
+own run's 43.49 mW, 374.2 mW in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, block (``tests/scan_shift/run.sh fabric``)
+     - pass on the routed block's ``6_final.v`` with the ECO tile's netlist:
+       chains of 5,591, 5,591, 5,590, 5,591, 5,591, 5,590, 5,591, 5,590
+       and the ring chain of 76, 44,801 scan flops (309 s); it also passed
+       on the placed netlist of the same run
+   * - Block layout (``flow/scripts/check_block.py``)
+     - 13 passed, 1 failed (aspect 4.41 against 4.5 to 5.5); SLVT 0.71% flat
+       (2,012 of 282,440 logic cells); no block metal in the M7 bands; top
+       utilization 15.6%
+   * - Flat timing, SS func and shift
+     - setup -229.7 ps (780 endpoints, func), hold +18.3 ps, skew 93.0 ps
+       (pass)
+   * - Flat timing, FF func and shift
+     - setup +10.7 ps, hold -11.5 ps (31 endpoints: select registers of
+       ``u_tile_4`` and one error counter), skew 88.5 ps (pass)
+   * - Flat IR (``scripts/flat_ir.py``)
+     - fail: worst 3.17% at the virus power (3.97% at 1.25 times), VDD at
+       ``u_tile_6`` (top 2.63% + tile 0.55%); 8 of the 16 instance rails
+       pass, the best VSS at ``u_tile_5``, 1.25%
+
+The flat skew now passes at both corners (144.6 and 114.0 ps before), since
+the table's flops are clocked with the top's other registers. The worst flat
+setup paths run from the select generator into the tiles' select registers,
+and the flat extraction gives the joined net from the top's buffer into the
+tile's first hold buffer 756 ps, where the block's sign-off, with the tile's
+Liberty, reads the same net's top part within its limits. Whether the
+joined SPEF (``scripts/flat_spef.py``) is right on those nets was not
+examined; the flat setup figure stands as measured.
+
+
 Second pass, commit ``9653a5d``
 -------------------------------
 

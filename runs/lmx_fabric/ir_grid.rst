@@ -98,3 +98,33 @@ would let the analysis spread each tile's current. Neither was tried.
 The DRC deck was not run on any variant. The M8 and M9 widths, spacings and
 via pitches of B2 were read against the deck's rules, and the routing check
 of ``signoff`` passed on D.
+
+D in the flow, commit ``90e0d0a``
+---------------------------------
+
+Variant D went into the flow: ``flow/lmx_fabric/tile_straps.tcl`` runs after
+the grid generator (``flow/lmx_fabric/post_pdn.tcl``) and put 17 M7 straps
+beside the tiles' pin centre lines, and the tile grid drops M7 onto the M6
+pins at a cut pitch of 0.08 um both ways. ``grid_eco.tcl`` draws the straps
+too. The block was then placed and routed on that grid, and its full
+sign-off run read, at 374.2 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop (%)
+     - Where
+   * - VDD
+     - 2.63
+     - ``u_tile_6`` (544.32, 97.884)
+   * - VSS
+     - 2.61
+     - ``u_tile_1`` (124.56, 100.18)
+
+This is the third well-founded attempt on the grid (the first grid at
+4.68% and 4.53%, M8 and M9 at the deck's density at 3.41% and 3.47%, and
+the tile straps here) and none meets 1.6%. The figure stays in the pending
+list with what limits it; the tile pitch of 84.864 um and split M6 pins
+above remain untried. The deck's DRC passed on this run, with the straps
+and the 3 x 7 arrays.

@@ -1,6 +1,92 @@
 Block sign-off run
 ==================
 
+Run of commit ``90e0d0a``
+-------------------------
+
+The block was built again from synthesis on the views of the routed ECO tile
+(``make -f flow/lmx_fabric/Makefile finish CORES=8``, 7,252 s). Three changes
+went in, each from a figure of the run of ``9653a5d`` below:
+
+- The schedule table's gated flops are brought up to the top's ungated
+  registers (``flow/lmx_fabric/table_clock_balance.tcl``). On this placement
+  the tree step read them at 649.2 ps against 670.9 ps; five rounds added
+  121 buffer stages above the clock gates and ended at 682.0 against
+  686.0 ps, and the global-route round added four more (687.6 against
+  692.2 ps).
+- Setup repair after the tree and after global route takes every violating
+  endpoint to +10 ps, bounded at 3,000 iterations. After the tree it took
+  the worst slack from -96.7 to -78.7 ps and the total from -2,682 to
+  -757 ps (60 endpoints left, all valid pins); after global route, from 145
+  endpoints to 7, worst -6.3 ps, total -8.3 ps, and hold to +19.7 ps.
+- M7 straps beside each tile's pin centre line, and 3x7 V6 arrays from M7
+  onto the tiles' M6 pins (``flow/lmx_fabric/tile_straps.tcl``, 17 straps).
+
+Global routing ended with no overflow (973,728 um); detailed routing took 21
+iterations in 68 minutes to 0 violations. ``signoff run
+signoff/lmx_fabric.toml -j 10 --record`` took 69 minutes, of which the
+constraint audits took 68, and ended:
+
+::
+
+   SIGNOFF FAIL lmx_fabric (not signed off): 24 passed; failed: macros, clocks, electrical;
+   open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+macros and clocks failed only on their pending rows, under which nothing
+fails any more: the block now sits on the tile views it was built with, and
+the port registers lie within 31.1 ps of the mean (error counters, SS)
+against 47.05 ps. The rest:
+
+::
+
+   fail setup/func/SS: -0.10204 ns (at least 0), u_ring_target.access_address[3]$_DFFE_PP_/QN to u_ring_target.core_read_data[11]$_DFFE_PP_/D; 72 of 17852 endpoints miss, by 1.29 ns in all
+   fail hold/func/FF: -0.027181 ns (at least 0), mem_rsp_valid[21] to u_tile_4/mem_rsp_valid[21]; 1838 of 17849 endpoints miss, by 19.52 ns in all
+   fail hold/func/TT: -0.016926 ns (at least 0), mem_rsp_valid[21] to u_tile_4/mem_rsp_valid[21]; 92 of 17849 endpoints miss, by 0.1262 ns in all
+   fail slew/func/SS: 2 pins over; worst place19711/Y 0.3558 ns (at most 0.32), place18889/A 0.3223 ns (at most 0.32)
+   fail drop/VDD: 2.6269 % (at most 1.6), 18.4 mV at u_tile_6 (544.32, 97.884)
+   fail drop/VSS: 2.6147 % (at most 1.6), 18.3 mV at u_tile_1 (124.56, 100.18)
+
+The flow's own final view (``6_final.odb`` with its SPEF) read the same
+setup path at -102.04 ps, so the flow and sign-off agree on setup; what the
+flow missed lies between global route and the routed extraction. The path
+runs through nets of 24 to 42 fF with 100 to 310 ps of slew. On hold, the
+flow read -15.3 ps where sign-off reads -27.2 ps: the port budgets count
+from a reference register that the tree step chose (a table flop), which at
+FF is clocked 12 ps after the one that sign-off chooses for that corner
+alone. The valid pins miss both ways at once (design review, T6): the
+setup repair leaves them at a few ps, and the hold repair cannot add delay
+there without breaking setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run of ``9653a5d``
+     - This run
+   * - Setup at SS
+     - -98.0 ps, 110 endpoints
+     - -102.0 ps, 72 endpoints (ring target read data, select generator,
+       valid pins)
+   * - Hold at FF
+     - -25.9 ps, 913 endpoints
+     - -27.2 ps, 1,838 endpoints (tile data and valid inputs)
+   * - Port register skew at SS
+     - 59.0 ps
+     - 31.1 ps
+   * - Clock slew at TT
+     - passed
+     - 48.5 ps
+   * - IR drop, VDD and VSS
+     - 3.41%, 3.47% (repeated run)
+     - 2.63%, 2.61% at 374.2 mW
+   * - Tile LEF
+     - 10 differences
+     - passed
+   * - Slew
+     - passed
+     - 2 pins over, worst 355.8 ps against 320 ps
+
+
 Run of commit ``9653a5d``
 -------------------------
 

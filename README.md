@@ -13,19 +13,21 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
 *Routed `lmx_fabric`, 668.928 x 151.74 um: the eight tiles in one row, the
-spine's routing below them (block and tile of commit `9653a5d`).*
+spine's routing below them, the M7 straps over the tiles (block of commit
+`90e0d0a` on the tile of commit `9653a5d`).*
 
 The design is **not signed off** at the block level. The tile is: `signoff`
 gave **SIGNOFF PASS lmx_tile** (26 passed) on the tile of commit `9653a5d`,
-the committed flow with its ECO stage. The block passes equivalence, LVS, DRC,
-routing, crossings, bench, gatesim, coverage, mutants, slew and capacitance,
-the table's clock slew and every constraint audit. It fails setup by 98 ps on
-top register paths, hold by 26 ps at FF at tile 7's inputs, the port register
-skew of the error counters, and IR drop, which at the virus power is about
-twice the top's share. Its tile LEF also differs by 36 nm from the one it was
-built on. RTL freeze is declared at the RTL of commit `7844df7` (doc/plan.rst).
-What is open stands in `signoff/pending`, and the list below the table gives
-the main items.
+the committed flow with its ECO stage. The block, rebuilt on the final tile
+views at commit `90e0d0a`, passes 24 check groups: equivalence, LVS, DRC,
+routing, crossings, bench, gatesim, coverage, mutants, capacitance, clock
+slew, port register skew (31.1 ps), the tile views (macros) and every
+constraint audit. It fails setup by 102 ps on 72 endpoints, hold by 27 ps
+at FF on the tiles' data and valid inputs, the slew limit on 2 pins, and IR
+drop (2.63% against the top's 1.6%). The macros and clocks groups failed
+only on pending rows that nothing fails under any more. RTL freeze is
+declared at the RTL of commit `7844df7` (doc/plan.rst). What is open stands
+in `signoff/pending`, and the list below the table gives the main items.
 
 ## Targets and measured results
 
@@ -41,22 +43,22 @@ the main items.
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
 | Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.55%, VSS 0.52% at 43.5 mW | same |
 | Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | same |
-| SLVT share | at most 28% | 0.75% flat (2,115 of 282,922 logic cells) | `check_block.py` on the block of `9653a5d` |
+| SLVT share | at most 28% | 0.71% flat (2,012 of 282,440 logic cells) | `check_block.py` on the block of `90e0d0a` |
 | M7 bands free of block metal | one third of the tracks | no block metal in the 67 bands | same |
-| Block global route | no overflow | 0 | block of `9653a5d` |
-| Block detailed route, DRC, LVS | clean | 0 router violations, DRC passed, LVS passed | `signoff` block run on `9653a5d` |
-| Block setup at SS | slack at least 0 | -98.0 ps, 110 endpoints (top register paths, 10 valid pins) | same |
-| Block hold at FF | slack at least 0 | -25.9 ps, 913 endpoints (data inputs of tile 7) | same |
-| Block slew and capacitance | within the limits | passed | same |
-| Block clock slew at TT | at most 60 ps | passed (was 145 ps on the table's gated flops) | same |
-| Block port register skew | at most 47.05 ps about the mean | 59.0 ps at SS (5 of 28 error-counter registers) | same |
-| Skew across the core domain, flat | at most 100 ps | 144.6 ps at SS, 114.0 ps at FF | `scripts/flat_timing.sh` on the block of `9653a5d` |
-| Flat timing | slack at least 0 | setup -267.2 ps at SS, hold -6.9 ps at FF | same |
-| Block IR drop, top's share | at most 1.6% | VDD 3.41%, VSS 3.47% at 374 mW | `signoff --only power,ir` on the block of `9653a5d` |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.99% (4.99% at 1.25 times), VSS at `u_tile_3`; every instance fails | `scripts/flat_ir.py` on both runs |
-| Block outline | about 5:1 | 668.928 x 151.74 um (4.41:1) | block of `9653a5d` |
+| Block global route | no overflow | 0 (973,728 um) | block of `90e0d0a` |
+| Block detailed route, DRC, LVS | clean | 0 router violations, DRC passed, LVS passed | `signoff` block run on `90e0d0a` (`runs/lmx_fabric/signoff.rst`) |
+| Block setup at SS | slack at least 0 | -102.0 ps, 72 endpoints (ring target read data, select generator, valid pins) | same |
+| Block hold at FF | slack at least 0 | -27.2 ps, 1,838 endpoints (tiles' data and valid inputs); -16.9 ps at TT | same |
+| Block slew and capacitance | within the limits | capacitance passed; slew 2 pins over, worst 355.8 ps against 320 ps | same |
+| Block clock slew at TT | at most 60 ps | 48.5 ps | same |
+| Block port register skew | at most 47.05 ps about the mean | 31.1 ps at SS, 32.6 ps at FF | same |
+| Skew across the core domain, flat | at most 100 ps | 93.0 ps at SS, 88.5 ps at FF | `scripts/flat_timing.sh` on the block of `90e0d0a` |
+| Flat timing | slack at least 0 | setup -229.7 ps at SS (780 endpoints), hold -11.5 ps at FF (31 endpoints) | same |
+| Block IR drop, top's share | at most 1.6% | VDD 2.63%, VSS 2.61% at 374.2 mW | same |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.17% (3.97% at 1.25 times), VDD at `u_tile_6`; 8 of 16 instance rails fail | `scripts/flat_ir.py` on the sign-off runs of `9653a5d` (tile) and `90e0d0a` (block) |
+| Block outline | about 5:1 | 668.928 x 151.74 um (4.41:1) | `check_block.py` on the block of `90e0d0a` |
 | Channels between tiles | at most 10 um | 7.92 um | same |
-| Scan chains | 8 core chains within 10%, ring chain alone | shift passes through the tile's 8 chains; the block's netlist was not shifted on this pass | `make scan-shift` |
+| Scan chains | 8 core chains within 10%, ring chain alone | shift passes through the tile's 8 chains and the block's 9 (5,590 to 5,591 flops, ring chain 76) | `tests/scan_shift/run.sh` on the routed block of `90e0d0a` |
 | Virus toggle share | at least 80% of datapath flops each cycle | 83.0% of the data and parity flops in the worst cycle; request ranks 4 and 5 at 40% | `make toggle-share` at `0aabff0` |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 30 of 30 and 19 of 20; tile passed | `signoff` runs above |
 | RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block 99.2% and 98.3% | same |
@@ -64,45 +66,48 @@ the main items.
 
 ## Open items
 
-- Block setup. 100 of the 110 misses are paths between the top's own
-  registers (the select generator, the table's clock-gate enables and the
-  ring target's read data). They launch up to 108 ps after they capture,
-  because the top's tree clocks its registers from 627 to 735 ps, and they
-  cross nets with 140 to 270 ps of slew. The other 10 are `st_req_valid`
-  pins. The valid fan-out itself is no longer the main miss
-  (`runs/lmx_fabric/valid_fanout.rst`): the tile's valid minimum delay of
-  40 ps, its ECO stage and resistance-aware routing took the valid paths from
-  -115 ps to -36 ps. An ECO stage for the block repaired setup to +0.1 ps in
-  the flow's view, but its incremental global route did not end and it was
-  stopped.
-- Block hold at FF on tile 7's data inputs (-25.9 ps). The tile delay chains
-  are sized at SS, and tile 7 is clocked late at FF (design review, T2).
+- Block setup (-102.0 ps, 72 endpoints). Most are paths between the top's
+  own registers: the ring target's read data (address register to read
+  data, through nets of 24 to 42 fF with 100 to 310 ps of slew), the select
+  generator and the table's clock-gate enables. Setup repair over every
+  endpoint left 7 misses at global route (worst -6.3 ps), and the routed
+  extraction read the same path at -102 ps in the flow's own view as in
+  sign-off, so the loss lies between global route and the routed block. The
+  rest are valid pins (design review, T6).
+- Block hold at FF (-27.2 ps, 1,838 endpoints, all at tile inputs). The
+  flow's port budgets count from a reference register that the tree step
+  chose, a table flop clocked 12 ps later at FF than the register that
+  sign-off chooses for that corner, so the flow's hold repair stopped short.
+  At the valid pins the window is gone: setup is met by a few ps and hold
+  misses by 27 ps (T6).
+- A block ECO stage (`make -f flow/lmx_fabric/Makefile eco`, commit
+  `89a0b12`) repairs the routed block on its own extraction, with the
+  reference register chosen on that extraction, and routes it again in full.
+  In its own view it took setup from -102.0 to +2.5 ps and hold from a
+  total of -21,013 ps to -95.8 ps, worst still -28.0 ps on
+  `u_tile_4/mem_rsp_valid[21]`. Its route had not finished when this
+  record was written, and it has no sign-off run yet.
+- Slew: 2 pins over the 320 ps limit at SS (355.8 ps), new on this run.
+- IR drop. The M7 straps beside each tile's pin centre line and the 3 x 7 V6
+  arrays took the top's drop from 3.41% and 3.47% to 2.63% and 2.61%
+  against 1.6% (`runs/lmx_fabric/ir_grid.rst`); flat, 8 of the 16 instance
+  rails still exceed 2.4%. The rest lies between each tile's centre line and
+  its nearest bump column. The bump pads themselves are not drawn (design
+  review, T4).
+- Flat timing: setup -229.7 ps at SS on select paths into the tiles, where
+  the joined flat extraction reads up to 756 ps on one net (not examined),
+  and hold -11.5 ps at FF on 31 endpoints (`runs/checks.rst`).
 - The tile ECO also swapped the hold buffers on the branches that reach only
   the valid registers. They do not limit setup, and without them the tiles'
   hold times at the valid pins rose by about 20 ps, which the top must make
-  up. The edit should keep them (`runs/lmx_tile/eco.rst`). The ECO also reads
-  its constraints before the extraction, so their reference register is
-  chosen on unannotated timing.
-- Skew across the core domain is 144.6 ps at SS flat (table flops at 590 ps,
-  tile 7 at 734 ps), and five error-counter port registers lie 59 ps from the
-  mean, against 47 ps.
-- IR drop. With M8 and M9 as dense as the deck allows and 16 feed points per
-  bump, the top drops 3.41% and 3.47% against 1.6%
-  (`runs/lmx_fabric/ir_grid.rst`). M7 straps beside each tile's centre line and
-  3 x 7 V6 arrays measured 2.59% on a copy and need a new block run; the rest
-  lies between each tile's centre line and its nearest column. The bump
-  pads themselves are not drawn (design review, T4).
-- The block was placed and routed on the tile views written before the tile
-  ECO's final route. The final views differ by at most 1.3 ps and 36 nm of
-  obstruction, but `signoff`'s macros check fails on the difference, and the
-  block must be rebuilt on them.
+  up. The edit should keep them (`runs/lmx_tile/eco.rst`). The tile's ECO
+  also reads its constraints before the extraction (the block's reads them
+  after it, `ECO_SPEF_FIRST`).
 - The virus reaches 80% of the data and parity flops in every cycle, but
   request ranks 4 and 5 stay at 40%: only 16 of their 32 lanes can be
   enabled in a cycle, so no legal virus gets past 50% there (design review,
   T7). The valid flops, which the virus holds at 1, bring the block-wide share
   to 77.5%.
-- The block's scan shift was not run on this pass, because its chain lengths
-  come from the placement log, which a stopped rebuild overwrote.
 - The aspect ratio is 4.41, short of about 5:1, because the spine needs 48 um
   for its routing.
 - `make signoff` has not been run end to end from a clean checkout. Its
@@ -126,6 +131,7 @@ about 25 minutes and ends with a line `ci: N passed, N failed`.
 | `make fabric-place` | block top synthesis, floorplan and placement on the routed tile's views |
 | `make tile-finish tile-eco` | tile to GDS, then its ECO stage, which the block and sign-off use |
 | `make -f flow/lmx_fabric/Makefile finish views` | block to GDS, then its abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make -f flow/lmx_fabric/Makefile eco` | the block's ECO stage on the routed block (variant `eco`; not yet signed off) |
 | `make scan-shift` | shifts patterns through every chain of the tile and block netlists |
 | `make toggle-share` | virus activity file and the toggle share by rank |
 | `make signoff` | both levels to GDS, `signoff` on each, and every check of the project's own |
