@@ -60,9 +60,9 @@ export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 
 # Routing. Repair after global routing works on every violating endpoint,
 # 10 ps past zero. With the worst endpoint alone (run of commit 61d2aae), it
-# stopped on one valid input that it could not mend, left the other 140
-# endpoints as they were, and sign-off read -98 ps on top register paths
-# whose drivers it had never sized. The iterations are bounded in
+# worked on one valid input of 141 failing endpoints, which it could not
+# mend, ended at -48.5 ps with 39 endpoints, and sign-off read -98 ps on top
+# register paths whose drivers it had not sized. The iterations are bounded in
 # flow/lmx_fabric/pre_global_route.tcl. The first global route may end with
 # overflow, which the detailed router then clears; the incremental routes
 # after repair may not, and stop the flow (GRT-0116).
