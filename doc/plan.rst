@@ -848,7 +848,10 @@ routed block on its own extraction and routes it again in full. It reads the
 extraction before the constraints, so that the reference register of the
 port budgets is chosen on routed timing: the one that the tree step chooses
 can drift by the route, and on the block of commit ``90e0d0a`` it read 12 ps
-late at FF against the register that sign-off chooses for that corner.
+late at FF against the register that sign-off chooses for that corner. Its
+first run (commit ``89a0b12``) repaired setup to +2.5 ps in its own view, but
+its fresh global route overflowed and detailed routing stalled, so the block
+of record is still the one without it.
 ``ring_clk`` enters on the west edge and reaches only the ring node, which
 lies beside it.
 

@@ -276,6 +276,16 @@ the stage did not reach that figure.
      - 0 router violations, DRC passed
      - 5,118 (top)
 
+   * - ``lmx_fabric`` ``eco`` on the block of ``90e0d0a``, full re-route
+     - ``89a0b12``
+     - detailed route, stopped (386 violations after 17 iterations)
+     - +2.5 (ECO's own view, before routing)
+     - 0
+     - -28.0 (ECO's own view, FF)
+     - 594
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.

@@ -87,6 +87,25 @@ there without breaking setup.
      - 2 pins over, worst 355.8 ps against 320 ps
 
 
+ECO stage of commit ``89a0b12``, stopped
+----------------------------------------
+
+``make -f flow/lmx_fabric/Makefile eco`` ran on the routed block of
+``90e0d0a`` at eight threads. With the extraction read before the
+constraints, its view of the routed block read setup -102.04 ps and hold
+-28.01 ps, as sign-off does (the flow's reference register had given hold
+-15.3 ps). The repairs took setup to +2.49 ps (124 cells resized, one
+cloned) and the hold total from -21,013 to -95.8 ps with 23 buffers, worst
+still -28.0 ps at ``u_tile_4/mem_rsp_valid[21]`` (design review, T6); 4,107
+cells changed in all, with repair_design. Every wire was then dropped and
+routed again from a fresh global route, which ended with 594 overflow and
+1,105,581 um (the flow's own global route: 0 and 973,728 um; the stage runs
+no ``pin_access`` before it, which the flow's step does). Detailed routing
+went from 27,303 violations to 386 in 17 iterations and 125 minutes and was
+no longer converging, so it was stopped; nothing of it was signed off. The
+next attempt keeps the flow's guides, or runs the flow's own pin access and
+global route settings before routing.
+
 Run of commit ``9653a5d``
 -------------------------
 

@@ -85,8 +85,9 @@ in `signoff/pending`, and the list below the table gives the main items.
   reference register chosen on that extraction, and routes it again in full.
   In its own view it took setup from -102.0 to +2.5 ps and hold from a
   total of -21,013 ps to -95.8 ps, worst still -28.0 ps on
-  `u_tile_4/mem_rsp_valid[21]`. Its route had not finished when this
-  record was written, and it has no sign-off run yet.
+  `u_tile_4/mem_rsp_valid[21]`. Its fresh global route ended with 594
+  overflow, and detailed routing stalled near 390 violations after 17
+  iterations (125 minutes), so it was stopped (`runs/lmx_fabric/signoff.rst`).
 - Slew: 2 pins over the 320 ps limit at SS (355.8 ps), new on this run.
 - IR drop. The M7 straps beside each tile's pin centre line and the 3 x 7 V6
   arrays took the top's drop from 3.41% and 3.47% to 2.63% and 2.61%
@@ -131,7 +132,7 @@ about 25 minutes and ends with a line `ci: N passed, N failed`.
 | `make fabric-place` | block top synthesis, floorplan and placement on the routed tile's views |
 | `make tile-finish tile-eco` | tile to GDS, then its ECO stage, which the block and sign-off use |
 | `make -f flow/lmx_fabric/Makefile finish views` | block to GDS, then its abstract, Liberty per corner, netlist, SPEF and SDC |
-| `make -f flow/lmx_fabric/Makefile eco` | the block's ECO stage on the routed block (variant `eco`; not yet signed off) |
+| `make -f flow/lmx_fabric/Makefile eco` | the block's ECO stage on the routed block (variant `eco`; its one run was stopped in detailed routing) |
 | `make scan-shift` | shifts patterns through every chain of the tile and block netlists |
 | `make toggle-share` | virus activity file and the toggle share by rank |
 | `make signoff` | both levels to GDS, `signoff` on each, and every check of the project's own |
