@@ -19,13 +19,14 @@ spine's routing below them, the M7 straps over the tiles (block of commit
 The design is **not signed off** at the block level. The tile is: `signoff`
 gave **SIGNOFF PASS lmx_tile** (26 passed) on the tile of commit `9653a5d`,
 the committed flow with its ECO stage. The block, rebuilt on the final tile
-views at commit `90e0d0a`, passes 24 check groups: equivalence, LVS, DRC,
-routing, crossings, bench, gatesim, coverage, mutants, capacitance, clock
-slew, port register skew (31.1 ps), the tile views (macros) and every
-constraint audit. It fails setup by 102 ps on 72 endpoints, hold by 27 ps
-at FF on the tiles' data and valid inputs, the slew limit on 2 pins, and IR
-drop (2.63% against the top's 1.6%). The macros and clocks groups failed
-only on pending rows that nothing fails under any more. RTL freeze is
+views at commit `90e0d0a`, passes 24 check groups, among them equivalence,
+LVS, DRC, routing, crossings, bench, gatesim, coverage, mutants and every
+constraint audit. The macros and clocks groups failed only on their pending
+rows, under which nothing fails any more: the tile views match, and the port
+registers lie within 31.1 ps of the mean. The block fails setup by 102 ps on
+72 endpoints, hold by 27 ps at FF on the tiles' data and valid inputs, the
+slew limit on 2 pins, and IR drop (2.63% against the top's 1.6%, after three
+different grid attempts). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst). What is open stands
 in `signoff/pending`, and the list below the table gives the main items.
 
