@@ -84,3 +84,10 @@ max = 5
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 5
+
+# Outline from the starting utilization of 52% in the tiles: eight tiles of
+# about 7,600 um2, seven channels under 10 um, a spine sized by the nets that
+# cross each cut, and the north row, drawn at about 5:1 (near 722 x 144 um)
+[[goal]]
+figure = "die_area_um2"
+max = 105000
