@@ -9,23 +9,25 @@ module lmx_control (
   input  logic       control_run,
   input  logic       conflict_clear,
   input  logic [4:0] response_lag,
+  input  logic [4:0] response_lag_next,
 
   // Start check
   output logic       check_start,
-  input  logic       check_reading,
-  input  logic [3:0] check_slot,
+  input  logic       check_reading_next,
+  input  logic [3:0] check_slot_next,
   input  logic       check_conflict,
   input  logic [3:0] check_conflict_slot,
   input  logic [1:0] check_conflict_rule,
   input  logic       check_passed,
 
-  // Slots
-  output logic [3:0] st_slot,
-  output logic [3:0] request_slot,
-  output logic [3:0] response_slot,
+  // Slots, the table's two read slots one-hot
+  output logic [3:0]  st_slot,
+  output logic [15:0] request_hit,
+  output logic [15:0] response_hit,
 
   // State
   output logic       checking,
+  output logic       checking_next,
   output logic       running,
   output logic       run_next,
   output logic       status_checking,
@@ -48,23 +50,33 @@ module lmx_control (
   logic stop;
   logic running_before;
   logic [5:0] drain_count;
+  logic [3:0] st_slot_next;
+  logic [3:0] request_slot_next;
+  logic [3:0] response_slot_next;
 
   // Count slots
+  assign st_slot_next = rst_n ? st_slot + 4'd1 : 4'd0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      st_slot <= '0;
-    end else begin
-      st_slot <= st_slot + 4'd1;
-    end
+    st_slot <= st_slot_next;
   end
 
   // Read the slot whose requests are sampled two cycles later, which is st_slot
   // itself. The start check takes the port over while the fabric is checking.
-  assign request_slot = check_reading ? check_slot : st_slot;
+  assign request_slot_next = check_reading_next ? check_slot_next : st_slot_next;
 
   // Read each slot for the response network RESPONSE_LAG - 2 cycles after the
   // request port read it
-  assign response_slot = st_slot + 4'd2 - response_lag[3:0];
+  assign response_slot_next = st_slot_next + 4'd2 - response_lag_next[3:0];
+
+  // Decode both read slots one cycle ahead, so that the table's read
+  // multiplexers start from registers
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      request_hit[slot] <= request_slot_next == 4'(slot);
+      response_hit[slot] <= response_slot_next == 4'(slot);
+    end
+  end
 
   // Decode RUN writes
   assign check_start = control_write & control_run & (state == STOPPED);
@@ -106,6 +118,7 @@ module lmx_control (
   end
 
   assign checking = state == CHECKING;
+  assign checking_next = rst_n && state_next == CHECKING;
   assign running = state == RUNNING;
   assign run_next = state_next == RUNNING;
 

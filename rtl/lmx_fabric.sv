@@ -85,7 +85,9 @@ module lmx_fabric
   logic control_run;
   logic conflict_clear;
   logic [4:0] response_lag;
+  logic [4:0] response_lag_next;
   logic checking;
+  logic checking_next;
   logic running;
   logic run_next;
   logic status_checking;
@@ -105,11 +107,11 @@ module lmx_fabric
   logic table_read_valid;
   logic [4:0] table_read_memory;
   logic [MIDDLE_BITS-1:0] table_read_middle;
-  logic [3:0] request_slot;
+  logic [SLOT_COUNT-1:0] request_hit;
   logic [STAGE_COUNT-1:0] request_valid;
   logic [STAGE_COUNT-1:0][4:0] request_memory;
   logic [STAGE_COUNT-1:0][MIDDLE_BITS-1:0] request_middle;
-  logic [3:0] response_slot;
+  logic [SLOT_COUNT-1:0] response_hit;
   logic [STAGE_COUNT-1:0] response_valid;
   logic [STAGE_COUNT-1:0][4:0] response_memory;
   logic [STAGE_COUNT-1:0][MIDDLE_BITS-1:0] response_middle;
@@ -121,6 +123,8 @@ module lmx_fabric
   logic check_start;
   logic check_reading;
   logic [3:0] check_slot;
+  logic check_reading_next;
+  logic [3:0] check_slot_next;
   logic check_conflict;
   logic [3:0] check_conflict_slot;
   logic [1:0] check_conflict_rule;
@@ -490,6 +494,7 @@ module lmx_fabric
     .control_run(control_run),
     .conflict_clear(conflict_clear),
     .response_lag(response_lag),
+    .response_lag_next(response_lag_next),
     .port_delay(port_delay),
     .table_write(table_write),
     .table_index(table_index),
@@ -515,17 +520,19 @@ module lmx_fabric
     .control_run(control_run),
     .conflict_clear(conflict_clear),
     .response_lag(response_lag),
+    .response_lag_next(response_lag_next),
     .check_start(check_start),
-    .check_reading(check_reading),
-    .check_slot(check_slot),
+    .check_reading_next(check_reading_next),
+    .check_slot_next(check_slot_next),
     .check_conflict(check_conflict),
     .check_conflict_slot(check_conflict_slot),
     .check_conflict_rule(check_conflict_rule),
     .check_passed(check_passed),
     .st_slot(st_slot),
-    .request_slot(request_slot),
-    .response_slot(response_slot),
+    .request_hit(request_hit),
+    .response_hit(response_hit),
     .checking(checking),
+    .checking_next(checking_next),
     .running(running),
     .run_next(run_next),
     .status_checking(status_checking),
@@ -542,8 +549,11 @@ module lmx_fabric
     .rst_n(core_rst_n),
     .start(check_start),
     .checking(checking),
+    .checking_next(checking_next),
     .reading(check_reading),
     .read_slot(check_slot),
+    .reading_next(check_reading_next),
+    .read_slot_next(check_slot_next),
     .entry_valid(entry_valid),
     .entry_memory(entry_memory),
     .entry_middle(entry_middle),
@@ -566,11 +576,11 @@ module lmx_fabric
     .register_valid(table_read_valid),
     .register_memory(table_read_memory),
     .register_middle(table_read_middle),
-    .request_slot(request_slot),
+    .request_hit(request_hit),
     .request_valid(request_valid),
     .request_memory(request_memory),
     .request_middle(request_middle),
-    .response_slot(response_slot),
+    .response_hit(response_hit),
     .response_valid(response_valid),
     .response_memory(response_memory),
     .response_middle(response_middle)

@@ -6,6 +6,7 @@ module lmx_lane #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_enable,
+  input  logic load_enable,
   input  logic valid_in,
   input  logic [WIDTH-1:0] data_in,
   output logic valid_out,
@@ -26,7 +27,7 @@ module lmx_lane #(
 
   // Hold the data in reset, because a core reset must leave the data outputs
   // unchanged.
-  assign load = valid_in & rst_n;
+  assign load = load_enable & rst_n;
 
   lmx_clock_gate u_clock_gate (
     .clk(clk),

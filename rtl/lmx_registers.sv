@@ -26,6 +26,7 @@ module lmx_registers
   output logic                         control_run,
   output logic                         conflict_clear,
   output logic [4:0]                   response_lag,
+  output logic [4:0]                   response_lag_next,
   output logic [MEMORY_COUNT-1:0][1:0] port_delay,
 
   // Schedule table
@@ -141,13 +142,20 @@ module lmx_registers
   assign status = {2'b00, conflict_rule, conflict_slot, 3'b000,
                    write_refused, conflict, drained, status_checking, status_running};
 
-  // RESPONSE_LAG and PORT_DELAY
-  always_ff @(posedge clk) begin
+  // RESPONSE_LAG and PORT_DELAY. The next lag value also goes to the slot
+  // decode, which runs one cycle ahead.
+  always_comb begin
     if (!rst_n) begin
-      response_lag <= 5'd8;
+      response_lag_next = 5'd8;
     end else if (lag_write) begin
-      response_lag <= access_write_data[4:0];
+      response_lag_next = access_write_data[4:0];
+    end else begin
+      response_lag_next = response_lag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    response_lag <= response_lag_next;
   end
 
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module lmx_ring_target (
 
   logic request_sync;
   logic access_start;
+  logic read_valid;
 
   // Synchronise the request
   // This synchroniser has no reset, so it keeps sampling through a core reset. A reset value
@@ -32,7 +33,7 @@ module lmx_ring_target (
   );
 
   // Start once per request
-  assign access_start = request_sync && !core_acknowledge && !core_reset_flag && !access_valid;
+  assign access_start = request_sync && !core_acknowledge && !core_reset_flag && !access_valid && !read_valid;
 
   // Capture the held operands
   always_ff @(posedge clk) begin
@@ -43,12 +44,15 @@ module lmx_ring_target (
     end
   end
 
-  // Pulse the access
+  // Pulse the access, and take the read data one cycle later, because the
+  // schedule table's read port is pipelined
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       access_valid <= access_start;
+      read_valid <= access_valid;
     end
   end
 
@@ -57,8 +61,13 @@ module lmx_ring_target (
   // the result on its delayed copy of the acknowledge.
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      core_read_data <= access_read_data;
       core_refused <= access_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      core_read_data <= access_read_data;
     end
   end
 
@@ -66,7 +75,7 @@ module lmx_ring_target (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_acknowledge <= 1'b0;
-    end else if (access_valid) begin
+    end else if (read_valid) begin
       core_acknowledge <= 1'b1;
     end else if (!request_sync) begin
       core_acknowledge <= 1'b0;

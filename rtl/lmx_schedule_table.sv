@@ -17,14 +17,14 @@ module lmx_schedule_table
   output logic [4:0]                              register_memory,
   output logic [MIDDLE_BITS-1:0]                  register_middle,
 
-  // Request slot read
-  input  logic [3:0]                              request_slot,
+  // Request slot read, one-hot
+  input  logic [SLOT_COUNT-1:0]                   request_hit,
   output logic [STAGE_COUNT-1:0]                  request_valid,
   output logic [STAGE_COUNT-1:0][4:0]             request_memory,
   output logic [STAGE_COUNT-1:0][MIDDLE_BITS-1:0] request_middle,
 
-  // Response slot read
-  input  logic [3:0]                              response_slot,
+  // Response slot read, one-hot
+  input  logic [SLOT_COUNT-1:0]                   response_hit,
   output logic [STAGE_COUNT-1:0]                  response_valid,
   output logic [STAGE_COUNT-1:0][4:0]             response_memory,
   output logic [STAGE_COUNT-1:0][MIDDLE_BITS-1:0] response_middle
@@ -35,14 +35,21 @@ module lmx_schedule_table
   logic [SLOT_COUNT-1:0] slot_hit;
   logic [SLOT_COUNT-1:0] slot_write;
   logic [STAGE_COUNT-1:0] stage_hit;
-  logic [SLOT_COUNT-1:0] request_hit;
-  logic [SLOT_COUNT-1:0] response_hit;
+  logic [SLOT_COUNT-1:0] slot_write_q;
+  logic [STAGE_COUNT-1:0] stage_hit_q;
+  logic write_valid_q;
+  logic [4:0] write_memory_q;
+  logic [MIDDLE_BITS-1:0] write_middle_q;
+  logic [SLOT_COUNT-1:0] slot_hit_q;
   logic [SLOT_COUNT-1:0][STAGE_COUNT-1:0] table_valid;
   logic [SLOT_COUNT-1:0][STAGE_COUNT-1:0][4:0] table_memory;
   logic [SLOT_COUNT-1:0][STAGE_COUNT-1:0][MIDDLE_BITS-1:0] table_middle;
   logic [SLOT_COUNT-1:0] row_valid;
   logic [SLOT_COUNT-1:0][4:0] row_memory;
   logic [SLOT_COUNT-1:0][MIDDLE_BITS-1:0] row_middle;
+  logic [SLOT_COUNT-1:0] row_valid_q;
+  logic [SLOT_COUNT-1:0][4:0] row_memory_q;
+  logic [SLOT_COUNT-1:0][MIDDLE_BITS-1:0] row_middle_q;
 
   // Decode the slot and stage of the register index
   assign slot_index = register_index[7:4];
@@ -58,6 +65,18 @@ module lmx_schedule_table
     end
   end
 
+  // Register the decoded write, so that every entry's clock gate is enabled
+  // from flops. The write lands one cycle after the access. These registers
+  // have no reset, so that a write that the core has executed still lands
+  // when a reset follows at once, as it did before they were added.
+  always_ff @(posedge clk) begin
+    slot_write_q <= slot_write;
+    stage_hit_q <= stage_hit;
+    write_valid_q <= write_valid;
+    write_memory_q <= write_memory;
+    write_middle_q <= write_middle;
+  end
+
   // Entry storage
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : gen_slot
     for (genvar stage = 0; stage < STAGE_COUNT; stage++) begin : gen_stage
@@ -66,7 +85,7 @@ module lmx_schedule_table
       logic [4:0] memory;
       logic [MIDDLE_BITS-1:0] middle;
 
-      assign entry_write = slot_write[slot] & stage_hit[stage];
+      assign entry_write = slot_write_q[slot] & stage_hit_q[stage];
 
       lmx_clock_gate u_clock_gate (
         .clk(clk),
@@ -77,8 +96,8 @@ module lmx_schedule_table
 
       // Load MEMORY and MIDDLE only on a write, so they keep their value through reset
       always_ff @(posedge entry_clk) begin
-        memory <= write_memory;
-        middle <= write_middle;
+        memory <= write_memory_q;
+        middle <= write_middle_q;
       end
 
       assign table_memory[slot][stage] = memory;
@@ -90,17 +109,9 @@ module lmx_schedule_table
         if (!rst_n) begin
           table_valid[slot][stage] <= 1'b0;
         end else if (entry_write) begin
-          table_valid[slot][stage] <= write_valid;
+          table_valid[slot][stage] <= write_valid_q;
         end
       end
-    end
-  end
-
-  // Decode the read slots
-  always_comb begin
-    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-      request_hit[slot] = request_slot == 4'(slot);
-      response_hit[slot] = response_slot == 4'(slot);
     end
   end
 
@@ -142,14 +153,23 @@ module lmx_schedule_table
     assign row_middle[slot] = stage_middle;
   end
 
+  // Register each slot's row and the slot decode. A register read then takes
+  // two cycles, and the ring target samples it one cycle after the access.
+  always_ff @(posedge clk) begin
+    row_valid_q <= row_valid;
+    row_memory_q <= row_memory;
+    row_middle_q <= row_middle;
+    slot_hit_q <= slot_hit;
+  end
+
   always_comb begin
     register_valid = 1'b0;
     register_memory = '0;
     register_middle = '0;
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-      register_valid |= row_valid[slot] & slot_hit[slot];
-      register_memory |= row_memory[slot] & {5{slot_hit[slot]}};
-      register_middle |= row_middle[slot] & {MIDDLE_BITS{slot_hit[slot]}};
+      register_valid |= row_valid_q[slot] & slot_hit_q[slot];
+      register_memory |= row_memory_q[slot] & {5{slot_hit_q[slot]}};
+      register_middle |= row_middle_q[slot] & {MIDDLE_BITS{slot_hit_q[slot]}};
     end
   end
 

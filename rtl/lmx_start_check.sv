@@ -7,10 +7,13 @@ module lmx_start_check
   input  logic                                    rst_n,
   input  logic                                    start,
   input  logic                                    checking,
+  input  logic                                    checking_next,
 
-  // Slot read through the request port
+  // Slot read through the request port, and the read of the next cycle
   output logic                                    reading,
   output logic [3:0]                              read_slot,
+  output logic                                    reading_next,
+  output logic [3:0]                              read_slot_next,
   input  logic [STAGE_COUNT-1:0]                  entry_valid,
   input  logic [STAGE_COUNT-1:0][4:0]             entry_memory,
   input  logic [STAGE_COUNT-1:0][MIDDLE_BITS-1:0] entry_middle,
@@ -24,6 +27,7 @@ module lmx_start_check
 
   logic [STAGE_COUNT-1:0][2:0] entry_group;
   logic [4:0] read_count;
+  logic [4:0] read_count_next;
   logic entry_pending;
   logic [3:0] entry_slot;
   logic [3:1] rule_next;
@@ -32,18 +36,26 @@ module lmx_start_check
   logic [3:0] result_slot;
 
   // Step through the slots
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      read_count <= 5'd16;
+      read_count_next = 5'd16;
     end else if (start) begin
-      read_count <= '0;
+      read_count_next = '0;
     end else if (reading) begin
-      read_count <= read_count + 5'd1;
+      read_count_next = read_count + 5'd1;
+    end else begin
+      read_count_next = read_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_count <= read_count_next;
   end
 
   assign reading = checking & !read_count[4];
   assign read_slot = read_count[3:0];
+  assign reading_next = checking_next & !read_count_next[4];
+  assign read_slot_next = read_count_next[3:0];
 
   // Follow each read into the entry register
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module lmx_switch #(
     logic [INPUT_COUNT-1:0] match;
     logic picked_valid;
     logic [WIDTH-1:0] picked_data;
+    logic load;
 
     // Decode the select
     for (genvar in_index = 0; in_index < INPUT_COUNT; in_index++) begin : g_match
@@ -39,13 +40,16 @@ module lmx_switch #(
     end
 
     // Register the output
+    assign load = picked_valid & enable[out_index];
+
     lmx_lane #(
       .WIDTH(WIDTH)
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .scan_enable(scan_enable),
-      .valid_in(picked_valid & enable[out_index]),
+      .load_enable(load),
+      .valid_in(load),
       .data_in(picked_data),
       .valid_out(out_valid[out_index]),
       .data_out(out_data[out_index])

@@ -93,7 +93,9 @@ module lmx_tile
     port_delay_q <= port_delay;
   end
 
-  // Capture requests at the stage ports
+  // Capture requests at the stage ports. The data loads in every enabled
+  // cycle, so that st_req_valid reaches a flop D pin only and keeps a hold
+  // window at every tile.
   for (genvar stage = 0; stage < STAGE_COUNT; stage++) begin : g_stage_request
     lmx_lane #(
       .WIDTH(REQUEST_LANE_BITS)
@@ -101,6 +103,7 @@ module lmx_tile
       .clk(clk),
       .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
+      .load_enable(stage_enable_q[stage]),
       .valid_in(st_req_valid[stage] & stage_enable_q[stage]),
       .data_in({st_req_parity[REQUEST_BYTES*stage +: REQUEST_BYTES], st_req_data[REQUEST_BITS*stage +: REQUEST_BITS]}),
       .valid_out(stage_valid[stage]),
@@ -146,6 +149,7 @@ module lmx_tile
       .clk(clk),
       .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
+      .load_enable(req_egress_valid[memory]),
       .valid_in(req_egress_valid[memory]),
       .data_in(req_egress_data[memory]),
       .valid_out(mem_req_valid[memory]),
@@ -153,7 +157,9 @@ module lmx_tile
     );
   end
 
-  // Capture and delay results at the memory ports
+  // Capture and delay results at the memory ports. The data loads in every
+  // cycle out of reset, because no registered enable predicts a result, and
+  // mem_rsp_valid then reaches a flop D pin only.
   for (genvar memory = 0; memory < MEMORY_COUNT; memory++) begin : g_memory_response
     lmx_lane #(
       .WIDTH(RESULT_LANE_BITS)
@@ -161,6 +167,7 @@ module lmx_tile
       .clk(clk),
       .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
+      .load_enable(1'b1),
       .valid_in(mem_rsp_valid[memory]),
       .data_in({mem_rsp_parity[RESULT_BYTES*memory +: RESULT_BYTES], mem_rsp_data[RESULT_BITS*memory +: RESULT_BITS]}),
       .valid_out(memory_valid[memory]),
@@ -219,6 +226,7 @@ module lmx_tile
       .clk(clk),
       .rst_n(lane_rst_n),
       .scan_enable(scan_enable),
+      .load_enable(rsp_egress_valid[stage]),
       .valid_in(rsp_egress_valid[stage]),
       .data_in(rsp_egress_data[stage]),
       .valid_out(st_rsp_valid[stage]),
