@@ -42,9 +42,11 @@ tile-finish:
 tile-eco: $(TILE_ECO)/6_final.gds
 
 # Hold repair keeps 5 ps, which flat timing of the block takes from the tile.
-$(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_tile/eco.tcl flow/lmx_tile/lmx_tile.sdc
+# The extraction is read before the constraints, so that the port budgets'
+# reference register is chosen on extracted timing, as sign-off chooses it.
+$(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_tile/lmx_tile.sdc
 	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=5 ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=flow/lmx_tile/lmx_tile.sdc \
-	  ECO_EDITS=flow/lmx_tile/eco.tcl ECO_HOLD_MARGIN=5 \
+	  ECO_SPEF_FIRST=1 ECO_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
@@ -84,6 +86,32 @@ toggle-share: $(ACTIVITY_VCD)
 scan-shift:
 	bash tests/scan_shift/run.sh tile
 	bash tests/scan_shift/run.sh fabric
+
+# Scan chain descriptions of the tile and the block, with the chain and
+# clock gate checks. The block's chains run through the tile's description.
+.PHONY: scan-chains check-views
+SCAN_CHAINS ?= build/scan_chains
+SCAN_TILE_DB ?= $(TILE_ECO)/6_final.odb
+SCAN_BLOCK_DB ?= build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb
+scan-chains: $(SCAN_CHAINS)/lmx_fabric_scan_chains.json
+
+$(SCAN_CHAINS)/lmx_tile_scan_chains.json: $(SCAN_TILE_DB) flow/scripts/scan_chains.py
+	openroad -python -no_splash -threads 1 -exit flow/scripts/scan_chains.py --level tile \
+	  --db $(SCAN_TILE_DB) --out $@
+
+$(SCAN_CHAINS)/lmx_fabric_scan_chains.json: $(SCAN_BLOCK_DB) $(SCAN_CHAINS)/lmx_tile_scan_chains.json \
+    flow/scripts/scan_chains.py
+	openroad -python -no_splash -threads 1 -exit flow/scripts/scan_chains.py --level block \
+	  --db $(SCAN_BLOCK_DB) --tile-chains $(SCAN_CHAINS)/lmx_tile_scan_chains.json --out $@
+
+# Agreement of the hand-off views. A view that a level does not have is
+# named in VIEWS_WITHOUT (the tile has no bump map).
+VIEWS_DIR ?= build/lmx_fabric/views
+VIEWS_DESIGN ?= lmx_fabric
+VIEWS_WITHOUT ?=
+check-views:
+	python3 flow/scripts/check_views.py $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
+	  --kit-libs $(FLOW_HOME)/platforms/asap7/lib/NLDM $(if $(strip $(VIEWS_WITHOUT)),--without $(VIEWS_WITHOUT))
 
 # Both levels from a clean checkout to GDS, signoff on each, and the
 # project's own checks

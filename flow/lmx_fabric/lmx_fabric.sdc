@@ -48,9 +48,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 set_load 4 [all_outputs]
 
+# Port budgets from the mean clock arrival at the registers. A flow step
+# that repairs for one corner defines reference_register, which chooses the
+# register as a sign-off session of that corner does.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+if {[info commands ::reference_register] ne ""} {
+  set core_outside [::reference_register clk]
+  set ring_outside [::reference_register ring_clk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set ring_outside [at_mean_arrival ring_clk]
+}
 
 # Stage side
 set_input_delay {*}$core_outside -max 380 [get_ports {st_req_valid* st_req_data* st_req_parity*}]

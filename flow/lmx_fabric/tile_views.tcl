@@ -37,6 +37,19 @@ if {[string index $stage 0] >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name lmx_tile_$corner $view_dir/lmx_tile_$corner.lib
+
+# Give the model's input pins the kit's slew limit of 320 ps. The model has
+# none, so the top's repair and sign-off let select nets reach the tile pins
+# at up to 720 ps on the block of commit 90e0d0a.
+set handle [open $view_dir/lmx_tile_$corner.lib]
+set text [read $handle]
+close $handle
+if {![regsub {(\n\s*time_unit\s*:\s*"1ps"\s*;)} $text "\\1\n  default_max_transition : 320 ;" text]} {
+  error "tile_views: no time_unit of 1ps in the timing model"
+}
+set handle [open $view_dir/lmx_tile_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
 puts "tile_views: wrote $view_dir/lmx_tile_$corner.lib"
 
 # Write the abstract once, from the slow session

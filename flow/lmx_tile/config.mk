@@ -31,6 +31,7 @@ export CORE_AREA := $(shell python3 flow/scripts/tile_floorplan.py core)
 export FOOTPRINT_TCL = flow/lmx_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/lmx_tile/floorplan.tcl
 export PDN_TCL = flow/lmx_tile/pdn.tcl
+export POST_PDN_TCL = flow/lmx_tile/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -42,3 +43,11 @@ export POST_DETAIL_PLACE_TCL = flow/lmx_tile/detail_place.tcl
 # threads ended 0.8 ps short on one port register.
 export SETUP_SLACK_MARGIN = 10
 export POST_CTS_TCL = flow/lmx_tile/cts.tcl
+
+# Cluster the tree's sinks by 12 within 20 um. With the defaults (20 sinks
+# within 50 um) one leaf buffer of the ungated registers took 91 ps at FF,
+# the registers spanned 230 to 303 ps at SS on placement parasitics, and hold
+# repair stopped at -19.6 ps on a scan input. With these, 257 to 297 ps and
+# hold repaired to +4.8 ps (trial ctsB on the placement of commit 37ac38b).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20

@@ -35,9 +35,15 @@ if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets from the mean clock arrival at the registers
+# Port budgets from the mean clock arrival at the registers. A flow step
+# that repairs for one corner defines reference_register, which chooses the
+# register as a sign-off session of that corner does.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info commands ::reference_register] ne ""} {
+  set outside [::reference_register clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Stage side
 set_input_delay {*}$outside -max 480 [get_ports {st_req_data[*] st_req_parity[*]}]
@@ -77,6 +83,14 @@ set_output_delay {*}$outside -min 0 $flags
 # Scan
 set_input_delay {*}$outside -max 500 [get_ports scan_enable]
 set_input_delay {*}$outside -min 0 [get_ports scan_enable]
+
+# Bound scan_enable by the shift period in the flow, where it is left free in
+# the functional mode. Sign-off times it in the shift mode alone, at 10 ns. At
+# the core period, repair after the tree worked first on 925 scan enable pins
+# of the clock gates and flops (run of commit 9653a5d).
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay -from [get_ports scan_enable] 10000
+}
 set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]

@@ -53,14 +53,26 @@ if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
 
-# Repair slew and capacitance at both corners, then setup where asked, then hold
+# Repair slew and capacitance at both corners, then setup where asked, then
+# hold. With ECO_SPEF_FIRST, setup repair counts the port budgets from the
+# register that a sign-off session of the slow corner chooses, and hold
+# repair from that of the fast corner (flow/scripts/reference_register.tcl).
+set corner_reference [expr {[info exists ::env(ECO_SPEF_FIRST)] && $::env(ECO_SPEF_FIRST)}]
+source flow/scripts/reference_register.tcl
 repair_design -slew_margin 5 -cap_margin 5
 # ECO_SETUP_TNS is the share of violating endpoints to repair (default 0,
 # the worst one) and ECO_SETUP_MARGIN the slack to reach (default 0 ps).
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  if {$corner_reference} {
+    constraints_for_corner [lindex $::env(CORNERS) 0] $::env(ECO_SDC)
+  }
   set tns [expr {[info exists ::env(ECO_SETUP_TNS)] ? $::env(ECO_SETUP_TNS) : 0}]
   set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
   repair_timing -setup -setup_margin $margin -repair_tns $tns -max_iterations 3000 -verbose
+}
+if {$corner_reference} {
+  constraints_for_corner [lindex $::env(CORNERS) end] $::env(ECO_SDC)
+  report_worst_slack -min
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "eco: after repair"

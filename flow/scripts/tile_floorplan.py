@@ -12,8 +12,8 @@ from pathlib import Path
 # Tile outline in um. The width is a multiple of 0.432 um, which is common to
 # the site (0.054), M3 (0.036) and M5 (0.048). The height is a whole number of
 # rows (0.270).
-DIE_WIDTH = 76.032
-DIE_HEIGHT = 99.630
+DIE_WIDTH = 83.376
+DIE_HEIGHT = 90.720
 CORE_MARGIN_X = 0.864
 CORE_MARGIN_Y = 1.080
 
