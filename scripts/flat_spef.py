@@ -85,6 +85,29 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# Count the loops and the separate parts of a net's resistor network
+def shape(net):
+    parent = {}
+
+    def root(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for words in net["conn"]:
+        root(words[1])
+    loops = 0
+    for words in net["res"]:
+        first, second = root(words[1]), root(words[2])
+        if first == second:
+            loops += 1
+        else:
+            parent[first] = second
+    return loops, len({root(node) for node in parent})
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -124,8 +147,11 @@ def main():
         fail(f"{args.top} names no instance of {args.cell}")
     print(f"flat_spef: instances {' '.join(sorted(instances))}")
 
-    # Rename a node of a tile's piece for one instance
-    def rename(token, instance, port, conn_pins, internal, net_name):
+    # Give a node of a tile's piece its name in the joined net
+    # Internal nodes are numbered over the whole joined net. Numbered per
+    # piece, the pieces of two instances share their nodes and short the
+    # instances' pins together.
+    def rename(token, instance, port, conn_pins, internal, net):
         if token == port:
             return f"{instance}{delimiter}{port}"
         if token in conn_pins:
@@ -133,8 +159,13 @@ def main():
                 token = token.replace(divider, "\\" + divider)
             return f"{instance}{divider}{token}"
         if token not in internal:
-            internal[token] = f"{net_name}{delimiter}{1000000 + len(internal)}"
+            net["next_node"] += 1
+            internal[token] = f"{net['name']}{delimiter}{net['next_node']}"
         return internal[token]
+
+    # Tell whether a node is on the piece's own net
+    def own(token, port, conn_pins, piece):
+        return token == port or token in conn_pins or token.startswith(piece["name"] + delimiter)
 
     # Extend each top net by the pieces of every tile that it enters
     joined = 0
@@ -146,18 +177,39 @@ def main():
             instance, _, port = words[1].rpartition(delimiter)
             if instance in instances and plain(port) in by_port:
                 pieces.append((instance, *by_port[plain(port)]))
+        if not pieces:
+            continue
+        before = shape(net)
+        expected = [before[0], before[1]]
+        net["next_node"] = max(
+            [int(token.rpartition(delimiter)[2]) for words in net["res"] + net["cap"] for token in words[1:-1]
+             if token.startswith(net["name"] + delimiter) and token.rpartition(delimiter)[2].isdigit()] + [0])
         for instance, port, piece in pieces:
             conn_pins = {words[1] for words in piece["conn"] if words[0] == "*I"}
             internal = {}
             for words in piece["conn"]:
                 if words[0] == "*I":
-                    net["conn"].append(["*I", rename(words[1], instance, port, conn_pins, internal, net["name"])] + words[2:])
+                    net["conn"].append(["*I", rename(words[1], instance, port, conn_pins, internal, net)] + words[2:])
+
+            # Ground each coupling capacitor at the node on this net, which can be either one
             for words in piece["cap"]:
-                net["cap"].append(["0", rename(words[1], instance, port, conn_pins, internal, net["name"]), words[-1]])
+                nodes = [token for token in words[1:-1] if own(token, port, conn_pins, piece)]
+                if len(nodes) != 1:
+                    fail(f"{args.tile}: capacitor '{' '.join(words)}' in {piece['name']} has {len(nodes)} nodes on the net")
+                net["cap"].append(["0", rename(nodes[0], instance, port, conn_pins, internal, net), words[-1]])
             for words in piece["res"]:
-                net["res"].append(["0"] + [rename(token, instance, port, conn_pins, internal, net["name"]) for token in words[1:3]] + [words[3]])
+                net["res"].append(["0"] + [rename(token, instance, port, conn_pins, internal, net) for token in words[1:3]] + [words[3]])
             net["total"] += piece["total"]
+            loops, parts = shape(piece)
+            expected[0] += loops
+            expected[1] += parts - 1
             joined += 1
+
+        # Check that the pieces hang from their pins and close no loop
+        after = shape(net)
+        if list(after) != expected:
+            fail(f"{net['name']}: joined wiring has {after[0]} loops in {after[1]} parts, "
+                 f"expected {expected[0]} in {expected[1]} from the top's net and {len(pieces)} tile pieces")
 
     # Write the top's SPEF with the pieces added
     with open(args.out, "w") as stream:

@@ -157,6 +157,28 @@ foreach side {max min} check {setup hold} {
   verdict ${check}_tns_ps [expr {$total >= 0}] [format %.2f $total] "at least 0"
 }
 
+# Check the slew at every pin, tiles included
+# The tile's timing view has no slew limit on its pins and was characterized
+# with an ideal input edge, so the block's own analysis does not see a slow
+# edge at a tile pin. Here the tile's first cell does.
+# Seen to fail on the block of 90e0d0a (2,301 pins at SS, 2,377.9 ps at a tile's scan input)
+set count [sta::max_slew_violation_count]
+set worst ""
+if {$count > 0} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      set worst ", worst $slew ps against $limit at $pin"
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "report_check_types gave no slew violator for $count violations"
+  }
+}
+verdict slew_violations [expr {$count == 0}] $count "pins over their slew limit$worst"
+
 # Measure the spread of clk arrival over every flop, tiles included
 # Each flop counts at the middle of its early and late arrival, so that the
 # OCV derates do not widen the spread.

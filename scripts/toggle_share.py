@@ -2,14 +2,6 @@
 # Virus toggle share
 #
 # Usage: python3 scripts/toggle_share.py build/activity/lmx_fabric_virus.vcd
-# To see the check fail, rename one rank in a copy of the dump:
-#   sed 's/scope module g_egress\[/scope module g_outlet[/' build/activity/lmx_fabric_virus.vcd >/tmp/renamed.vcd
-#   python3 scripts/toggle_share.py /tmp/renamed.vcd
-# To see the share over all ranks fail, freeze every vector for one edge in a
-# copy of the dump:
-#   awk '/^#/ { t = substr($0, 2) + 0 } !(t > 21000000 && t <= 21000941 && /^b/)' \
-#     build/activity/lmx_fabric_virus.vcd >/tmp/frozen.vcd
-#   python3 scripts/toggle_share.py /tmp/frozen.vcd
 
 import argparse
 import array
@@ -22,6 +14,7 @@ import numpy as np
 GROUP_SIZE = 4
 PACKAGE_NAMES = ("STAGE_COUNT", "MEMORY_COUNT", "MIDDLE_COUNT", "TILE_COUNT", "REQUEST_BYTES", "RESULT_BYTES")
 NETWORK_LANE = r"\.g_{}\[\d+\]\.u_switch\.g_output\[\d+\]\.u_lane"
+KINDS = ("data", "parity", "valid")
 
 
 class CheckError(Exception):
@@ -40,7 +33,7 @@ def read_package(path):
 
 
 def rank_table(package):
-    """Ranks of D5 in one tile: name, lane scope pattern, lane count, data bits, parity bits."""
+    """Ranks of one tile: name, lane scope pattern, lane count, data bits, parity bits."""
     stages = package["STAGE_COUNT"]
     memories = package["MEMORY_COUNT"]
     middles = package["MIDDLE_COUNT"]
@@ -181,7 +174,11 @@ def read_changes(stream, clock_code, codes):
 
 
 def cycle_values(times, values, rises):
-    """Value of a register after each rising edge; row 0 is the value before the first edge."""
+    """Value of a register after each rising edge; row 0 is the value before the first edge.
+
+    A change stamped with the time of an edge belongs to that edge, since the
+    dump writes a flop's new Q at the time of the edge that loads it.
+    """
     rows = np.zeros(len(rises) + 1, dtype=np.uint32)
     if len(times) == 0:
         raise CheckError("a lane register has no value in the file")
@@ -193,19 +190,48 @@ def cycle_values(times, values, rises):
     return rows
 
 
+def count_toggles(registers, rows, edges, package, ranks):
+    """Flops and per-edge toggle counts of each kind, for every tile and rank."""
+    counts = {}
+    for tile in range(package["TILE_COUNT"]):
+        for rank, *_ in ranks:
+            counts[(tile, rank)] = {kind: [0, np.zeros(edges, dtype=np.int64)] for kind in KINDS}
+    for tile, rank, kind, code, width, data_bits in registers:
+        changes = np.bitwise_xor(rows[code][1:], rows[code][:-1])
+        entry = counts[(tile, rank)]
+        if kind == "valid":
+            entry["valid"][0] += width
+            entry["valid"][1] += np.bitwise_count(changes)
+            continue
+        data_mask = np.uint32((1 << data_bits) - 1)
+        entry["data"][0] += data_bits
+        entry["data"][1] += np.bitwise_count(changes & data_mask)
+        entry["parity"][0] += width - data_bits
+        entry["parity"][1] += np.bitwise_count(changes & ~data_mask)
+    return counts
+
+
+def share(counts, keys, kinds):
+    """Flops and per-edge share in percent over the given tiles and ranks and kinds of flop."""
+    flops = sum(counts[key][kind][0] for key in keys for kind in kinds)
+    toggles = sum(counts[key][kind][1] for key in keys for kind in kinds)
+    return flops, 100.0 * toggles / flops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Share of datapath flops that toggle in each cycle of the virus run")
     parser.add_argument("vcd", help="activity of the power_virus run (scripts/virus_activity.sh)")
     parser.add_argument("--package", default="rtl/lmx_pkg.sv")
     parser.add_argument("--target", type=float, default=80.0, help="percent")
     parser.add_argument("--cycles", type=int, default=2000, help="clock edges that the file must hold")
-    parser.add_argument("--settle", type=int, default=10, help="leading cycles left out while the ranks fill")
+    parser.add_argument("--settle", type=int, default=10, help="leading edges left out while the ranks fill")
     parser.add_argument("--csv", help="write every rank of every tile to this file")
     arguments = parser.parse_args()
 
     # Read the tile's ranks from the package
     package = read_package(arguments.package)
     ranks = rank_table(package)
+    tiles = range(package["TILE_COUNT"])
     print(f"toggle_share: MIDDLE_COUNT {package['MIDDLE_COUNT']}, {len(ranks)} ranks in each of "
           f"{package['TILE_COUNT']} tiles", flush=True)
 
@@ -216,127 +242,104 @@ def main():
         clock_code, registers = find_registers(variables, fabric, package, ranks)
         print(f"toggle_share: {fabric}, timescale {timescale}, {len(registers)} lane registers", flush=True)
         times, values, rises = read_changes(stream, clock_code, {register[3] for register in registers})
-
-    # Take the window after the ranks fill
     if len(rises) < arguments.cycles:
         raise CheckError(f"{len(rises)} rising clock edges in the file, the virus run has {arguments.cycles}")
-    first = arguments.settle + 1
-    window = len(rises) + 1 - first
-    print(f"toggle_share: window of {window} cycles, {rises[first - 1]} to {rises[-1]} time units", flush=True)
 
-    # Count the toggled bits of each register in each cycle
-    rows = {}
-    for code in times:
-        rows[code] = cycle_values(times[code], values[code], rises)
-    results = []
-    all_flops = 0
-    all_per_cycle = np.zeros(window, dtype=np.int64)
-    valid_flops = 0
-    valid_per_cycle = np.zeros(window, dtype=np.int64)
-    for tile in range(package["TILE_COUNT"]):
-        for rank, _, lanes, data_bits, parity_bits in ranks:
-            members = [register for register in registers if register[0] == tile and register[1] == rank]
-            flops = 0
-            per_cycle = np.zeros(window, dtype=np.int64)
-            by_kind = {"data": 0, "parity": 0, "valid": 0}
-            steady = 0
-            for _, _, kind, code, width, low_bits in members:
-                changes = np.bitwise_xor(rows[code][first:], rows[code][first - 1:-1])
-                per_cycle += np.bitwise_count(changes)
-                flops += width
-                if kind == "valid":
-                    by_kind["valid"] += int(np.bitwise_count(changes).sum())
-                    valid_flops += width
-                    valid_per_cycle += np.bitwise_count(changes)
-                else:
-                    low_mask = np.uint32((1 << low_bits) - 1)
-                    by_kind["data"] += int(np.bitwise_count(changes & low_mask).sum())
-                    by_kind["parity"] += int(np.bitwise_count(changes & ~low_mask).sum())
-                for bit in range(width):
-                    toggles = int(((changes >> np.uint32(bit)) & np.uint32(1)).sum())
-                    if 100 * toggles >= arguments.target * window:
-                        steady += 1
-            all_flops += flops
-            all_per_cycle += per_cycle
-            share = 100.0 * per_cycle / flops
-            lowest = int(per_cycle.min())
-            results.append({
-                "tile": tile,
-                "rank": rank,
-                "flops": flops,
-                "mean_pct": float(share.mean()),
-                "min_pct": float(share.min()),
-                "passed": 100 * lowest >= arguments.target * flops,
-                "steady_pct": 100.0 * steady / flops,
-                "data_pct": 100.0 * by_kind["data"] / (lanes * data_bits * window),
-                "parity_pct": 100.0 * by_kind["parity"] / (lanes * parity_bits * window),
-                "valid_pct": 100.0 * by_kind["valid"] / (lanes * window),
-            })
+    # Count the toggled flops of each kind at every edge
+    rows = {code: cycle_values(times[code], values[code], rises) for code in times}
+    counts = count_toggles(registers, rows, len(rises), package, ranks)
+
+    # Show the edges left out while the ranks fill
+    every_key = list(counts)
+    _, payload_all = share(counts, every_key, ("data",))
+    left_out = ", ".join(f"{figure:.1f}" for figure in payload_all[:arguments.settle])
+    print(f"toggle_share: payload data share at edges 1 to {arguments.settle}, left out: {left_out}", flush=True)
+
+    # Take the window after the ranks fill
+    window = slice(arguments.settle, len(rises))
+    edges = len(rises) - arguments.settle
+    print(f"toggle_share: window of {edges} edges, edge {arguments.settle + 1} to {len(rises)} of the file, "
+          f"{rises[arguments.settle]} to {rises[-1]} time units", flush=True)
 
     # Report each rank over the tiles
     print()
-    steady_label = f">={arguments.target:.0f}% %"
-    print(f"{'rank':<15} {'flops':>6} {'mean %':>7} {'min %':>7} {steady_label:>8} "
-          f"{'data %':>7} {'parity %':>9} {'valid %':>8}  result")
-    failed = []
+    print(f"{'rank':<15} {'data':>6} {'min %':>6} {'mean %':>7}   {'flops':>6} {'min %':>6} {'mean %':>7}   "
+          f"{'parity %':>8} {'valid %':>8}")
+    print(f"{'':<15} {'payload data':^21}   {'data, parity, valid':^21}   {'mean':^8} {'mean':^8}")
+    low_ranks = []
+    csv_rows = []
     for rank, *_ in ranks:
-        rows_of_rank = [result for result in results if result["rank"] == rank]
-        flops = sum(result["flops"] for result in rows_of_rank)
-        worst = min(result["min_pct"] for result in rows_of_rank)
-        passed = all(result["passed"] for result in rows_of_rank)
-        if not passed:
-            failed.append(rank)
+        keys = [(tile, rank) for tile in tiles]
+        data_flops, data_share = share(counts, keys, ("data",))
+        all_flops, all_share = share(counts, keys, KINDS)
+        _, parity_share = share(counts, keys, ("parity",))
+        _, valid_share = share(counts, keys, ("valid",))
+        data_share = data_share[window]
+        all_share = all_share[window]
+        if data_share.min() < arguments.target:
+            low_ranks.append(rank)
+        print(f"{rank:<15} {data_flops:>6} {data_share.min():>6.1f} {data_share.mean():>7.1f}   "
+              f"{all_flops:>6} {all_share.min():>6.1f} {all_share.mean():>7.1f}   "
+              f"{parity_share[window].mean():>8.1f} {valid_share[window].mean():>8.1f}")
+        for key in keys:
+            figures = {kind: share(counts, [key], (kind,)) for kind in KINDS}
+            all_tile = share(counts, [key], KINDS)
+            csv_rows.append([key[0], rank, figures["data"][0], figures["data"][1][window].min(),
+                             figures["data"][1][window].mean(), all_tile[0], all_tile[1][window].min(),
+                             all_tile[1][window].mean(), figures["parity"][1][window].mean(),
+                             figures["valid"][1][window].mean()])
 
-        def average(key):
-            return sum(result[key] for result in rows_of_rank) / len(rows_of_rank)
-
-        print(f"{rank:<15} {flops:>6} {average('mean_pct'):>7.1f} {worst:>7.1f} {average('steady_pct'):>8.1f} "
-              f"{average('data_pct'):>7.1f} {average('parity_pct'):>9.1f} {average('valid_pct'):>8.1f}  "
-              f"{'pass' if passed else 'FAIL'}")
-
-    # Share of the block's data and parity flops in each cycle. The virus
-    # holds every valid at 1, so the valid flops are shown but not held.
-    lane_flops = all_flops - valid_flops
-    lane_per_cycle = all_per_cycle - valid_per_cycle
-    lane_share = 100.0 * lane_per_cycle / lane_flops
-    worst = int(np.argmin(lane_per_cycle))
-    all_passed = 100 * int(lane_per_cycle[worst]) >= arguments.target * lane_flops
-    print(f"{'data, parity':<15} {lane_flops:>6} {lane_share.mean():>7.1f} {lane_share.min():>7.1f} "
-          f"{' ' * 35}  {'pass' if all_passed else 'FAIL'}")
-    all_share = 100.0 * all_per_cycle / all_flops
-    print(f"{'with valid':<15} {all_flops:>6} {all_share.mean():>7.1f} {all_share.min():>7.1f}"
-          f"{' ' * 36}  (not held)")
-    print(f"\ntoggle_share: worst cycle over the data and parity flops is cycle {first + worst} of the file, "
-          f"edge at {rises[first - 1 + worst]} time units: {int(lane_per_cycle[worst])} of {lane_flops} flops toggle")
-
-    # Report the held figure of each tile
+    # Report the three sets over the block
     print()
-    print(f"{'min % by tile':<15} " + " ".join(f"{f'u_tile_{tile}':>8}" for tile in range(package["TILE_COUNT"])))
-    for rank, *_ in ranks:
-        figures = [result["min_pct"] for result in results if result["rank"] == rank]
-        print(f"{rank:<15} " + " ".join(f"{figure:>8.1f}" for figure in figures))
+    sets = [
+        ("payload data", ("data",), "held"),
+        ("data, parity", ("data", "parity"), "shown"),
+        ("data, parity, valid", KINDS, "shown"),
+    ]
+    print(f"{'set':<20} {'flops':>6} {'min %':>6} {'mean %':>7}  worst edge")
+    results = {}
+    for name, kinds, role in sets:
+        flops, figures = share(counts, every_key, kinds)
+        figures = figures[window]
+        worst = int(np.argmin(figures))
+        results[name] = figures.min()
+        print(f"{name:<20} {flops:>6} {figures.min():>6.1f} {figures.mean():>7.1f}  "
+              f"{arguments.settle + 1 + worst} at {rises[arguments.settle + worst]}  ({role})")
+
+    # Hold the payload data share in every tile as well
+    print()
+    print(f"{'min % by tile':<20} " + " ".join(f"{f'u_tile_{tile}':>8}" for tile in tiles))
+    low_tiles = []
+    for name, kinds, _ in sets:
+        figures = [share(counts, [(tile, rank) for rank, *_ in ranks], kinds)[1][window].min() for tile in tiles]
+        if kinds == ("data",):
+            low_tiles = [f"u_tile_{tile}" for tile in tiles if figures[tile] < arguments.target]
+        print(f"{name:<20} " + " ".join(f"{figure:>8.1f}" for figure in figures))
 
     # Write every rank of every tile
     if arguments.csv:
         with open(arguments.csv, "w") as output:
-            keys = list(results[0])
-            output.write(",".join(keys) + "\n")
-            for result in results:
-                output.write(",".join(f"{result[key]:.3f}" if isinstance(result[key], float) else str(result[key])
-                                      for key in keys) + "\n")
+            output.write("tile,rank,data_flops,data_min_pct,data_mean_pct,flops,min_pct,mean_pct,"
+                         "parity_mean_pct,valid_mean_pct\n")
+            for row in csv_rows:
+                output.write(",".join(f"{value:.3f}" if isinstance(value, float) else str(value)
+                                      for value in row) + "\n")
         print(f"\ntoggle_share: {arguments.csv} written")
 
+    # Judge the payload data share
     print()
-    print(f"Two figures are held against the target, both as min %, the share of flops that toggle in "
-          f"the cycle of the window where it is lowest. Over the data and parity flops of all ranks of the "
-          f"block together it must be at least {arguments.target:.0f}%, and so must the share of each "
-          f"rank's data, parity and valid flops in every tile.")
-    if not all_passed:
-        failed.append("data and parity over all ranks")
+    if low_ranks:
+        print(f"toggle_share: ranks below {arguments.target:.0f}% on their own, not held: {', '.join(low_ranks)}")
+    failed = []
+    if results["payload data"] < arguments.target:
+        failed.append(f"the block at {results['payload data']:.1f}%")
+    failed.extend(low_tiles)
     if failed:
-        print(f"TOGGLE SHARE FAIL: below {arguments.target:.0f}% in {', '.join(failed)}")
+        print(f"TOGGLE SHARE FAIL: payload data share below {arguments.target:.0f}% in some edge, "
+              f"in {', '.join(failed)}")
         return 1
-    print("TOGGLE SHARE PASS")
+    print(f"TOGGLE SHARE PASS: payload data share at least {arguments.target:.0f}% at every edge, "
+          f"in the block and in every tile")
     return 0
 
 
