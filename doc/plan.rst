@@ -13,10 +13,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at its state of commit ``7844df7``, declared with the
-block's second full pass. No report of that pass asks for an RTL change: the
-valid fan-out, which had called for a change of plan, is handled by the tile's
-valid budget, its ECO stage and the block's routing. Later RTL changes need a
-reason from a report, a review or a failing test.
+block's second full pass. Later RTL changes need a reason from a report, a
+review or a failing test. Commit ``37ac38b`` made two such changes, and
+neither moves a port latency:
+
+- The block sign-off of commit ``90e0d0a`` missed setup on three of the top's
+  own paths: the register read of the schedule table, the decoded table write
+  into the entries' clock gates, and the slot decode into the read trees. These
+  paths are now pipelined (section `Schedule table`_).
+- A valid pin that ended at a first-rank clock gate left no hold window at the
+  tiles (``runs/lmx_fabric/valid_fanout.rst``). The first rank's lanes now load
+  on registered enables, so every valid pin reaches flop D pins only (section
+  `Slicing`_).
 
 Parameters
 ----------
@@ -35,9 +43,24 @@ Slicing
 Each tile carries one byte lane of every request (8 data bits, 1 parity bit
 and its own copy of the valid) and two byte lanes of every result (16 data
 bits, 2 parity bits and a valid copy). Tile ``b`` takes request byte ``b`` and
-result bytes ``2b`` and ``2b+1`` of every port. Each tile gates the clocks of its
-lane registers with its own valid copies. The block's valid outputs come from
-tile 3, and the valid outputs of the other tiles are left open.
+result bytes ``2b`` and ``2b+1`` of every port. The block's valid outputs come
+from tile 3, and the valid outputs of the other tiles are left open.
+
+Every lane register gates the clock of its data flops. From rank 2 on, and in
+the delay registers, a lane loads only when the valid that it captures is 1,
+which the tile takes from its own valid copies. The first rank cannot do that
+without putting a valid pin on a clock gate's enable, so it loads on
+registered terms instead:
+
+- A stage request lane loads in every cycle in which its registered
+  ``stage_enable`` is set, whether or not the stage sent a request.
+- A memory result lane loads in every cycle out of reset, because no
+  registered term predicts a result.
+
+``st_req_valid`` and ``mem_rsp_valid`` then reach only the D pins of the
+rank-1 valid flops. Data that a rank-1 lane loads without a valid goes no
+further, because rank 2, the delay registers and the parity checks all
+qualify it with the rank-1 valid.
 
 Networks
 --------
@@ -280,14 +303,62 @@ sample in cycle ``t``, the top drives:
 valid and the egress enable, and likewise on the response side.
 ``rsp_egress_enable[i]`` for a slot equals the ``stage_enable[i]`` that was
 applied to that slot's requests in cycle ``t``, so results are delivered only
-for slots in which the fabric was accepting. A lane's data registers load only
-when the valid that they capture is 1 after the reset is applied, so a core
-reset never loads a port's data register. The tile's
-error flags for a transfer sampled in cycle ``t`` are high in cycle ``t+2``.
+for slots in which the fabric was accepting. No lane loads its data registers
+while the reset is applied, so a core reset never changes a port's data
+register, and the port registers of rank 5 load only with a valid transfer.
+The tile's error flags for a transfer sampled in cycle ``t`` are high in cycle
+``t+2``.
 The top ORs the flags of the eight tiles with a chain of gates along the spine,
 between the tiles' flag registers and one register at the centre, so that a
 transfer with errors in several tiles is counted once and only 48 flags cross
 any cut.
+
+Schedule table
+--------------
+
+The schedule table in the top holds its 256 entries in flops, each entry
+behind its own clock gate. VALID resets with the core, while MEMORY and MIDDLE
+load only on a write. The table has three read ports, each an AND-OR tree on
+one-hot slot selects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read port
+     - Slot read in cycle ``c``
+     - Reader
+   * - Request
+     - ``st_slot``, or the start check's slot while the fabric is checking
+     - select generator and start check
+   * - Response
+     - ``st_slot + 2 - RESPONSE_LAG``, modulo 16
+     - select generator
+   * - Register
+     - the slot of the access address
+     - ring target, one cycle after the access
+
+The request and response selects are registers. The control decodes both
+slots one cycle ahead, from the next values of the slot counter, the start
+check's read counter, the run state and ``RESPONSE_LAG``, so each read tree
+starts from flops and gives in cycle ``c`` what a decode in cycle ``c`` would
+give. The selects that the top drives to the tiles keep every cycle of section
+`Select timing`_.
+
+A register access executes in the cycle in which the ring target pulses
+``access_valid``. The register port narrows every slot to the addressed stage
+and registers the 16 rows with the slot decode, and the read data is their OR
+in the next cycle. The ring target takes the read data of every register in
+that cycle (``read_valid``), raises its acknowledge at the end of it, and
+starts no new access before then. The refused flag is taken in the execute
+cycle.
+
+A table write registers its slot and stage decode and the written fields, and
+the entry's clock gate is enabled from those flops, so the write lands one
+cycle after the access executes. No access can see the gap, because the next
+one comes several ring cycles later and the table is locked while the fabric
+checks, runs or drains. The write registers have no reset, so a write that
+executes in the cycle before a core reset still writes MEMORY and MIDDLE, and
+the reset clears VALID.
 
 Tile floorplan and constraints
 ------------------------------
@@ -310,29 +381,32 @@ starting utilization of 52%. Every plain flop is swapped for a scan flop
    * - Quantity
      - Value
    * - Cells after synthesis
-     - 25,888, of which 5,104 flops and 304 clock gates
+     - 25,865, of which 5,105 flops and 304 clock gates
    * - Cell area after synthesis
-     - 3,364 um2
+     - 3,361 um2
    * - Cell area with scan flops and tap cells
-     - 3,768 um2
+     - 3,767 um2
    * - Core area at 52%
-     - 7,246 um2
+     - 7,244 um2
    * - Die
-     - 76.032 x 99.630 um
+     - 83.376 x 90.720 um
    * - Core
-     - 74.304 x 97.470 um (361 rows)
+     - 81.648 x 88.560 um (328 rows)
    * - Utilization at the floorplan
-     - 52.0%
+     - 52%
 
-The width is set by the block, where eight tiles and seven channels of 5 um in
-a die of about 650 um leave 76 um for each tile. It is a multiple of
-0.432 um, the smallest length that is a whole number of sites (0.054 um), M3 tracks
-(0.036 um) and M5 tracks (0.048 um). The height is the core area divided by
-the core width, rounded to whole rows, and the die adds a margin of four rows
-(1.08 um) on the south and north edges, where the pins are, and two grid steps
-(0.864 um) on the west and east edges. If the cell count moves by more than a
-few percent, the height must be recomputed in the same way, and the block
-floorplan with it.
+The shape is set by the block's outline. Eight tiles 83.376 um wide with
+seven channels of 5.040 um fill a die of 71 band periods (708.864 um), and a
+tile 90.720 um tall under the 48.060 um spine and the 4.050 um north row gives
+a block of 142.830 um, an aspect of 4.96. The wider tile also spreads the 928
+memory-side pins of its north edge at 88 nm rather than 80 nm. The width is a
+multiple of 0.432 um, the smallest length that is a whole number of sites
+(0.054 um), M3 tracks (0.036 um) and M5 tracks (0.048 um). The height is the
+core area divided by the core width, rounded to whole rows, and the die adds
+a margin of four rows (1.08 um) on the south and north edges, where the pins
+are, and two grid steps (0.864 um) on the west and east edges. If the cell
+count moves by more than a few percent, the height must be recomputed in the
+same way, and the block floorplan with it.
 
 Pins
 ~~~~
@@ -495,7 +569,27 @@ for the input of a top buffer and up to 20 um of wire.
 The implementation flow reads the same file without ``SIGNOFF_MODE``. It then
 gets the functional clock with ``scan_enable`` free, so that placement and
 repair also see the shift paths, which hold repair needs once the clock tree
-is built.
+is built. Paths from ``scan_enable`` are bounded at 10 ns there, the shift
+period at which sign-off times them. At the core period they had been the
+first 925 setup endpoints of the repair after the clock tree.
+
+A sign-off session loads one corner and counts the port budgets from the
+register nearest that corner's mean. The flow loads the slow and the fast
+corner together, so before each repair it reads the SDC again with the
+reference register chosen for the corner that the repair works on, slow for
+setup and fast for hold (``flow/scripts/reference_register.tcl``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder clusters the registers by 12 within 20 um. With its
+defaults, 20 within 50 um, one leaf buffer of the ungated registers took
+91 ps at FF, the registers spanned 230 to 303 ps at SS on placement
+parasitics, and hold repair stopped at -19.6 ps on a scan input. After the
+tree, ``flow/lmx_tile/clock_balance.tcl`` adds a BUFx12f stage to each leaf
+net whose registers are early by more than 10 ps against the tile's mean.
+On the placement of commit ``37ac38b`` the registers then spanned 257 to
+297 ps, and hold was repaired to +4.8 ps.
 
 Scan
 ~~~~
@@ -544,20 +638,26 @@ The hooks run at these points:
      - swaps the flops for scan flops (``flow/scripts/scan_swap.tcl``)
    * - Power grid
      - ``flow/lmx_tile/pdn.tcl``
-     - M1 and M2 rails, M5 straps at 4.32 um and M6 straps at 5.36 um, M6 pins
+     - M1 and M2 rails, M5 straps at 4.32 um and M6 straps at 5.44 um, M6 pins
+   * - Power grid, at the end
+     - ``flow/lmx_tile/post_pdn.tcl``
+     - splits every M6 strap and its pin into segments of about 10 um
    * - Global placement, at the end
      - ``flow/lmx_tile/place.tcl``
      - stitches the chains (``flow/scripts/scan_stitch.tcl``)
    * - Clock tree, at the end
      - ``flow/lmx_tile/cts.tcl``
-     - reads the SDC again with the tree built, then repairs and legalises
+     - delays the early leaf clock nets (``flow/lmx_tile/clock_balance.tcl``),
+       then repairs setup and hold, each with the SDC read again for its
+       corner, and legalises
 
-The routed tile then gets one ECO stage, ``flow/lmx_tile/eco.tcl``, which
-``make tile-eco`` runs on four threads. It reads the routed database with the
-flow's extraction at both corners, swaps the hold buffers on the valid paths
-for plain ones (the 40 ps minimum delay above makes them unnecessary), repairs
-slew, capacitance and hold, places only the new and resized cells, and routes
-their nets again. Its database, GDS and reports are in
+The routed tile then gets one ECO stage (``flow/scripts/eco.tcl``), which
+``make tile-eco`` runs on five threads. It reads the routed database with the
+flow's extraction at both corners, and then the SDC, so that the port
+budgets' reference register is chosen on extracted timing. It repairs slew
+and capacitance, then hold with the SDC read again for the fast corner,
+places only the new and resized cells, and routes the tile again from its
+guides. Its database, GDS and reports are in
 ``build/lmx_tile/results/asap7/lmx_tile/eco/``, and the block and sign-off use
 that tile.
 
@@ -651,35 +751,37 @@ Die
      - y (um)
      - Contents
    * - Spine
-     - 0 to 668.928
+     - 0 to 708.864
      - 0 to 48.060
      - top logic, stage port buffers
    * - Tile ``u_tile_k``
-     - 2.592 + 83.952 k, 76.032 wide
-     - 48.060 to 147.690
+     - 3.312 + 88.416 k, 83.376 wide
+     - 48.060 to 138.780
      - ``lmx_tile`` in R0, ``k`` = 0 to 7 from west to east
    * - Channel
-     - 7.920 wide
-     - 48.060 to 147.690
+     - 5.040 wide
+     - 48.060 to 138.780
      - no cells
    * - North row
-     - 0 to 668.928
-     - 147.690 to 151.740
+     - 0 to 708.864
+     - 138.780 to 142.830
      - memory port buffers, ``mem_rsp_valid`` fan-out
 
-The width follows from the row of tiles and the bump array. Eight tiles of
-76.032 um and seven channels of 5.040 um would take 643.536 um, or 65 band
-periods (9.984 um, below) with 2.5 um at each end, 648.960 um. That die holds
-12 bump columns, alternating VDD and VSS from the west, so the east end tile
-lay 60 um from the nearest VDD column and the west end tile as far from VSS,
-and they had the largest drop. The channels are therefore 7.920 um wide,
-which makes the die 67 periods or 668.928 um wide. That holds 14 columns, and
-every tile has a column of each rail within its width or beside it. The
-height is the spine, the tile and the north row, 48.060 + 99.630 + 4.050 =
-151.740 um, which gives an aspect of 4.41, short of the 5:1 that the
-requirements ask for, because the spine's height is set by its routing
-(below). The rows stop 0.54 um inside the north and south edges so that the
-outer rails have room for their vias.
+The width follows from the row of tiles. Eight tiles of 83.376 um and seven
+channels of 5.040 um take 702.288 um, and with 2.5 um at each end the die is
+71 band periods (9.984 um, below), 708.864 um. That holds 14 bump columns,
+and since the rails alternate along every column, every tile has bumps of
+both rails above it. The height is the spine, the tile and the north row,
+48.060 + 90.720 + 4.050 = 142.830 um, which gives an aspect of 4.96 and a
+die of 101,247 um2. The spine's height is set by its routing (below). The
+rows stop 0.54 um inside the north and south edges so that the outer rails
+have room for their vias.
+
+The schedule table, the select generator, the run control and the start
+check are left to the placer. Gathered by global placement into a region
+130 um wide at the middle of the spine, they read -291.3 ps of setup at
+placement on the table's row registers, against +98.5 ps at worst with the
+placer free (trials ``t11r`` and ``t11``, ``runs/lmx_fabric/rebuild.rst``).
 
 The channel width is a multiple of 0.144 um, the smallest step that keeps the
 tile's M3 pins (0.036 um pitch) and M5 pins (0.048 um pitch) on the top's
@@ -829,8 +931,9 @@ and extends the chains where a tile is early
 (``flow/lmx_fabric/tile_clock_balance.tcl``).
 
 The schedule table's 256 entries each gate the clock of their 7 flops with
-an ICG. The builder's buffers under these gates (about 900) overflowed global
-routing over the table, so the flow removes them after the tree is built, and
+an ICG, enabled from the registered write decode. The builder's buffers under
+these gates (about 900) overflowed global routing over the table, so the flow
+removes them after the tree is built, and
 each gate, upsized to ICGx3, drives its flops through one BUFx12f at their
 centre. That leaves the table's flops early, about 20 ps in the tree step's
 estimate and 70 ps in flat timing of the routed block of commit
@@ -913,8 +1016,9 @@ Power grid
    * - M9
      - vertical
      - 1.6
-     - four strips 4.8 apart under each bump column, 100 for each net; six
-       strips of alternating nets 4.8 apart between each pair of columns
+     - four strips 4.8 apart under each bump column, VDD and VSS
+       interleaved; six strips of alternating nets 4.8 apart between each
+       pair of columns
      - the bump pads land on the strips under them
 
 Vias from M2 to M7 and from M7 to M8 use a cut pitch of 0.08 um, the vias
@@ -925,18 +1029,21 @@ via spacing rules above M6 and each tile pin's whole current passes there.
 
 The bump array has a pitch of 50 um in both directions and is centred on the
 die, with two columns on either side of the centre line. Its 14 columns lie at
-x = 9.464 + 50 k um (``k`` = 0 to 13) and its three rows at y = 25.87, 75.87
-and 125.87 um. The next columns and rows would not lie wholly on the die, so
-they are left out, which leaves 42 bumps, 21 on each
-net. VDD is on the column at x = 9.464 um and the nets alternate by column, so
-each M9 strip belongs to one net over the full height.
+x = 29.432 + 50 k um (``k`` = 0 to 13) and its three rows at y = 21.415,
+71.415 and 121.415 um. The next columns and rows would not lie wholly on the
+die, so they are left out, which leaves 42 bumps, 21 on each net. The rails
+alternate along each column and from column to column, like the squares of a
+checkerboard, with VDD at the south-west bump. With the rails alternating by
+column alone, the VDD columns were 100 um apart, and the current ran up to
+50 um along M8 to reach one (design review, V1).
 
 The kit allows M9 no wider than 2 um, so a bump's 16 um pad is not drawn as
 one shape. The four M9 strips of its column span the pad's width, 16.0 um
-from edge to edge, and the pad joins all four over its whole height. Each
-bump therefore feeds the grid at 16 points, on each strip at four rows 4 um
-apart across the pad. With one point a strip at the centre row, the drop read
-about 0.55 points higher. The pad itself, the bump's landing above M9, is not
+from edge to edge, and alternate VDD and VSS, since the column's bumps do.
+The pad lands by vias on the two strips of its own rail only. Each bump
+therefore feeds the grid at 8 points, on each of its two strips at four rows
+4 um apart across the pad. With one point a strip at the centre row, the drop
+read about 0.55 points higher. The pad itself, the bump's landing above M9, is not
 drawn, so the feed points stand for it in the IR analysis. The strips between
 the columns do not lie under a pad and join the others through M8. The
 floorplan stage writes these points to ``bumps.txt`` beside the databases,
@@ -947,6 +1054,77 @@ The floorplan stage runs ``check_power_grid`` on both nets, with the tiles and
 tap cells placed, and compares every VDD strap with every VSS strap on each
 layer. It stops if a supply pin does not reach the grid or if two straps of
 different nets touch.
+
+Virus load
+~~~~~~~~~~
+
+The virus power comes from the bench's ``power_virus`` run, whose activity
+file you make with ``make virus-activity``. For 2,000 cycles every stage
+request port and every memory result port is valid in every cycle,
+``PORT_DELAY`` is 2 on every port, and the schedule
+(``tests/cases/schedule_virus.hex``) uses every middle-stage link. It spends
+eight slots on the lower 16 memories and eight on the upper 16, with each
+stage on one route within a half. Every stage sends the complement of stage
+0's previous payload, and every memory answers with the complement of memory
+0's previous result. Every loaded lane then changes all of its data bits,
+whichever transfer it carried in the cycle before.
+
+The 80% toggle share is held over the payload data flops. These are the data
+bits of the lane registers of every datapath rank in every tile: request
+ranks 1 to 5, response rank 1, both delay registers and response ranks 2 to
+5, which is 3,840 flops in a tile and 30,720 in the block. The payload is the
+index and key of a request and the 128 bits of a result, and its parity and
+valid travel beside it in the same lane registers. The other flops of the
+ranks are left out for these reasons:
+
+- A parity bit follows its byte, and a byte whose eight bits all change keeps
+  its parity. No payload can toggle more than eight of a byte lane's nine
+  flops.
+- The valid flops stay at 1, because the load requires every port to be
+  valid in every cycle. Only the valids of request ranks 4 and 5 change, when
+  the schedule moves between the two halves of the memories.
+- The registered selects, enables and port delays, the error flags and the
+  whole top (schedule table, select generator, ring node and counters) follow
+  the schedule and the registers, not the payload.
+
+Request ranks 4 and 5 stay in the set although only 16 of their 32 lanes can
+load in a cycle, because a memory takes at most one request and a lane
+without a request keeps its data. Counting every flop of the ranks, the
+valids too, the share cannot reach 80% in any virus that meets the load's
+conditions, so that reading is not the requirement's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Flops in a tile
+     - Highest share in a cycle
+     - Held
+   * - Payload data
+     - 3,840
+     - 93.3% (256 data flops of request ranks 4 and 5 hold)
+     - at least 80%
+   * - Data and parity
+     - 4,320
+     - 83.0% (as above, and 8 of every 9 flops of a byte lane)
+     - no
+   * - Data, parity and valid
+     - 4,624
+     - 78.9% (only the 64 valids of request ranks 4 and 5 can change)
+     - no
+   * - Request rank 4 or 5, data
+     - 256
+     - 50.0%
+     - no
+
+A flop toggles in a cycle when its Q after a rising clock edge differs from
+its Q after the edge before. ``make toggle-share`` runs
+``scripts/toggle_share.py`` on the activity file. It leaves out the first ten
+edges of the virus window, while the ranks fill, and takes the share at every
+later edge. The script fails when the share of the payload data flops is
+under 80% at any of those edges, over the block or in any one tile. It also
+reports the other sets of the table and each rank alone, without holding
+them.
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -8,11 +8,10 @@ RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(FLOW_VARIANT)
 FLOORPLAN := $(BUILD)/floorplan_$(FLOW_VARIANT)
 SPINE ?= 48
 
-# Channels of 7.9 um widen the die to 67 band periods, 668.928 um, which
-# holds 14 bump columns instead of 12. Each end tile then has a column of
-# each rail above it; with 12, tile 7 was 60 um from the nearest VDD column
-# and tile 0 as far from VSS, and they dropped the most.
-CHANNEL ?= 7.9
+# Channels of 5.04 um with the 83.376 um tile give 71 band periods,
+# 708.864 um, and 14 bump columns. The rails alternate along every column,
+# so each tile has bumps of both rails above it.
+CHANNEL ?= 5.0
 CORES ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \

@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# List the feed points of each bump: four on each of the four M9 strips under
-# its pad (flow/lmx_fabric/pdn.tcl), at rows 4 um apart across the pad. The
-# pad lands on every strip below it over the pad's whole 16 um, so a single
+# List the feed points of each bump: four on each of the two M9 strips of its
+# rail under its pad (flow/lmx_fabric/pdn.tcl), at rows 4 um apart across the
+# pad. The pad lands on those strips over the pad's whole 16 um, so a single
 # point at the centre row would leave 8 um of each strip unfed. Edges are
 # compared in database units, since in microns 9.464 - 8.0 lands above a
 # strip edge at 1.464.
@@ -31,12 +31,12 @@ foreach bump $::lmx_bumps {
       incr strips
     }
   }
-  if {$strips != 4} {
-    error "grid: $strips M9 strips of $net_name under the bump at ($x $y), where 4 are drawn"
+  if {$strips != 2} {
+    error "grid: $strips M9 strips of $net_name under the bump at ($x $y), where 2 are drawn"
   }
 }
 close $pad_list
-puts "grid: [llength $::lmx_bumps] bumps on four M9 strips each, four feed points a strip in bumps.txt"
+puts "grid: [llength $::lmx_bumps] bumps on two M9 strips each, four feed points a strip in bumps.txt"
 
 # Check that the tiles and taps reach the grid; other cells are not placed yet
 foreach net_name {VDD VSS} {

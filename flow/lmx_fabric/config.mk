@@ -38,6 +38,12 @@ export POST_PDN_TCL = flow/lmx_fabric/post_pdn.tcl
 # Placement. The top's own scan flops join the tiles' chains after global
 # placement, by location.
 export PLACE_DENSITY = 0.35
+
+# Buffer the inputs alone. Every output is driven by a tile's output buffer
+# or a top register, and repair buffers the long ones. The top's output
+# buffers were 4,681 of the 282,440 placed cells of the flat block of commit
+# 90e0d0a (runs/cell_classes.rst).
+export BUFFER_PORTS_ARGS = -inputs
 export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
 
 # Place for wirelength and timing alone. With the routability mode on and the
@@ -54,9 +60,14 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20
 
-# Clock tree
+# Clock tree. Sinks are clustered by 12 within 20 um, as in the tile. With
+# the defaults, the top's registers spanned 638.7 to 763.1 ps at SS on the
+# tree step of trial t11 (placement parasitics), the error counters and the
+# port delay registers latest.
 export PRE_CTS_TCL = flow/lmx_fabric/pre_cts.tcl
 export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 
 # Routing. Repair after global routing works on every violating endpoint,
 # 10 ps past zero. With the worst endpoint alone (run of commit 61d2aae), it
@@ -69,6 +80,7 @@ export POST_CTS_TCL = flow/lmx_fabric/cts.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/lmx_fabric/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Put the nets with the least slack on the layers of least resistance. On

@@ -91,7 +91,12 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 # hours at -121 ps on the first clock tree run without converging; the worst
 # endpoint alone (run of commit 61d2aae) stopped on one valid input and left
 # the top register paths that sign-off then read at -98 ps.
+# Count the port budgets from the register that sign-off chooses at the
+# corner under repair (flow/scripts/reference_register.tcl)
+source flow/scripts/reference_register.tcl
+constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 3000 -verbose
+constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 
 # Legalise

@@ -94,10 +94,13 @@ def main():
         y = centre_y + k * pitch
         if y - half >= 0 and y + half <= die_height:
             rows.append(round(y, 4))
+    # Alternate the rails along each column and from column to column, so
+    # that every column carries both and no cell is more than half a pitch
+    # from a bump of either rail
     bumps = []
     for column_index, x in enumerate(columns):
-        net = "VDD" if column_index % 2 == 0 else "VSS"
-        for y in rows:
+        for row_index, y in enumerate(rows):
+            net = "VDD" if (column_index + row_index) % 2 == 0 else "VSS"
             bumps.append({"net": net, "x": x, "y": y})
 
     plan = {

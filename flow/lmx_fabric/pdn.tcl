@@ -27,32 +27,30 @@ add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_ba
 # Cross with M8 at the widest strap and closest spacing that the deck allows
 add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -starts_with POWER
 
-# Run M9 under the bump columns, VDD and VSS alternating by column. The
-# deck allows M9 no wider than 2 um, so each column is a bundle of four
-# 1.6 um strips that spans the 16 um bump pad, and the bump lands on all of
-# them. Strips 3.2 um apart are the closest that the grid generator keeps.
-# The offset places a strip's centre line.
+# Run M9 under the bump columns. The deck allows M9 no wider than 2 um, so
+# each column is a bundle of four 1.6 um strips that spans the 16 um bump
+# pad, VDD and VSS interleaved, since the bumps of a column alternate rails.
+# A pad lands by vias on the two strips of its own rail only. Strips 3.2 um
+# apart are the closest that the grid generator keeps. The offset places a
+# strip's centre line.
 set m9_width 1.6
 set m9_strips 4
 set m9_step 4.8
 set first_column [lindex $::lmx_bump_columns 0]
 for {set strip 0} {$strip < $m9_strips} {incr strip} {
   set centre [expr {$first_column + ($strip - ($m9_strips - 1) / 2.0) * $m9_step}]
-  add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing [expr {$::lmx_bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $::lmx_bump_pitch}] -offset $centre -starts_with POWER
+  add_pdn_stripe -grid block -layer M9 -nets [expr {$strip % 2 == 0 ? "VDD" : "VSS"}] -width $m9_width \
+    -pitch $::lmx_bump_pitch -offset $centre
 }
 
-# Fill the 34 um between column bundles with six strips of alternating nets,
-# at the same step, starting with the net of the column to the west. Each
-# column's own strips stay one net under its pad.
+# Fill the 34 um between column bundles with six strips of alternating nets
+# at the same step
 set fill_count 6
 set fill_span [expr {($fill_count - 1) * $m9_step}]
-foreach {column net other} [list 0 VDD VSS $::lmx_bump_pitch VSS VDD] {
-  set start [expr {$first_column + $column + $::lmx_bump_pitch / 2.0 - $fill_span / 2.0}]
-  for {set strip 0} {$strip < $fill_count} {incr strip} {
-    add_pdn_stripe -grid block -layer M9 -nets [expr {$strip % 2 == 0 ? $net : $other}] -width $m9_width \
-      -pitch [expr {2 * $::lmx_bump_pitch}] -offset [expr {$start + $strip * $m9_step}]
-  }
+set start [expr {$first_column + $::lmx_bump_pitch / 2.0 - $fill_span / 2.0}]
+for {set strip 0} {$strip < $fill_count} {incr strip} {
+  add_pdn_stripe -grid block -layer M9 -nets [expr {$strip % 2 == 0 ? "VSS" : "VDD"}] -width $m9_width \
+    -pitch $::lmx_bump_pitch -offset [expr {$start + $strip * $m9_step}]
 }
 
 # Via stacks. The cut pitches above M6 keep the kit's via spacing rules

@@ -18,12 +18,16 @@ puts "pre_global_route: cleared the non-default rule of $cleared nets"
 # without converging; the flow's helper passes no iteration limit, so it is
 # defined again here with one. The flow sources this hook inside a
 # procedure, hence the global name.
+# Setup and hold are repaired one after the other, each with the port
+# budgets counted from the register that sign-off chooses at its corner
+# (flow/scripts/reference_register.tcl). Hold repair is bounded at 1,000
+# iterations: on trial t11 it reached its last worst slack (-32.6 ps, one
+# valid pin) by the 10th and then ran 620 more without a change.
+source flow/scripts/reference_register.tcl
 proc ::repair_timing_helper {args} {
-  set margins {}
-  foreach {name flag} {SETUP_SLACK_MARGIN -setup_margin HOLD_SLACK_MARGIN -hold_margin TNS_END_PERCENT -repair_tns} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-      lappend margins $flag $::env($name)
-    }
-  }
-  log_cmd repair_timing {*}$margins {*}$args -max_iterations 3000 -verbose
+  constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    {*}$args -max_iterations 3000 -verbose
+  constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -max_iterations 1000 -verbose
 }

@@ -1,54 +1,105 @@
 # Tile clock balance
 
 # Delay each tile's clock pin so that the tiles' registers meet the top's.
-# A tile's registers are clocked its insertion delay after its pin (the
-# mean of the view's clock tree paths), and the target is the mean clock
-# arrival at the top's own registers. The delay is a chain of BUFx24 cells
+# A tile's registers are clocked between the shortest and the longest of the
+# view's clock tree paths after its pin. The delay is a chain of BUFx24 cells
 # (about 25.7 ps each at SS) in front of the pin, and a later call adds to
 # the chain where its parasitics show the tile early. Nets and cells get
-# different names, since a netlist cannot hold a wire and a cell of one name. The flow sources this
-# inside a proc, so the procedure is global.
-proc ::balance_tile_clocks {stage} {
-  set view [open [lindex $::env(ADDITIONAL_LIBS) 0]]
+# different names, since a netlist cannot hold a wire and a cell of one
+# name. The flow sources this inside a proc, so the procedures are global.
+
+# Read a tile view's clock tree paths, shortest and longest
+proc ::tile_tree_paths {lib} {
+  set view [open $lib]
   set paths [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
     [string map {"\n" " " " :" ";" ":" ";"} [read $view]]]
   close $view
   if {[llength $paths] != 4} {
-    utl::error FLW 952 "$stage: the tile view has no min and max clock tree path on its clock pin"
+    utl::error FLW 952 "tile_clock_balance: $lib has no min and max clock tree path on its clock pin"
   }
-  set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+  return [list [lindex $paths 1] [lindex $paths 3]]
+}
 
-  # Average the top's register arrivals
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction==input && is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "lmx_tile"} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+# Size each chain against both corners, since the top's tree and the tiles'
+# scale differently between them (design review, T2). For each count the
+# skew of the tile's registers with the top's is estimated at each corner,
+# from the top's earliest and latest register and the view's shortest and
+# longest clock tree path, and the count with the least skew at the worse
+# corner is taken.
+proc ::balance_tile_clocks {stage} {
+  set corners [list [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) end]]
+  set fast_view [lsearch -inline -glob $::env(FAST_LIB_FILES) *lmx_tile_*.lib]
+  if {$fast_view eq ""} {
+    utl::error FLW 953 "$stage: no fast tile view in FAST_LIB_FILES"
   }
-  set target [expr {$total / $count - $insertion}]
-  puts [format "%s: top registers at %.1f ps on average, tile insertion %.1f ps, tile pins wanted at %.1f ps" \
-    $stage [expr {$total / $count}] $insertion $target]
+  set tree [dict create [lindex $corners 0] [::tile_tree_paths [lindex $::env(ADDITIONAL_LIBS) 0]] \
+    [lindex $corners 1] [::tile_tree_paths $fast_view]]
+
+  # Find the top's earliest, mean and latest register at each corner
+  lassign [::clock_arrival::measure clk] name pins means
+  set top [dict create]
+  foreach corner $corners {
+    if {![dict exists $means $corner]} {
+      utl::error FLW 954 "$stage: no clock arrival at the top's registers at corner $corner"
+    }
+    set times {}
+    dict for {pin arrivals} $pins {
+      if {[dict exists $arrivals $corner]} {
+        lappend times [expr {[dict get $arrivals $corner] * 1e12}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    dict set top $corner [list $low [expr {[dict get $means $corner] * 1e12}] $high]
+    lassign [dict get $tree $corner] shortest longest
+    puts [format "%s: top registers from %.1f to %.1f ps at %s, mean %.1f ps; tile tree %.1f to %.1f ps" \
+      $stage $low $high $corner [expr {[dict get $means $corner] * 1e12}] $shortest $longest]
+  }
+  set step [dict create [lindex $corners 0] 25.7]
+  dict set step [lindex $corners 1] [expr {25.7 * [lindex [dict get $top [lindex $corners 1]] 1] / [lindex [dict get $top [lindex $corners 0]] 1]}]
 
   # Measure every tile's pin before any chain changes the tree's loads
   set block [ord::get_db_block]
   set tiles {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lmx_tile"} {
-      lappend tiles [list $inst [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+    if {[[$inst getMaster] getName] ne "lmx_tile"} {
+      continue
     }
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise 1]
+    set pin [dict create]
+    foreach corner $corners {
+      dict set pin $corner [expr {[dict get $arrivals clk $corner] * 1e12}]
+    }
+    lappend tiles [list $inst $pin]
   }
 
   # Add stages between the chain's last net and the pin
   set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set step 25.7
   foreach tile $tiles {
-    lassign $tile inst arrival
+    lassign $tile inst pin
     set name [$inst getName]
     set clock_pin [$inst findITerm clk]
-    set stages [expr {max(0, round(($target - $arrival) / $step))}]
+    set stages 0
+    set best 1e9
+    set best_off 1e9
+    for {set count 0} {$count <= 12} {incr count} {
+      set worst 0.0
+      set off 0.0
+      foreach corner $corners {
+        lassign [dict get $top $corner] low mean high
+        lassign [dict get $tree $corner] shortest longest
+        set pin_time [expr {[dict get $pin $corner] + $count * [dict get $step $corner]}]
+        set skew [expr {max($high, $pin_time + $longest) - min($low, $pin_time + $shortest)}]
+        set worst [expr {max($worst, $skew)}]
+        set off [expr {max($off, abs($pin_time + ($shortest + $longest) / 2.0 - $mean))}]
+      }
+      # Break a tie in skew by the distance from the top's mean
+      if {$worst < $best - 0.5 || ($worst < $best + 0.5 && $off < $best_off)} {
+        set best [expr {min($best, $worst)}]
+        set best_off $off
+        set stages $count
+      }
+    }
     set first 0
     while {[$block findInst "tile_clock_delay_${name}_$first"] ne "NULL"} {
       incr first
@@ -67,6 +118,8 @@ proc ::balance_tile_clocks {stage} {
       $buffer setPlacementStatus PLACED
     }
     $clock_pin connect $net
-    puts [format "%s: %s clock pin at %.1f ps, %d stages added to %d" $stage $name $arrival $stages $first]
+    puts [format "%s: %s clock pin at %.1f ps (%s) and %.1f ps (%s), %d stages added to %d, skew %.1f ps at the worse corner" \
+      $stage $name [dict get $pin [lindex $corners 0]] [lindex $corners 0] [dict get $pin [lindex $corners 1]] \
+      [lindex $corners 1] $stages $first $best]
   }
 }
