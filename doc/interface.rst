@@ -462,7 +462,9 @@ A core reset alone:
   then, so an access is never executed twice. An access that the core executed
   before the reset may still end DONE or REFUSED, when the ring took the
   acknowledge first, or CORE_RESET otherwise. Its effect is in any case undone
-  by the reset.
+  by the reset. An access whose request level reaches the core only after the
+  reset has ended, which a reset shorter than about one ring cycle around the
+  access's third word allows, is executed normally and ends DONE or REFUSED.
 
 A ring reset alone:
 

@@ -1482,6 +1482,78 @@ module lmx_fabric_tb;
             $sformatf("PORT_DELAY[5] after a short core reset: %s %h, expected DONE 0000 (a replayed write)",
                       answer_name(last_result.status), last_result.data));
     end
+
+    // Repeat with a table write, pulsing the reset while its frame is still
+    // on the ring, so that the pulse falls before the access opens, before
+    // its request reaches the core, or around the cycles in which the write
+    // executes and lands. The reset clears VALID whether or not the write ran,
+    // and MEMORY and MIDDLE keep their old value or take the written one.
+    for (int offset = 0; offset < 20; offset++) begin
+      logic [15:0] old_entry;
+      logic [15:0] new_entry;
+      longint reset_cycle;
+      longint reset_lead;
+      logic request_raised;
+      logic ran_after;
+      string outcome;
+
+      old_entry = schedule_shadow[9][5] & 16'h7FFF;
+      new_entry = make_entry(1'b1, entry_memory(old_entry) ^ 17, (entry_middle(old_entry) + 1) % MIDDLE_COUNT);
+      progress($sformatf("1.5 ns core reset %0.2f ns after a SCHEDULE[9][5] write is sent", 15.0 + 0.75 * offset));
+      fork
+        open_access(OP_WRITE, SCHEDULE_BASE + 16'h0095, new_entry);
+        begin
+          #(15.0 + 0.75 * offset);
+          reset_cycle = cycle;
+          rst_n = 1'b0;
+          #1.5;
+          rst_n = 1'b1;
+        end
+      join
+      model_core_reset();
+      check(last_answer.status == ANSWER_ACCEPTED,
+            $sformatf("table write opened with %s", answer_name(last_answer.status)));
+
+      // Allow one ring cycle after word 2 for the node to raise its request.
+      // A reset that ends before the request reaches the core leaves the
+      // access to run after it, with VALID set.
+      reset_lead = reset_cycle - last_answer.word2_cycle;
+      request_raised = reset_lead >= 5;
+
+      collect_until_final();
+      check(last_answer.status == ANSWER_CORE_RESET || last_answer.status == ANSWER_DONE,
+            $sformatf("table write cut by a short core reset closed with %s", answer_name(last_answer.status)));
+      tries = 0;
+      do begin
+        access(OP_READ, SCHEDULE_BASE + 16'h0095, 16'($urandom()));
+        tries++;
+      end while (last_result.status == ANSWER_CORE_RESET && tries < 4);
+
+      // Judge the entry
+      new_entry = stored_entry(new_entry);
+      ran_after = last_result.data == new_entry;
+      if (ran_after) begin
+        outcome = "written after the reset";
+      end else if (last_result.data == (new_entry & 16'h7FFF)) begin
+        outcome = "written before the reset";
+      end else begin
+        outcome = "not written";
+      end
+      progress($sformatf("reset %0d cycles after word 2, table write closed %s, SCHEDULE[9][5] reads %h, %s",
+                         reset_lead, answer_name(last_answer.status), last_result.data, outcome));
+      check(last_result.status == ANSWER_DONE
+            && (last_result.data == old_entry || last_result.data == (new_entry & 16'h7FFF) || ran_after),
+            $sformatf("SCHEDULE[9][5] after a short core reset: %s %h, expected DONE %h, %h or %h",
+                      answer_name(last_result.status), last_result.data, old_entry, new_entry & 16'h7FFF,
+                      new_entry));
+      check(!ran_after || (!request_raised && last_answer.status == ANSWER_DONE),
+            $sformatf("table write ran after a core reset %0d cycles after its word 2 and closed %s (a replayed write)",
+                      reset_lead, answer_name(last_answer.status)));
+      check(last_answer.status != ANSWER_DONE || last_result.data[14:0] == new_entry[14:0],
+            $sformatf("table write closed DONE but SCHEDULE[9][5] reads %h", last_result.data));
+      schedule_shadow[9][5] = last_result.data;
+      schedule_known[9][5] = 1'b1;
+    end
   endtask
 
   task automatic make_parity(logic odd);

@@ -45,6 +45,7 @@ module lmx_ring_host
   int previous_tag = 0;
   longint previous_cycle = 0;
   logic [4:0] core_reset_edges = '1;
+  logic core_reset_seen = 1'b0;
 
   // Frame parser on the node's input, position 0 to 2 within a frame and 3 outside
   int position = 3;
@@ -108,6 +109,11 @@ module lmx_ring_host
 
   always @(negedge ring_rst_n) begin
     ring_fall_seen = 1'b1;
+  end
+
+  // Keep a core reset shorter than a ring cycle for the next edge
+  always @(posedge core_in_reset) begin
+    core_reset_seen = 1'b1;
   end
 
   function automatic void finish_frame(int tag, logic lost);
@@ -290,10 +296,11 @@ module lmx_ring_host
       in_reset = 1'b0;
     end
     ring_fall_seen = 1'b0;
-    core_reset_edges = {core_reset_edges[3:0], core_in_reset};
-    if (node_state != NODE_IDLE && core_in_reset) begin
+    core_reset_edges = {core_reset_edges[3:0], core_in_reset || core_reset_seen};
+    if (node_state != NODE_IDLE && (core_in_reset || core_reset_seen)) begin
       open_core_reset = 1'b1;
     end
+    core_reset_seen = 1'b0;
 
     // Check the output for the word sampled at the previous edge
     if (reset_acted) begin

@@ -44,7 +44,8 @@ export PLACE_DENSITY = 0.35
 # buffers were 4,681 of the 282,440 placed cells of the flat block of commit
 # 90e0d0a (runs/cell_classes.rst).
 export BUFFER_PORTS_ARGS = -inputs
-export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/lmx_fabric/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/post_global_place.tcl
 
 # Place for wirelength and timing alone. With the routability mode on and the
 # tile views from the clock tree, global placement diverged after its last
