@@ -123,16 +123,16 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        grid drops about three times its share
      - open
    * - R10
-     - With valid-gated lanes and only requested memories answering, at most
-       63 to 73% of datapath flops are clocked in the virus run.
+     - With lanes that load only on a valid, and only requested memories
+       answering, at most 63 to 73% of datapath flops are clocked in the
+       virus run.
      - Serious
      - The virus drives all 32 memory result ports valid every cycle,
        ``PORT_DELAY`` 2 on every port, and complemented payloads.
      - bench run ``test=power_virus`` (passed); ``make toggle-share`` on its
-       activity: 83.0% of the block's data and parity flops in the worst
-       cycle (pass), and every rank at 80.0% or 84.2% except request ranks 4
-       and 5, which stay at 40.0% (fail, see T7)
-     - open
+       activity: 93.3% of the data bits of every lane register in every
+       cycle (``runs/toggle_share.rst``, V11)
+     - passed
    * - R11
      - An error-flag chain with a register at every tile delays tile ``k``'s
        flag by a different number of cycles, so one transfer with bad bytes

@@ -17,16 +17,17 @@ name = "shift"
 sdc = ["flow/lmx_fabric/lmx_fabric.sdc"]
 
 # Power over the 2,000 virus cycles alone. Each of the 42 bumps feeds the
-# four 1.6 um M9 strips under its 16 um pad, at four rows 4 um apart, since
-# the pad lands on each strip over its whole 16 um. The
+# two 1.6 um M9 strips of its rail under its 16 um pad, at four rows 4 um
+# apart, since the pad lands on each strip over its whole 16 um. The
 # sources below are written by flow/lmx_fabric/bump_sources.py from the
-# bumps.txt that the grid step leaves beside the results. Columns alternate
-# VDD and VSS at a 50 um pitch, centred on the 668.928 x 151.74 um die.
+# bumps.txt that the grid step leaves beside the results. The rails
+# alternate along and across the columns at a 50 um pitch, centred on the
+# 708.864 x 142.83 um die.
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 16.664, 19.87], ["M9", 16.664, 23.87], ["M9", 16.664, 27.87], ["M9", 16.664, 31.87], ["M9", 11.864, 19.87], ["M9", 11.864, 23.87], ["M9", 11.864, 27.87], ["M9", 11.864, 31.87], ["M9", 7.064, 19.87], ["M9", 7.064, 23.87], ["M9", 7.064, 27.87], ["M9", 7.064, 31.87], ["M9", 2.264, 19.87], ["M9", 2.264, 23.87], ["M9", 2.264, 27.87], ["M9", 2.264, 31.87], ["M9", 16.664, 69.87], ["M9", 16.664, 73.87], ["M9", 16.664, 77.87], ["M9", 16.664, 81.87], ["M9", 11.864, 69.87], ["M9", 11.864, 73.87], ["M9", 11.864, 77.87], ["M9", 11.864, 81.87], ["M9", 7.064, 69.87], ["M9", 7.064, 73.87], ["M9", 7.064, 77.87], ["M9", 7.064, 81.87], ["M9", 2.264, 69.87], ["M9", 2.264, 73.87], ["M9", 2.264, 77.87], ["M9", 2.264, 81.87], ["M9", 16.664, 119.87], ["M9", 16.664, 123.87], ["M9", 16.664, 127.87], ["M9", 16.664, 131.87], ["M9", 11.864, 119.87], ["M9", 11.864, 123.87], ["M9", 11.864, 127.87], ["M9", 11.864, 131.87], ["M9", 7.064, 119.87], ["M9", 7.064, 123.87], ["M9", 7.064, 127.87], ["M9", 7.064, 131.87], ["M9", 2.264, 119.87], ["M9", 2.264, 123.87], ["M9", 2.264, 127.87], ["M9", 2.264, 131.87], ["M9", 116.664, 19.87], ["M9", 116.664, 23.87], ["M9", 116.664, 27.87], ["M9", 116.664, 31.87], ["M9", 111.864, 19.87], ["M9", 111.864, 23.87], ["M9", 111.864, 27.87], ["M9", 111.864, 31.87], ["M9", 107.064, 19.87], ["M9", 107.064, 23.87], ["M9", 107.064, 27.87], ["M9", 107.064, 31.87], ["M9", 102.264, 19.87], ["M9", 102.264, 23.87], ["M9", 102.264, 27.87], ["M9", 102.264, 31.87], ["M9", 116.664, 69.87], ["M9", 116.664, 73.87], ["M9", 116.664, 77.87], ["M9", 116.664, 81.87], ["M9", 111.864, 69.87], ["M9", 111.864, 73.87], ["M9", 111.864, 77.87], ["M9", 111.864, 81.87], ["M9", 107.064, 69.87], ["M9", 107.064, 73.87], ["M9", 107.064, 77.87], ["M9", 107.064, 81.87], ["M9", 102.264, 69.87], ["M9", 102.264, 73.87], ["M9", 102.264, 77.87], ["M9", 102.264, 81.87], ["M9", 116.664, 119.87], ["M9", 116.664, 123.87], ["M9", 116.664, 127.87], ["M9", 116.664, 131.87], ["M9", 111.864, 119.87], ["M9", 111.864, 123.87], ["M9", 111.864, 127.87], ["M9", 111.864, 131.87], ["M9", 107.064, 119.87], ["M9", 107.064, 123.87], ["M9", 107.064, 127.87], ["M9", 107.064, 131.87], ["M9", 102.264, 119.87], ["M9", 102.264, 123.87], ["M9", 102.264, 127.87], ["M9", 102.264, 131.87], ["M9", 216.664, 19.87], ["M9", 216.664, 23.87], ["M9", 216.664, 27.87], ["M9", 216.664, 31.87], ["M9", 211.864, 19.87], ["M9", 211.864, 23.87], ["M9", 211.864, 27.87], ["M9", 211.864, 31.87], ["M9", 207.064, 19.87], ["M9", 207.064, 23.87], ["M9", 207.064, 27.87], ["M9", 207.064, 31.87], ["M9", 202.264, 19.87], ["M9", 202.264, 23.87], ["M9", 202.264, 27.87], ["M9", 202.264, 31.87], ["M9", 216.664, 69.87], ["M9", 216.664, 73.87], ["M9", 216.664, 77.87], ["M9", 216.664, 81.87], ["M9", 211.864, 69.87], ["M9", 211.864, 73.87], ["M9", 211.864, 77.87], ["M9", 211.864, 81.87], ["M9", 207.064, 69.87], ["M9", 207.064, 73.87], ["M9", 207.064, 77.87], ["M9", 207.064, 81.87], ["M9", 202.264, 69.87], ["M9", 202.264, 73.87], ["M9", 202.264, 77.87], ["M9", 202.264, 81.87], ["M9", 216.664, 119.87], ["M9", 216.664, 123.87], ["M9", 216.664, 127.87], ["M9", 216.664, 131.87], ["M9", 211.864, 119.87], ["M9", 211.864, 123.87], ["M9", 211.864, 127.87], ["M9", 211.864, 131.87], ["M9", 207.064, 119.87], ["M9", 207.064, 123.87], ["M9", 207.064, 127.87], ["M9", 207.064, 131.87], ["M9", 202.264, 119.87], ["M9", 202.264, 123.87], ["M9", 202.264, 127.87], ["M9", 202.264, 131.87], ["M9", 316.664, 19.87], ["M9", 316.664, 23.87], ["M9", 316.664, 27.87], ["M9", 316.664, 31.87], ["M9", 311.864, 19.87], ["M9", 311.864, 23.87], ["M9", 311.864, 27.87], ["M9", 311.864, 31.87], ["M9", 307.064, 19.87], ["M9", 307.064, 23.87], ["M9", 307.064, 27.87], ["M9", 307.064, 31.87], ["M9", 302.264, 19.87], ["M9", 302.264, 23.87], ["M9", 302.264, 27.87], ["M9", 302.264, 31.87], ["M9", 316.664, 69.87], ["M9", 316.664, 73.87], ["M9", 316.664, 77.87], ["M9", 316.664, 81.87], ["M9", 311.864, 69.87], ["M9", 311.864, 73.87], ["M9", 311.864, 77.87], ["M9", 311.864, 81.87], ["M9", 307.064, 69.87], ["M9", 307.064, 73.87], ["M9", 307.064, 77.87], ["M9", 307.064, 81.87], ["M9", 302.264, 69.87], ["M9", 302.264, 73.87], ["M9", 302.264, 77.87], ["M9", 302.264, 81.87], ["M9", 316.664, 119.87], ["M9", 316.664, 123.87], ["M9", 316.664, 127.87], ["M9", 316.664, 131.87], ["M9", 311.864, 119.87], ["M9", 311.864, 123.87], ["M9", 311.864, 127.87], ["M9", 311.864, 131.87], ["M9", 307.064, 119.87], ["M9", 307.064, 123.87], ["M9", 307.064, 127.87], ["M9", 307.064, 131.87], ["M9", 302.264, 119.87], ["M9", 302.264, 123.87], ["M9", 302.264, 127.87], ["M9", 302.264, 131.87], ["M9", 416.664, 19.87], ["M9", 416.664, 23.87], ["M9", 416.664, 27.87], ["M9", 416.664, 31.87], ["M9", 411.864, 19.87], ["M9", 411.864, 23.87], ["M9", 411.864, 27.87], ["M9", 411.864, 31.87], ["M9", 407.064, 19.87], ["M9", 407.064, 23.87], ["M9", 407.064, 27.87], ["M9", 407.064, 31.87], ["M9", 402.264, 19.87], ["M9", 402.264, 23.87], ["M9", 402.264, 27.87], ["M9", 402.264, 31.87], ["M9", 416.664, 69.87], ["M9", 416.664, 73.87], ["M9", 416.664, 77.87], ["M9", 416.664, 81.87], ["M9", 411.864, 69.87], ["M9", 411.864, 73.87], ["M9", 411.864, 77.87], ["M9", 411.864, 81.87], ["M9", 407.064, 69.87], ["M9", 407.064, 73.87], ["M9", 407.064, 77.87], ["M9", 407.064, 81.87], ["M9", 402.264, 69.87], ["M9", 402.264, 73.87], ["M9", 402.264, 77.87], ["M9", 402.264, 81.87], ["M9", 416.664, 119.87], ["M9", 416.664, 123.87], ["M9", 416.664, 127.87], ["M9", 416.664, 131.87], ["M9", 411.864, 119.87], ["M9", 411.864, 123.87], ["M9", 411.864, 127.87], ["M9", 411.864, 131.87], ["M9", 407.064, 119.87], ["M9", 407.064, 123.87], ["M9", 407.064, 127.87], ["M9", 407.064, 131.87], ["M9", 402.264, 119.87], ["M9", 402.264, 123.87], ["M9", 402.264, 127.87], ["M9", 402.264, 131.87], ["M9", 516.664, 19.87], ["M9", 516.664, 23.87], ["M9", 516.664, 27.87], ["M9", 516.664, 31.87], ["M9", 511.864, 19.87], ["M9", 511.864, 23.87], ["M9", 511.864, 27.87], ["M9", 511.864, 31.87], ["M9", 507.064, 19.87], ["M9", 507.064, 23.87], ["M9", 507.064, 27.87], ["M9", 507.064, 31.87], ["M9", 502.264, 19.87], ["M9", 502.264, 23.87], ["M9", 502.264, 27.87], ["M9", 502.264, 31.87], ["M9", 516.664, 69.87], ["M9", 516.664, 73.87], ["M9", 516.664, 77.87], ["M9", 516.664, 81.87], ["M9", 511.864, 69.87], ["M9", 511.864, 73.87], ["M9", 511.864, 77.87], ["M9", 511.864, 81.87], ["M9", 507.064, 69.87], ["M9", 507.064, 73.87], ["M9", 507.064, 77.87], ["M9", 507.064, 81.87], ["M9", 502.264, 69.87], ["M9", 502.264, 73.87], ["M9", 502.264, 77.87], ["M9", 502.264, 81.87], ["M9", 516.664, 119.87], ["M9", 516.664, 123.87], ["M9", 516.664, 127.87], ["M9", 516.664, 131.87], ["M9", 511.864, 119.87], ["M9", 511.864, 123.87], ["M9", 511.864, 127.87], ["M9", 511.864, 131.87], ["M9", 507.064, 119.87], ["M9", 507.064, 123.87], ["M9", 507.064, 127.87], ["M9", 507.064, 131.87], ["M9", 502.264, 119.87], ["M9", 502.264, 123.87], ["M9", 502.264, 127.87], ["M9", 502.264, 131.87], ["M9", 616.664, 19.87], ["M9", 616.664, 23.87], ["M9", 616.664, 27.87], ["M9", 616.664, 31.87], ["M9", 611.864, 19.87], ["M9", 611.864, 23.87], ["M9", 611.864, 27.87], ["M9", 611.864, 31.87], ["M9", 607.064, 19.87], ["M9", 607.064, 23.87], ["M9", 607.064, 27.87], ["M9", 607.064, 31.87], ["M9", 602.264, 19.87], ["M9", 602.264, 23.87], ["M9", 602.264, 27.87], ["M9", 602.264, 31.87], ["M9", 616.664, 69.87], ["M9", 616.664, 73.87], ["M9", 616.664, 77.87], ["M9", 616.664, 81.87], ["M9", 611.864, 69.87], ["M9", 611.864, 73.87], ["M9", 611.864, 77.87], ["M9", 611.864, 81.87], ["M9", 607.064, 69.87], ["M9", 607.064, 73.87], ["M9", 607.064, 77.87], ["M9", 607.064, 81.87], ["M9", 602.264, 69.87], ["M9", 602.264, 73.87], ["M9", 602.264, 77.87], ["M9", 602.264, 81.87], ["M9", 616.664, 119.87], ["M9", 616.664, 123.87], ["M9", 616.664, 127.87], ["M9", 616.664, 131.87], ["M9", 611.864, 119.87], ["M9", 611.864, 123.87], ["M9", 611.864, 127.87], ["M9", 611.864, 131.87], ["M9", 607.064, 119.87], ["M9", 607.064, 123.87], ["M9", 607.064, 127.87], ["M9", 607.064, 131.87], ["M9", 602.264, 119.87], ["M9", 602.264, 123.87], ["M9", 602.264, 127.87], ["M9", 602.264, 131.87]]
-sources.VSS = [["M9", 66.664, 19.87], ["M9", 66.664, 23.87], ["M9", 66.664, 27.87], ["M9", 66.664, 31.87], ["M9", 61.864, 19.87], ["M9", 61.864, 23.87], ["M9", 61.864, 27.87], ["M9", 61.864, 31.87], ["M9", 57.064, 19.87], ["M9", 57.064, 23.87], ["M9", 57.064, 27.87], ["M9", 57.064, 31.87], ["M9", 52.264, 19.87], ["M9", 52.264, 23.87], ["M9", 52.264, 27.87], ["M9", 52.264, 31.87], ["M9", 66.664, 69.87], ["M9", 66.664, 73.87], ["M9", 66.664, 77.87], ["M9", 66.664, 81.87], ["M9", 61.864, 69.87], ["M9", 61.864, 73.87], ["M9", 61.864, 77.87], ["M9", 61.864, 81.87], ["M9", 57.064, 69.87], ["M9", 57.064, 73.87], ["M9", 57.064, 77.87], ["M9", 57.064, 81.87], ["M9", 52.264, 69.87], ["M9", 52.264, 73.87], ["M9", 52.264, 77.87], ["M9", 52.264, 81.87], ["M9", 66.664, 119.87], ["M9", 66.664, 123.87], ["M9", 66.664, 127.87], ["M9", 66.664, 131.87], ["M9", 61.864, 119.87], ["M9", 61.864, 123.87], ["M9", 61.864, 127.87], ["M9", 61.864, 131.87], ["M9", 57.064, 119.87], ["M9", 57.064, 123.87], ["M9", 57.064, 127.87], ["M9", 57.064, 131.87], ["M9", 52.264, 119.87], ["M9", 52.264, 123.87], ["M9", 52.264, 127.87], ["M9", 52.264, 131.87], ["M9", 166.664, 19.87], ["M9", 166.664, 23.87], ["M9", 166.664, 27.87], ["M9", 166.664, 31.87], ["M9", 161.864, 19.87], ["M9", 161.864, 23.87], ["M9", 161.864, 27.87], ["M9", 161.864, 31.87], ["M9", 157.064, 19.87], ["M9", 157.064, 23.87], ["M9", 157.064, 27.87], ["M9", 157.064, 31.87], ["M9", 152.264, 19.87], ["M9", 152.264, 23.87], ["M9", 152.264, 27.87], ["M9", 152.264, 31.87], ["M9", 166.664, 69.87], ["M9", 166.664, 73.87], ["M9", 166.664, 77.87], ["M9", 166.664, 81.87], ["M9", 161.864, 69.87], ["M9", 161.864, 73.87], ["M9", 161.864, 77.87], ["M9", 161.864, 81.87], ["M9", 157.064, 69.87], ["M9", 157.064, 73.87], ["M9", 157.064, 77.87], ["M9", 157.064, 81.87], ["M9", 152.264, 69.87], ["M9", 152.264, 73.87], ["M9", 152.264, 77.87], ["M9", 152.264, 81.87], ["M9", 166.664, 119.87], ["M9", 166.664, 123.87], ["M9", 166.664, 127.87], ["M9", 166.664, 131.87], ["M9", 161.864, 119.87], ["M9", 161.864, 123.87], ["M9", 161.864, 127.87], ["M9", 161.864, 131.87], ["M9", 157.064, 119.87], ["M9", 157.064, 123.87], ["M9", 157.064, 127.87], ["M9", 157.064, 131.87], ["M9", 152.264, 119.87], ["M9", 152.264, 123.87], ["M9", 152.264, 127.87], ["M9", 152.264, 131.87], ["M9", 266.664, 19.87], ["M9", 266.664, 23.87], ["M9", 266.664, 27.87], ["M9", 266.664, 31.87], ["M9", 261.864, 19.87], ["M9", 261.864, 23.87], ["M9", 261.864, 27.87], ["M9", 261.864, 31.87], ["M9", 257.064, 19.87], ["M9", 257.064, 23.87], ["M9", 257.064, 27.87], ["M9", 257.064, 31.87], ["M9", 252.264, 19.87], ["M9", 252.264, 23.87], ["M9", 252.264, 27.87], ["M9", 252.264, 31.87], ["M9", 266.664, 69.87], ["M9", 266.664, 73.87], ["M9", 266.664, 77.87], ["M9", 266.664, 81.87], ["M9", 261.864, 69.87], ["M9", 261.864, 73.87], ["M9", 261.864, 77.87], ["M9", 261.864, 81.87], ["M9", 257.064, 69.87], ["M9", 257.064, 73.87], ["M9", 257.064, 77.87], ["M9", 257.064, 81.87], ["M9", 252.264, 69.87], ["M9", 252.264, 73.87], ["M9", 252.264, 77.87], ["M9", 252.264, 81.87], ["M9", 266.664, 119.87], ["M9", 266.664, 123.87], ["M9", 266.664, 127.87], ["M9", 266.664, 131.87], ["M9", 261.864, 119.87], ["M9", 261.864, 123.87], ["M9", 261.864, 127.87], ["M9", 261.864, 131.87], ["M9", 257.064, 119.87], ["M9", 257.064, 123.87], ["M9", 257.064, 127.87], ["M9", 257.064, 131.87], ["M9", 252.264, 119.87], ["M9", 252.264, 123.87], ["M9", 252.264, 127.87], ["M9", 252.264, 131.87], ["M9", 366.664, 19.87], ["M9", 366.664, 23.87], ["M9", 366.664, 27.87], ["M9", 366.664, 31.87], ["M9", 361.864, 19.87], ["M9", 361.864, 23.87], ["M9", 361.864, 27.87], ["M9", 361.864, 31.87], ["M9", 357.064, 19.87], ["M9", 357.064, 23.87], ["M9", 357.064, 27.87], ["M9", 357.064, 31.87], ["M9", 352.264, 19.87], ["M9", 352.264, 23.87], ["M9", 352.264, 27.87], ["M9", 352.264, 31.87], ["M9", 366.664, 69.87], ["M9", 366.664, 73.87], ["M9", 366.664, 77.87], ["M9", 366.664, 81.87], ["M9", 361.864, 69.87], ["M9", 361.864, 73.87], ["M9", 361.864, 77.87], ["M9", 361.864, 81.87], ["M9", 357.064, 69.87], ["M9", 357.064, 73.87], ["M9", 357.064, 77.87], ["M9", 357.064, 81.87], ["M9", 352.264, 69.87], ["M9", 352.264, 73.87], ["M9", 352.264, 77.87], ["M9", 352.264, 81.87], ["M9", 366.664, 119.87], ["M9", 366.664, 123.87], ["M9", 366.664, 127.87], ["M9", 366.664, 131.87], ["M9", 361.864, 119.87], ["M9", 361.864, 123.87], ["M9", 361.864, 127.87], ["M9", 361.864, 131.87], ["M9", 357.064, 119.87], ["M9", 357.064, 123.87], ["M9", 357.064, 127.87], ["M9", 357.064, 131.87], ["M9", 352.264, 119.87], ["M9", 352.264, 123.87], ["M9", 352.264, 127.87], ["M9", 352.264, 131.87], ["M9", 466.664, 19.87], ["M9", 466.664, 23.87], ["M9", 466.664, 27.87], ["M9", 466.664, 31.87], ["M9", 461.864, 19.87], ["M9", 461.864, 23.87], ["M9", 461.864, 27.87], ["M9", 461.864, 31.87], ["M9", 457.064, 19.87], ["M9", 457.064, 23.87], ["M9", 457.064, 27.87], ["M9", 457.064, 31.87], ["M9", 452.264, 19.87], ["M9", 452.264, 23.87], ["M9", 452.264, 27.87], ["M9", 452.264, 31.87], ["M9", 466.664, 69.87], ["M9", 466.664, 73.87], ["M9", 466.664, 77.87], ["M9", 466.664, 81.87], ["M9", 461.864, 69.87], ["M9", 461.864, 73.87], ["M9", 461.864, 77.87], ["M9", 461.864, 81.87], ["M9", 457.064, 69.87], ["M9", 457.064, 73.87], ["M9", 457.064, 77.87], ["M9", 457.064, 81.87], ["M9", 452.264, 69.87], ["M9", 452.264, 73.87], ["M9", 452.264, 77.87], ["M9", 452.264, 81.87], ["M9", 466.664, 119.87], ["M9", 466.664, 123.87], ["M9", 466.664, 127.87], ["M9", 466.664, 131.87], ["M9", 461.864, 119.87], ["M9", 461.864, 123.87], ["M9", 461.864, 127.87], ["M9", 461.864, 131.87], ["M9", 457.064, 119.87], ["M9", 457.064, 123.87], ["M9", 457.064, 127.87], ["M9", 457.064, 131.87], ["M9", 452.264, 119.87], ["M9", 452.264, 123.87], ["M9", 452.264, 127.87], ["M9", 452.264, 131.87], ["M9", 566.664, 19.87], ["M9", 566.664, 23.87], ["M9", 566.664, 27.87], ["M9", 566.664, 31.87], ["M9", 561.864, 19.87], ["M9", 561.864, 23.87], ["M9", 561.864, 27.87], ["M9", 561.864, 31.87], ["M9", 557.064, 19.87], ["M9", 557.064, 23.87], ["M9", 557.064, 27.87], ["M9", 557.064, 31.87], ["M9", 552.264, 19.87], ["M9", 552.264, 23.87], ["M9", 552.264, 27.87], ["M9", 552.264, 31.87], ["M9", 566.664, 69.87], ["M9", 566.664, 73.87], ["M9", 566.664, 77.87], ["M9", 566.664, 81.87], ["M9", 561.864, 69.87], ["M9", 561.864, 73.87], ["M9", 561.864, 77.87], ["M9", 561.864, 81.87], ["M9", 557.064, 69.87], ["M9", 557.064, 73.87], ["M9", 557.064, 77.87], ["M9", 557.064, 81.87], ["M9", 552.264, 69.87], ["M9", 552.264, 73.87], ["M9", 552.264, 77.87], ["M9", 552.264, 81.87], ["M9", 566.664, 119.87], ["M9", 566.664, 123.87], ["M9", 566.664, 127.87], ["M9", 566.664, 131.87], ["M9", 561.864, 119.87], ["M9", 561.864, 123.87], ["M9", 561.864, 127.87], ["M9", 561.864, 131.87], ["M9", 557.064, 119.87], ["M9", 557.064, 123.87], ["M9", 557.064, 127.87], ["M9", 557.064, 131.87], ["M9", 552.264, 119.87], ["M9", 552.264, 123.87], ["M9", 552.264, 127.87], ["M9", 552.264, 131.87], ["M9", 666.664, 19.87], ["M9", 666.664, 23.87], ["M9", 666.664, 27.87], ["M9", 666.664, 31.87], ["M9", 661.864, 19.87], ["M9", 661.864, 23.87], ["M9", 661.864, 27.87], ["M9", 661.864, 31.87], ["M9", 657.064, 19.87], ["M9", 657.064, 23.87], ["M9", 657.064, 27.87], ["M9", 657.064, 31.87], ["M9", 652.264, 19.87], ["M9", 652.264, 23.87], ["M9", 652.264, 27.87], ["M9", 652.264, 31.87], ["M9", 666.664, 69.87], ["M9", 666.664, 73.87], ["M9", 666.664, 77.87], ["M9", 666.664, 81.87], ["M9", 661.864, 69.87], ["M9", 661.864, 73.87], ["M9", 661.864, 77.87], ["M9", 661.864, 81.87], ["M9", 657.064, 69.87], ["M9", 657.064, 73.87], ["M9", 657.064, 77.87], ["M9", 657.064, 81.87], ["M9", 652.264, 69.87], ["M9", 652.264, 73.87], ["M9", 652.264, 77.87], ["M9", 652.264, 81.87], ["M9", 666.664, 119.87], ["M9", 666.664, 123.87], ["M9", 666.664, 127.87], ["M9", 666.664, 131.87], ["M9", 661.864, 119.87], ["M9", 661.864, 123.87], ["M9", 661.864, 127.87], ["M9", 661.864, 131.87], ["M9", 657.064, 119.87], ["M9", 657.064, 123.87], ["M9", 657.064, 127.87], ["M9", 657.064, 131.87], ["M9", 652.264, 119.87], ["M9", 652.264, 123.87], ["M9", 652.264, 127.87], ["M9", 652.264, 131.87]]
+sources.VDD = [["M9", 31.832, 15.415], ["M9", 31.832, 19.415], ["M9", 31.832, 23.415], ["M9", 31.832, 27.415], ["M9", 22.232, 15.415], ["M9", 22.232, 19.415], ["M9", 22.232, 23.415], ["M9", 22.232, 27.415], ["M9", 31.832, 115.415], ["M9", 31.832, 119.415], ["M9", 31.832, 123.415], ["M9", 31.832, 127.415], ["M9", 22.232, 115.415], ["M9", 22.232, 119.415], ["M9", 22.232, 123.415], ["M9", 22.232, 127.415], ["M9", 81.832, 65.415], ["M9", 81.832, 69.415], ["M9", 81.832, 73.415], ["M9", 81.832, 77.415], ["M9", 72.232, 65.415], ["M9", 72.232, 69.415], ["M9", 72.232, 73.415], ["M9", 72.232, 77.415], ["M9", 131.832, 15.415], ["M9", 131.832, 19.415], ["M9", 131.832, 23.415], ["M9", 131.832, 27.415], ["M9", 122.232, 15.415], ["M9", 122.232, 19.415], ["M9", 122.232, 23.415], ["M9", 122.232, 27.415], ["M9", 131.832, 115.415], ["M9", 131.832, 119.415], ["M9", 131.832, 123.415], ["M9", 131.832, 127.415], ["M9", 122.232, 115.415], ["M9", 122.232, 119.415], ["M9", 122.232, 123.415], ["M9", 122.232, 127.415], ["M9", 181.832, 65.415], ["M9", 181.832, 69.415], ["M9", 181.832, 73.415], ["M9", 181.832, 77.415], ["M9", 172.232, 65.415], ["M9", 172.232, 69.415], ["M9", 172.232, 73.415], ["M9", 172.232, 77.415], ["M9", 231.832, 15.415], ["M9", 231.832, 19.415], ["M9", 231.832, 23.415], ["M9", 231.832, 27.415], ["M9", 222.232, 15.415], ["M9", 222.232, 19.415], ["M9", 222.232, 23.415], ["M9", 222.232, 27.415], ["M9", 231.832, 115.415], ["M9", 231.832, 119.415], ["M9", 231.832, 123.415], ["M9", 231.832, 127.415], ["M9", 222.232, 115.415], ["M9", 222.232, 119.415], ["M9", 222.232, 123.415], ["M9", 222.232, 127.415], ["M9", 281.832, 65.415], ["M9", 281.832, 69.415], ["M9", 281.832, 73.415], ["M9", 281.832, 77.415], ["M9", 272.232, 65.415], ["M9", 272.232, 69.415], ["M9", 272.232, 73.415], ["M9", 272.232, 77.415], ["M9", 331.832, 15.415], ["M9", 331.832, 19.415], ["M9", 331.832, 23.415], ["M9", 331.832, 27.415], ["M9", 322.232, 15.415], ["M9", 322.232, 19.415], ["M9", 322.232, 23.415], ["M9", 322.232, 27.415], ["M9", 331.832, 115.415], ["M9", 331.832, 119.415], ["M9", 331.832, 123.415], ["M9", 331.832, 127.415], ["M9", 322.232, 115.415], ["M9", 322.232, 119.415], ["M9", 322.232, 123.415], ["M9", 322.232, 127.415], ["M9", 381.832, 65.415], ["M9", 381.832, 69.415], ["M9", 381.832, 73.415], ["M9", 381.832, 77.415], ["M9", 372.232, 65.415], ["M9", 372.232, 69.415], ["M9", 372.232, 73.415], ["M9", 372.232, 77.415], ["M9", 431.832, 15.415], ["M9", 431.832, 19.415], ["M9", 431.832, 23.415], ["M9", 431.832, 27.415], ["M9", 422.232, 15.415], ["M9", 422.232, 19.415], ["M9", 422.232, 23.415], ["M9", 422.232, 27.415], ["M9", 431.832, 115.415], ["M9", 431.832, 119.415], ["M9", 431.832, 123.415], ["M9", 431.832, 127.415], ["M9", 422.232, 115.415], ["M9", 422.232, 119.415], ["M9", 422.232, 123.415], ["M9", 422.232, 127.415], ["M9", 481.832, 65.415], ["M9", 481.832, 69.415], ["M9", 481.832, 73.415], ["M9", 481.832, 77.415], ["M9", 472.232, 65.415], ["M9", 472.232, 69.415], ["M9", 472.232, 73.415], ["M9", 472.232, 77.415], ["M9", 531.832, 15.415], ["M9", 531.832, 19.415], ["M9", 531.832, 23.415], ["M9", 531.832, 27.415], ["M9", 522.232, 15.415], ["M9", 522.232, 19.415], ["M9", 522.232, 23.415], ["M9", 522.232, 27.415], ["M9", 531.832, 115.415], ["M9", 531.832, 119.415], ["M9", 531.832, 123.415], ["M9", 531.832, 127.415], ["M9", 522.232, 115.415], ["M9", 522.232, 119.415], ["M9", 522.232, 123.415], ["M9", 522.232, 127.415], ["M9", 581.832, 65.415], ["M9", 581.832, 69.415], ["M9", 581.832, 73.415], ["M9", 581.832, 77.415], ["M9", 572.232, 65.415], ["M9", 572.232, 69.415], ["M9", 572.232, 73.415], ["M9", 572.232, 77.415], ["M9", 631.832, 15.415], ["M9", 631.832, 19.415], ["M9", 631.832, 23.415], ["M9", 631.832, 27.415], ["M9", 622.232, 15.415], ["M9", 622.232, 19.415], ["M9", 622.232, 23.415], ["M9", 622.232, 27.415], ["M9", 631.832, 115.415], ["M9", 631.832, 119.415], ["M9", 631.832, 123.415], ["M9", 631.832, 127.415], ["M9", 622.232, 115.415], ["M9", 622.232, 119.415], ["M9", 622.232, 123.415], ["M9", 622.232, 127.415], ["M9", 681.832, 65.415], ["M9", 681.832, 69.415], ["M9", 681.832, 73.415], ["M9", 681.832, 77.415], ["M9", 672.232, 65.415], ["M9", 672.232, 69.415], ["M9", 672.232, 73.415], ["M9", 672.232, 77.415]]
+sources.VSS = [["M9", 36.632, 65.415], ["M9", 36.632, 69.415], ["M9", 36.632, 73.415], ["M9", 36.632, 77.415], ["M9", 27.032, 65.415], ["M9", 27.032, 69.415], ["M9", 27.032, 73.415], ["M9", 27.032, 77.415], ["M9", 86.632, 15.415], ["M9", 86.632, 19.415], ["M9", 86.632, 23.415], ["M9", 86.632, 27.415], ["M9", 77.032, 15.415], ["M9", 77.032, 19.415], ["M9", 77.032, 23.415], ["M9", 77.032, 27.415], ["M9", 86.632, 115.415], ["M9", 86.632, 119.415], ["M9", 86.632, 123.415], ["M9", 86.632, 127.415], ["M9", 77.032, 115.415], ["M9", 77.032, 119.415], ["M9", 77.032, 123.415], ["M9", 77.032, 127.415], ["M9", 136.632, 65.415], ["M9", 136.632, 69.415], ["M9", 136.632, 73.415], ["M9", 136.632, 77.415], ["M9", 127.032, 65.415], ["M9", 127.032, 69.415], ["M9", 127.032, 73.415], ["M9", 127.032, 77.415], ["M9", 186.632, 15.415], ["M9", 186.632, 19.415], ["M9", 186.632, 23.415], ["M9", 186.632, 27.415], ["M9", 177.032, 15.415], ["M9", 177.032, 19.415], ["M9", 177.032, 23.415], ["M9", 177.032, 27.415], ["M9", 186.632, 115.415], ["M9", 186.632, 119.415], ["M9", 186.632, 123.415], ["M9", 186.632, 127.415], ["M9", 177.032, 115.415], ["M9", 177.032, 119.415], ["M9", 177.032, 123.415], ["M9", 177.032, 127.415], ["M9", 236.632, 65.415], ["M9", 236.632, 69.415], ["M9", 236.632, 73.415], ["M9", 236.632, 77.415], ["M9", 227.032, 65.415], ["M9", 227.032, 69.415], ["M9", 227.032, 73.415], ["M9", 227.032, 77.415], ["M9", 286.632, 15.415], ["M9", 286.632, 19.415], ["M9", 286.632, 23.415], ["M9", 286.632, 27.415], ["M9", 277.032, 15.415], ["M9", 277.032, 19.415], ["M9", 277.032, 23.415], ["M9", 277.032, 27.415], ["M9", 286.632, 115.415], ["M9", 286.632, 119.415], ["M9", 286.632, 123.415], ["M9", 286.632, 127.415], ["M9", 277.032, 115.415], ["M9", 277.032, 119.415], ["M9", 277.032, 123.415], ["M9", 277.032, 127.415], ["M9", 336.632, 65.415], ["M9", 336.632, 69.415], ["M9", 336.632, 73.415], ["M9", 336.632, 77.415], ["M9", 327.032, 65.415], ["M9", 327.032, 69.415], ["M9", 327.032, 73.415], ["M9", 327.032, 77.415], ["M9", 386.632, 15.415], ["M9", 386.632, 19.415], ["M9", 386.632, 23.415], ["M9", 386.632, 27.415], ["M9", 377.032, 15.415], ["M9", 377.032, 19.415], ["M9", 377.032, 23.415], ["M9", 377.032, 27.415], ["M9", 386.632, 115.415], ["M9", 386.632, 119.415], ["M9", 386.632, 123.415], ["M9", 386.632, 127.415], ["M9", 377.032, 115.415], ["M9", 377.032, 119.415], ["M9", 377.032, 123.415], ["M9", 377.032, 127.415], ["M9", 436.632, 65.415], ["M9", 436.632, 69.415], ["M9", 436.632, 73.415], ["M9", 436.632, 77.415], ["M9", 427.032, 65.415], ["M9", 427.032, 69.415], ["M9", 427.032, 73.415], ["M9", 427.032, 77.415], ["M9", 486.632, 15.415], ["M9", 486.632, 19.415], ["M9", 486.632, 23.415], ["M9", 486.632, 27.415], ["M9", 477.032, 15.415], ["M9", 477.032, 19.415], ["M9", 477.032, 23.415], ["M9", 477.032, 27.415], ["M9", 486.632, 115.415], ["M9", 486.632, 119.415], ["M9", 486.632, 123.415], ["M9", 486.632, 127.415], ["M9", 477.032, 115.415], ["M9", 477.032, 119.415], ["M9", 477.032, 123.415], ["M9", 477.032, 127.415], ["M9", 536.632, 65.415], ["M9", 536.632, 69.415], ["M9", 536.632, 73.415], ["M9", 536.632, 77.415], ["M9", 527.032, 65.415], ["M9", 527.032, 69.415], ["M9", 527.032, 73.415], ["M9", 527.032, 77.415], ["M9", 586.632, 15.415], ["M9", 586.632, 19.415], ["M9", 586.632, 23.415], ["M9", 586.632, 27.415], ["M9", 577.032, 15.415], ["M9", 577.032, 19.415], ["M9", 577.032, 23.415], ["M9", 577.032, 27.415], ["M9", 586.632, 115.415], ["M9", 586.632, 119.415], ["M9", 586.632, 123.415], ["M9", 586.632, 127.415], ["M9", 577.032, 115.415], ["M9", 577.032, 119.415], ["M9", 577.032, 123.415], ["M9", 577.032, 127.415], ["M9", 636.632, 65.415], ["M9", 636.632, 69.415], ["M9", 636.632, 73.415], ["M9", 636.632, 77.415], ["M9", 627.032, 65.415], ["M9", 627.032, 69.415], ["M9", 627.032, 73.415], ["M9", 627.032, 77.415], ["M9", 686.632, 15.415], ["M9", 686.632, 19.415], ["M9", 686.632, 23.415], ["M9", 686.632, 27.415], ["M9", 677.032, 15.415], ["M9", 677.032, 19.415], ["M9", 677.032, 23.415], ["M9", 677.032, 27.415], ["M9", 686.632, 115.415], ["M9", 686.632, 119.415], ["M9", 686.632, 123.415], ["M9", 686.632, 127.415], ["M9", 677.032, 115.415], ["M9", 677.032, 119.415], ["M9", 677.032, 123.415], ["M9", 677.032, 127.415]]
 
 # Hardened tile
 [[macro]]

@@ -165,7 +165,7 @@ module lmx_fabric_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("core_period_ns=%f", period_ns));
     high_ps = int'(period_ns * 500.0);
-    low_ps = int'(period_ns * 1000.0 + 0.5) - high_ps;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
     forever begin
       #(low_ps * 1ps);
       clk = 1'b1;

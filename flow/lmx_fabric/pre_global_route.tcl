@@ -12,6 +12,38 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_global_route: cleared the non-default rule of $cleared nets"
 
+# Space the long nets with little setup slack from their neighbours, one
+# free track on each side. On the block of commit 90e0d0a, coupling on four
+# such spine nets cost the ring target's read path 95 ps between global
+# route and the routed extraction (runs/lmx_fabric/grt_vs_route.rst).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+create_ndr -name spine_space -spacing {M4 *3 M5 *3 M6 *3 M7 *3}
+set spine_space [[ord::get_db_block] findNonDefaultRule spine_space]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spaced 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 40 * $dbu} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < 25} {
+      $net setNonDefaultRule $spine_space
+      incr spaced
+    }
+  }
+}
+puts "pre_global_route: spaced $spaced nets"
+
 
 # Bound the timing repair after global routing. Over every violating
 # endpoint, an unbounded repair ran for three hours on the first tree run
