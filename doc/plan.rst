@@ -533,7 +533,7 @@ the top, so their tile delay is the top's share alone.
      - 263
 
 The shares are set by distance. A stage-side block pin lies directly under its
-tile pin, across the 28 um spine, so the top needs one buffer and about 30 um
+tile pin, across the 48 um spine, so the top needs one buffer and about 50 um
 of wire. A memory-side block pin lies over its tile pin, across the 4 um north
 row. A valid pin lies at the middle of its edge and fans out to all eight
 tiles, up to about 336 um away, so its share is twice that of the data. The
@@ -605,7 +605,7 @@ half, from ``scan_in[k]`` to ``scan_out[k]``, taking the flops of a group one
 after another. A chain thus crosses from one gated branch of the clock tree to
 another only between groups, which keeps the skew between branches off most
 shift paths and so saves hold buffers. Each link goes from ``QN`` to ``SI``,
-so every chain inverts. The tile has no
+so a chain inverts where it holds an odd number of flops. The tile has no
 flop with an asynchronous reset, because the reset synchronisers are in the top.
 
 Building the tile
@@ -977,7 +977,7 @@ M7 bands
 ~~~~~~~~
 
 The chip keeps one third of the M7 tracks for its own routes. The die is
-divided into 67 periods of 156 M7 tracks (9.984 um at the 0.064 um pitch), and
+divided into 71 periods of 156 M7 tracks (9.984 um at the 0.064 um pitch), and
 the middle 52 tracks (3.328 um) of each period are reserved by an M7
 obstruction over the full height. The routers see the obstructions, and the
 power grid puts its M7 straps in the outer thirds, so no metal of the block
@@ -1152,9 +1152,9 @@ becomes a limit at the virus power itself.
      - 11.2
 
 The top's share covers the pads, the M9 and M8 straps, the M7 straps and the
-vias onto the tiles' M6 straps. The tiles repeat every 83.952 um and each
-rail's columns every 100 um, so every tile meets the bump array at its own
-offset. The floorplan is symmetric about its centre line to within 0.05 um,
+vias onto the tiles' M6 straps. The tiles repeat every 88.416 um and the bumps every 50 um, with the
+rails alternating along and across the columns, so every tile meets the bump
+array at its own offset. The floorplan is symmetric about its centre line to within 0.05 um,
 and the mirror swaps the rails, so VDD of tile ``7-k`` sees what VSS of tile
 ``k`` sees. Tiles 0 to 3 on both rails therefore cover all eight offsets.
 

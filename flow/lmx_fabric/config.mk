@@ -28,7 +28,7 @@ FLOORPLAN_DIR = $(WORK_HOME)/floorplan_$(FLOW_VARIANT)
 export FLOORPLAN_DIR
 export FOOTPRINT_TCL = flow/lmx_fabric/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-# Cut rows 4 um from each tile, so that none is left in the 7.92 um
+# Cut rows 4 um from each tile, so that none is left in the 5.04 um
 # channels, where a 1.9 um sliver had no strap above it (PDN-0179)
 export MACRO_ROWS_HALO_X = 4.0
 export MACRO_ROWS_HALO_Y = 0.54
