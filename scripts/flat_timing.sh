@@ -8,7 +8,7 @@ top_netlist=build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.v
 tile_spef=build/signoff/lmx_tile/parasitics/CORNER.spef
 top_spef=build/signoff/lmx_fabric/parasitics/CORNER.spef
 sdc=flow/lmx_fabric/lmx_fabric.sdc
-corners="SS FF"
+corners="SS TT FF"
 modes="func shift"
 out=build/flat_timing
 skew_limit=100
@@ -16,9 +16,9 @@ unannotated_max=0
 
 usage() {
   echo "usage: $0 [--tile-netlist V] [--top-netlist V] [--tile-spef SPEF] [--top-spef SPEF]"
-  echo "          [--sdc SDC] [--corners 'SS FF'] [--modes 'func shift'] [--out DIR]"
+  echo "          [--sdc SDC] [--corners 'SS TT FF'] [--modes 'func shift'] [--out DIR]"
   echo "          [--skew-limit PS] [--unannotated-max N]"
-  echo "CORNER in a SPEF path stands for the corner (SS or FF)."
+  echo "CORNER in a SPEF path stands for the corner (SS, TT or FF)."
   exit 2
 }
 
@@ -54,6 +54,7 @@ sessions=0
 for corner in ${corners}; do
   case ${corner} in
     SS) liberty=$(liberty_files WC_NLDM_LIB_FILES) ;;
+    TT) liberty=$(liberty_files TC_NLDM_LIB_FILES) ;;
     FF) liberty=$(liberty_files BC_NLDM_LIB_FILES) ;;
     *) echo "flat_timing: FAIL unknown corner ${corner}"; exit 1 ;;
   esac

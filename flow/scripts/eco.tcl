@@ -101,33 +101,38 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Drop the wires of every signal net and keep the guides. With only the
-# changed nets' wires dropped, detailed routing of the tile stopped after
-# 77 minutes on a pin of an untouched net (DRT-1231).
-set nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr nets
-  }
-}
-puts "eco: [llength $changed] cells changed, $nets nets to route again"
-
-# Route again
-if {$full_route} {
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  set resistance_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+# Keep the routing where no cell changed
+if {![llength $changed]} {
+  puts "eco: no cell changed, the routing stays"
 } else {
-  global_route -end_incremental
+  # Drop the wires of every signal net and keep the guides. With only the
+  # changed nets' wires dropped, detailed routing of the tile stopped after
+  # 77 minutes on a pin of an untouched net (DRT-1231).
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr nets
+    }
+  }
+  puts "eco: [llength $changed] cells changed, $nets nets to route again"
+
+  # Route again
+  if {$full_route} {
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+      source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    set resistance_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+  } else {
+    global_route -end_incremental
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -72,3 +72,25 @@ placement, it left a placement that read -291.3 ps of setup on the table's
 row registers and -221.4 ps on the select generator's entry registers,
 against +98.5 ps at worst without it. Why global placement did worse with
 the region was not examined. The region is not in the flow.
+
+Trial bt, tile views from the tile's tree step
+----------------------------------------------
+
+The block was placed on views of the placed tile and taken through its tree
+and global route on views of the tile's tree step (``4_cts``), while the tile
+was being routed (variant ``bt``, six threads, commit ``4075bbd``). The
+spacing rule for long nets with little setup slack
+(``runs/lmx_fabric/grt_vs_route.rst``) took 17 nets.
+
+The tree step read the top's registers at 696.0 to 734.2 ps at SS (mean
+710.9 ps) and the tile tree at 234.9 to 287.9 ps. The chains came out at one
+to three BUFx24 stages, with an estimated skew of 54.0 to 62.2 ps at the
+worse corner once rebalanced on global-route parasitics. Setup repair at the
+tree step ended at -48.3 ps on 10 valid inputs, and hold repair at -21.2 ps
+(-200.5 ps in all) on ``u_tile_4/mem_rsp_valid[6]``. Global routing ended
+with no overflow. Its setup repair took every endpoint to +10.15 ps at SS,
+and its hold repair stopped at -34.5 ps, 20 ps of it margin, on the same
+valid input, where it made no progress over some 2,800 iterations. The run
+was stopped there, since the tile views of the tree step clock the tile
+later than the routed tile (the sign-off tool's notes on closing), and the block is built
+on the routed tile's views.
