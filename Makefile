@@ -26,13 +26,13 @@ ci:
 
 # Tile
 tile-synth:
-	$(TILE_ORFS) synth
+	$(TILE_ORFS) NUM_CORES=8 synth
 
 tile-floorplan:
-	$(TILE_ORFS) floorplan
+	$(TILE_ORFS) NUM_CORES=8 floorplan
 
 tile-place:
-	$(TILE_ORFS) place
+	$(TILE_ORFS) NUM_CORES=8 place
 
 tile-finish:
 	$(TILE_ORFS) NUM_CORES=8 finish
@@ -99,19 +99,91 @@ $(SCAN_CHAINS)/lmx_tile_scan_chains.json: $(SCAN_TILE_DB) flow/scripts/scan_chai
 	openroad -python -no_splash -threads 1 -exit flow/scripts/scan_chains.py --level tile \
 	  --db $(SCAN_TILE_DB) --out $@
 
-$(SCAN_CHAINS)/lmx_fabric_scan_chains.json: $(SCAN_BLOCK_DB) $(SCAN_CHAINS)/lmx_tile_scan_chains.json \
-    flow/scripts/scan_chains.py
+SCAN_TILE_CHAINS ?= $(SCAN_CHAINS)/lmx_tile_scan_chains.json
+$(SCAN_CHAINS)/lmx_fabric_scan_chains.json: $(SCAN_BLOCK_DB) $(SCAN_TILE_CHAINS) flow/scripts/scan_chains.py
 	openroad -python -no_splash -threads 1 -exit flow/scripts/scan_chains.py --level block \
-	  --db $(SCAN_BLOCK_DB) --tile-chains $(SCAN_CHAINS)/lmx_tile_scan_chains.json --out $@
+	  --db $(SCAN_BLOCK_DB) --tile-chains $(SCAN_TILE_CHAINS) --out $@
 
-# Agreement of the hand-off views. A view that a level does not have is
-# named in VIEWS_WITHOUT (the tile has no bump map).
-VIEWS_DIR ?= build/lmx_fabric/views
-VIEWS_DESIGN ?= lmx_fabric
-VIEWS_WITHOUT ?=
+# Hand-off views of both levels, from the signed-off databases. The
+# databases are never built here, since a missing one means that the flow
+# has not reached sign-off. The Liberty models are written one corner to a
+# session, from the flow's own constraints with their driving cells taken
+# out. set_drive 0 leaves a driving cell in place, and the one on the clock
+# port lands in every arc of the model.
+VIEWS ?= build/views
+VIEWS_TILE_RESULTS ?= $(TILE_ECO)
+VIEWS_BLOCK_RESULTS ?= build/lmx_fabric/results/asap7/lmx_fabric/base
+VIEWS_BLOCK_FLOORPLAN ?= build/lmx_fabric/floorplan_base
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+VIEWS_TILE := $(VIEWS)/lmx_tile
+VIEWS_BLOCK := $(VIEWS)/lmx_fabric
+
+.PHONY: views views-tile views-block
+views: views-tile views-block
+
+views-tile:
+	@for file in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds; do \
+	  test -f $(VIEWS_TILE_RESULTS)/$$file || { echo "views: no $(VIEWS_TILE_RESULTS)/$$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_TILE)
+	mkdir -p $(VIEWS_TILE) $(VIEWS)/work
+	grep -v '^set_driving_cell ' $(VIEWS_TILE_RESULTS)/6_final.sdc >$(VIEWS)/work/lmx_tile_model.sdc
+	for corner in $(VIEWS_CORNERS); do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_TILE) TILE_STAGE=6_final \
+	  TILE_RESULTS=$(VIEWS_TILE_RESULTS) VIEW_SDC=$(VIEWS)/work/lmx_tile_model.sdc \
+	  $(VIEWS_OPENROAD) flow/lmx_fabric/tile_views.tcl || exit 1; \
+	done
+	files=1; for mode in $(VIEWS_MODES); do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=lmx_tile VIEW_MODE=$$mode VIEW_RESULTS=$(VIEWS_TILE_RESULTS) \
+	  VIEW_DIR=$(VIEWS_TILE) VIEW_SDC=flow/lmx_tile/lmx_tile.sdc VIEW_FILES=$$files \
+	  $(VIEWS_OPENROAD) flow/scripts/handoff_views.tcl || exit 1; \
+	  files=0; \
+	done
+	cp $(VIEWS_TILE_RESULTS)/6_final.gds $(VIEWS_TILE)/lmx_tile.gds
+	$(MAKE) --no-print-directory $(VIEWS_TILE)/lmx_tile_scan_chains.json SCAN_CHAINS=$(VIEWS_TILE) \
+	  SCAN_TILE_DB=$(VIEWS_TILE_RESULTS)/6_final.odb
+
+# The block's abstract comes from the block flow's own views step, which
+# reopens the M7 bands. Its timing model reads the tile's hand-off model.
+views-block: views-tile
+	@for file in 6_final.odb 6_final.sdc 6_final.spef 6_final.gds bumps.txt; do \
+	  test -f $(VIEWS_BLOCK_RESULTS)/$$file || { echo "views: no $(VIEWS_BLOCK_RESULTS)/$$file"; exit 1; }; \
+	done
+	test -f $(VIEWS_BLOCK_FLOORPLAN)/floorplan.json
+	rm -rf $(VIEWS_BLOCK)
+	mkdir -p $(VIEWS_BLOCK) $(VIEWS)/work
+	grep -v '^set_driving_cell ' $(VIEWS_BLOCK_RESULTS)/6_final.sdc >$(VIEWS)/work/lmx_fabric_model.sdc
+	VIEW_SDC=$(VIEWS)/work/lmx_fabric_model.sdc VIEW_EXTRAS=0 $(MAKE) --no-print-directory \
+	  -f flow/lmx_fabric/Makefile views VIEWS=$(VIEWS_BLOCK) RESULTS=$(VIEWS_BLOCK_RESULTS) \
+	  FLOORPLAN=$(VIEWS_BLOCK_FLOORPLAN) TILE_VIEWS=$(VIEWS_TILE) CORES=2
+	rm -f $(VIEWS_BLOCK)/lmx_fabric.bloated.lef
+	files=1; for mode in $(VIEWS_MODES); do \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_DESIGN=lmx_fabric VIEW_MODE=$$mode VIEW_RESULTS=$(VIEWS_BLOCK_RESULTS) \
+	  VIEW_DIR=$(VIEWS_BLOCK) VIEW_SDC=flow/lmx_fabric/lmx_fabric.sdc VIEW_FILES=$$files \
+	  TILE_LIB=$(VIEWS_TILE)/lmx_tile_SS.lib $(VIEWS_OPENROAD) flow/scripts/handoff_views.tcl || exit 1; \
+	  files=0; \
+	done
+	cp $(VIEWS_BLOCK_RESULTS)/6_final.gds $(VIEWS_BLOCK)/lmx_fabric.gds
+	python3 flow/scripts/bump_map.py --floorplan $(VIEWS_BLOCK_FLOORPLAN)/floorplan.json \
+	  --feed-points $(VIEWS_BLOCK_RESULTS)/bumps.txt --out $(VIEWS_BLOCK)/lmx_fabric_bumps.txt
+	$(MAKE) --no-print-directory $(VIEWS_BLOCK)/lmx_fabric_scan_chains.json SCAN_CHAINS=$(VIEWS_BLOCK) \
+	  SCAN_BLOCK_DB=$(VIEWS_BLOCK_RESULTS)/6_final.odb SCAN_TILE_CHAINS=$(VIEWS_TILE)/lmx_tile_scan_chains.json
+
+# Agreement of the hand-off views of each level, then the same check on a
+# copy of the first level's views with one pin taken out, which must fail
+VIEWS_LEVELS ?= lmx_tile lmx_fabric
+CHECK_VIEWS_OPTIONS := --kit-libs $(FLOW_HOME)/platforms/asap7/lib/NLDM --corners $(VIEWS_CORNERS) \
+  --modes $(VIEWS_MODES)
 check-views:
-	python3 flow/scripts/check_views.py $(VIEWS_DIR) --design $(VIEWS_DESIGN) \
-	  --kit-libs $(FLOW_HOME)/platforms/asap7/lib/NLDM $(if $(strip $(VIEWS_WITHOUT)),--without $(VIEWS_WITHOUT))
+	$(if $(filter lmx_tile,$(VIEWS_LEVELS)),python3 flow/scripts/check_views.py $(VIEWS_TILE) \
+	  --design lmx_tile --without bumps $(CHECK_VIEWS_OPTIONS))
+	$(if $(filter lmx_fabric,$(VIEWS_LEVELS)),python3 flow/scripts/check_views.py $(VIEWS_BLOCK) \
+	  --design lmx_fabric --bands $(VIEWS_BLOCK_FLOORPLAN)/floorplan.json $(CHECK_VIEWS_OPTIONS))
+	mkdir -p $(VIEWS)/work
+	HANDOFF_VIEWS=$(VIEWS)/$(firstword $(VIEWS_LEVELS)) python3 -m pytest -q --basetemp=$(VIEWS)/work/pytest \
+	  tests/test_check_views.py
 
 # Both levels from a clean checkout to GDS, signoff on each, and the
 # project's own checks

@@ -2,20 +2,24 @@
 # Full sign-off of both levels
 
 cd "$(dirname "$0")/.."
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+tile_base=build/lmx_tile/results/asap7/lmx_tile/base
 tile_results=build/lmx_tile/results/asap7/lmx_tile/eco
 block_results=build/lmx_fabric/results/asap7/lmx_fabric/base
+logs=build/signoff_all
+mkdir -p "${logs}"
 passed=0
 failed=0
 failures=()
+started=$SECONDS
 
-# Run one named step and count it
+# Run one named step, its output in its own log, and count it
 step() {
   local name=$1
   shift
-  echo "=== ${name}: $*"
+  echo "=== ${name}: $* ($(date -u +%H:%M:%S))"
   local start=$SECONDS
-  "$@"
+  "$@" >"${logs}/${name}.log" 2>&1
   local status=$?
   if [ "${status}" -eq 0 ]; then
     passed=$((passed + 1))
@@ -23,19 +27,81 @@ step() {
   else
     failed=$((failed + 1))
     failures+=("${name}")
-    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s, ${logs}/${name}.log)"
   fi
+  return "${status}"
 }
 
-# Build both levels to GDS and the block's hand-off views
-step tile_build make tile-finish tile-eco
-step block_build make -f flow/lmx_fabric/Makefile finish views
+# Collect a step that ran in the background
+collect() {
+  local name=$1
+  local pid=$2
+  wait "${pid}"
+  local status=$?
+  if [ "${status}" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL (${logs}/${name}.log)"
+  fi
+  return "${status}"
+}
 
-# Run signoff on each level, the tile first
-step tile_signoff signoff run signoff/lmx_tile.toml -j 8 --out build/signoff/lmx_tile
-step block_signoff signoff run signoff/lmx_fabric.toml -j 8 --out build/signoff/lmx_fabric
+block_orfs() {
+  make --no-print-directory -f "${FLOW_HOME}/Makefile" DESIGN_CONFIG=flow/lmx_fabric/config.mk \
+    FLOW_VARIANT=base NUM_CORES=8 TILE_VIEWS=build/lmx_fabric/tile "$@"
+}
 
-# Run the project's own checks
+# Tile route and ECO, eight threads, then five
+tile_route() {
+  make tile-finish && make tile-eco
+}
+
+# Block synthesis and placement on the placed tile's views, six threads. The
+# tile's pins and outline are fixed at its floorplan, and placement needs
+# no more of it.
+block_place() {
+  make --no-print-directory -f flow/lmx_fabric/Makefile tile-views TILE_RESULTS="${tile_base}" \
+    TILE_STAGE=3_place TILE_VIEWS=build/lmx_fabric/tile_early &&
+  make --no-print-directory -f flow/lmx_fabric/Makefile place TILE_RESULTS="${tile_base}" \
+    TILE_STAGE=3_place TILE_VIEWS=build/lmx_fabric/tile_early CORES=6
+}
+
+# Tile placement, the base for both levels
+step tile_place make tile-place || { echo "signoff_all: 0 passed, 1 failed"; exit 1; }
+
+# Route the tile while the block is placed
+echo "=== tile_route in the background ($(date -u +%H:%M:%S))"
+tile_route >"${logs}/tile_route.log" 2>&1 &
+tile_pid=$!
+step block_place block_place
+place_status=$?
+collect tile_route "${tile_pid}"
+tile_status=$?
+
+# Sign the tile off while the block's tree and routing are built on the
+# routed tile's views. The tree is balanced to those views, so it waits for
+# the tile's ECO.
+if [ "${tile_status}" -eq 0 ]; then
+  step tile_views make --no-print-directory -f flow/lmx_fabric/Makefile tile-views
+  tile_status=$?
+fi
+if [ "${tile_status}" -eq 0 ]; then
+  signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile >"${logs}/tile_signoff.log" 2>&1 &
+  tile_signoff_pid=$!
+fi
+if [ "${tile_status}" -eq 0 ] && [ "${place_status}" -eq 0 ]; then
+  step block_route block_orfs do-cts do-grt do-route do-finish
+fi
+if [ -n "${tile_signoff_pid}" ]; then
+  collect tile_signoff "${tile_signoff_pid}"
+fi
+step block_signoff signoff run signoff/lmx_fabric.toml -j 10 --out build/signoff/lmx_fabric
+step views make views
+
+# Project checks
 step floorplan_targets make check-floorplan
 step reset_check bash tests/reset_check/run.sh
 step scan_shift_tile bash tests/scan_shift/run.sh tile
@@ -46,7 +112,8 @@ step flat_ir python3 scripts/flat_ir.py --bumps "${block_results}/bumps.txt"
 step block_layout openroad -python -no_splash -exit flow/scripts/check_block.py \
   --config flow/lmx_fabric/config.mk --floorplan build/lmx_fabric/floorplan_base/floorplan.json \
   --tile "${tile_results}/6_final.odb" "${block_results}/6_final.odb"
+step check_views make check-views
 
 echo "failed steps: ${failures[*]:-none}"
-echo "signoff_all: ${passed} passed, ${failed} failed"
+echo "signoff_all: ${passed} passed, ${failed} failed in $(((SECONDS - started) / 60)) minutes"
 [ "${failed}" -eq 0 ]

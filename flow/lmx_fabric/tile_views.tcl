@@ -19,11 +19,31 @@ foreach vt {LVT SLVT} {
 # Load the tile as placed or routed
 puts "tile_views: $corner from $stage"
 read_db $tile_results/$stage.odb
-read_sdc $tile_results/$stage.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set sdc $tile_results/$stage.sdc
+if {[info exists ::env(VIEW_SDC)]} {
+  set sdc $::env(VIEW_SDC)
+}
 
-# Drop the port drivers, which the top supplies itself; else the clock
-# port's driving cell would land in every arc of the model.
+# Read the constraints without their port drivers, which the top supplies
+# itself. A driving cell on the clock port lands in every arc of the model,
+# and set_drive 0 does not take it off: on the routed tile at FF the clock
+# tree path read 136.6 ps with it and 127.1 ps without.
+set source [open $sdc]
+set text [read $source]
+close $source
+set lines {}
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    lappend lines $line
+  }
+}
+set model_sdc [file join $view_dir lmx_tile_$corner.model.sdc]
+set sink [open $model_sdc w]
+puts $sink [join $lines "\n"]
+close $sink
+read_sdc $model_sdc
+file delete $model_sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_drive 0 [all_inputs]
 
 if {[file exists $tile_results/6_final.spef] && $stage eq "6_final"} {

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import glob
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -52,10 +53,10 @@ def open_text(path):
     return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
 
 
-# Read the abstract's size and pins
+# Read the abstract's size, pins with their layers, and its shapes on each layer
 def read_lef(path, design):
-    macro, size, origin, pins = None, None, (0.0, 0.0), {}
-    pin = None
+    macro, size, origin, pins, shapes = None, None, (0.0, 0.0), {}, {}
+    pin, layer = None, None
     with open(path) as lef:
         for line in lef:
             words = line.split()
@@ -71,22 +72,32 @@ def read_lef(path, design):
                 origin = (float(words[1]), float(words[2]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                pins[pin] = {"direction": "INPUT", "use": "SIGNAL", "layers": set()}
             elif pin and words[0] == "DIRECTION":
                 pins[pin]["direction"] = words[1]
             elif pin and words[0] == "USE":
                 pins[pin]["use"] = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+                if pin:
+                    pins[pin]["layers"].add(layer)
+            elif words[0] == "RECT" and layer:
+                box = [float(value) for value in words[1:5]]
+                shapes.setdefault(layer, []).append((pin, box))
             elif pin and words[:2] == ["END", pin]:
                 pin = None
-    return size, origin, pins
+    return size, origin, pins, shapes
 
 
-# Read a Liberty file's library, conditions, cell and pins
+# Read a Liberty file's library, conditions, cell and pins, and a digest of its tables
 def read_liberty(path):
     library, cells, nominal, pins = None, [], {}, {}
     pin = None
+    tables = hashlib.sha1()
     with open_text(path) as lib:
         for line in lib:
+            if "values" in line or line.lstrip().startswith('"'):
+                tables.update(line.strip().encode())
             match = re.match(r'\s*(library|cell|pin|pg_pin|bus)\s*\(\s*"?([^")]*)"?\s*\)', line)
             if match:
                 kind, name = match.groups()
@@ -107,7 +118,7 @@ def read_liberty(path):
             match = re.match(r"\s*direction\s*:\s*(\w+)", line)
             if match and pin and pins[pin] is None:
                 pins[pin] = DIRECTIONS.get(match.group(1), match.group(1))
-    return library, cells, nominal, pins
+    return library, cells, nominal, pins, tables.hexdigest()
 
 
 # Read the ports, nets and instances of the design's module
@@ -203,9 +214,9 @@ def read_spef(path):
     return design, ports, nets, instances
 
 
-# Read the design, die area, pins and components of a DEF
+# Read the design, die area, pins with their layers, and components with their masters of a DEF
 def read_def(path):
-    design, units, die, pins, components = None, 1000.0, None, {}, set()
+    design, units, die, pins, components, layers = None, 1000.0, None, {}, {}, {}
     section, current = None, None
     with open_text(path) as handle:
         for line in handle:
@@ -227,15 +238,18 @@ def read_def(path):
                     break
                 section = None
             elif section == "COMPONENTS" and words[0] == "-":
-                components.add(plain(words[1]))
+                components[plain(words[1])] = words[2]
             elif section == "PINS" and words[0] == "-":
                 name = plain(words[1])
                 direction = re.search(r"\+ DIRECTION (\w+)", line)
                 pins[name] = direction.group(1) if direction else None
+                layers[name] = set(re.findall(r"\+ LAYER (\S+)", line))
                 current = name
-            elif section == "PINS" and pins.get(current) is None and "+ DIRECTION" in line:
-                pins[current] = re.search(r"\+ DIRECTION (\w+)", line).group(1)
-    return design, die, pins, components
+            elif section == "PINS" and current:
+                if pins.get(current) is None and "+ DIRECTION" in line:
+                    pins[current] = re.search(r"\+ DIRECTION (\w+)", line).group(1)
+                layers[current].update(re.findall(r"\+ LAYER (\S+)", line))
+    return design, die, pins, components, layers
 
 
 # Read the rail and centre of every bump, one to a line
@@ -267,7 +281,7 @@ def kit_nominal(kit_dir, corner):
     found = sorted(glob.glob(os.path.join(kit_dir, f"asap7sc7p5t_SEQ_*_{corner}_*.lib*")))
     if not found:
         return None, None
-    _, _, nominal, _ = read_liberty(found[0])
+    _, _, nominal, _, _ = read_liberty(found[0])
     return os.path.basename(found[0]), nominal
 
 
@@ -276,6 +290,8 @@ def main():
     parser.add_argument("views", nargs="?", default="build/lmx_fabric/views", help="views folder")
     parser.add_argument("--design", default="lmx_fabric")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes that have their own SDC")
+    parser.add_argument("--bands", help="floorplan.json whose M7 bands the abstract must leave open")
     parser.add_argument("--kit-libs", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7/lib/NLDM"),
                         help="the kit's Liberty folder, whose nominal conditions name each corner")
@@ -311,8 +327,11 @@ def main():
             files[view] = []
             continue
         if view == "lib":
-            absent = [corner for corner in args.corners if not find(f"{design}_{corner}.lib")]
-            missing += [f"{design}_{corner}.lib" for corner in absent]
+            missing += [f"{design}_{corner}.lib" for corner in args.corners if not find(f"{design}_{corner}.lib")]
+        elif view == "sdc":
+            missing += [f"{design}_{mode}.sdc" for mode in args.modes if not find(f"{design}_{mode}.sdc")]
+        elif view == "spef" and not find(f"{design}.spef"):
+            missing += [f"{design}_{corner}.spef" for corner in args.corners if not find(f"{design}_{corner}.spef")]
         elif not files[view]:
             missing.append(view)
         print(f"check_views: {view}: " + (", ".join(os.path.basename(path) for path in files[view]) or "none"),
@@ -323,7 +342,7 @@ def main():
         sys.exit(1)
 
     # Check the abstract
-    size, origin, lef_pins = read_lef(files["lef"][0], design)
+    size, origin, lef_pins, lef_shapes = read_lef(files["lef"][0], design)
     report(size is not None and lef_pins, f"abstract of {design}",
            f"SIZE {size[0]} BY {size[1]}, {len(lef_pins)} pins" if size else "no MACRO with a SIZE")
     if size is None:
@@ -332,11 +351,29 @@ def main():
     signals = {name: pin["direction"] for name, pin in lef_pins.items() if name not in supplies}
     print(f"check_views: abstract has {len(signals)} signal pins and supplies {', '.join(sorted(supplies))}",
           flush=True)
+    layer_counts = {}
+    for name in signals:
+        for layer in lef_pins[name]["layers"]:
+            layer_counts[layer] = layer_counts.get(layer, 0) + 1
+    bare = [name for name, pin in lef_pins.items() if not pin["layers"]]
+    report(not bare, "every abstract pin has a layer",
+           ", ".join(f"{count} on {layer}" for layer, count in sorted(layer_counts.items())) +
+           (f", none on {sample(bare)}" if bare else ""))
+
+    # Check that the abstract leaves the reserved M7 bands open
+    if args.bands:
+        bands = json.load(open(args.bands))["bands"]
+        inside = [f"{pin or 'OBS'} {box[0]:.3f}..{box[2]:.3f}" for pin, box in lef_shapes.get("M7", [])
+                  if any(box[0] < east - 0.0005 and box[2] > west + 0.0005 for west, east in bands)]
+        report(bands and not inside, f"no M7 shape of the abstract in the {len(bands)} reserved bands",
+               f"{len(lef_shapes.get('M7', []))} M7 shapes" + (f", {len(inside)} in a band, {sample(inside)}"
+                                                                 if inside else ""))
 
     # Check the Liberty of each corner
+    digests = {}
     for path in files["lib"]:
         corner = os.path.basename(path)[len(design) + 1:-len(".lib")]
-        library, cells, nominal, pins = read_liberty(path)
+        library, cells, nominal, pins, digests[corner] = read_liberty(path)
         report(library == f"{design}_{corner}" and cells == [design], f"{corner} library and cell names",
                f"library {library}, cells {', '.join(cells)}")
         kit_file, kit = kit_nominal(args.kit_libs, corner)
@@ -353,6 +390,12 @@ def main():
              if os.path.basename(path)[len(design) + 1:-len(".lib")] not in args.corners]
     report(not stray, "no Liberty of another corner", ", ".join(os.path.basename(path) for path in stray))
 
+    # A model written with several corners loaded carries the slow delays at every corner
+    same = [f"{a} and {b}" for index, a in enumerate(sorted(digests)) for b in sorted(digests)[index + 1:]
+            if digests[a] == digests[b]]
+    if len(digests) > 1:
+        report(not same, "every corner's Liberty has its own tables", "the same in " + ", ".join(same) if same else "")
+
     # Check the netlists
     netlists = {}
     netlist_instances, netlist_nets = set(), set()
@@ -368,6 +411,9 @@ def main():
         netlist_nets |= nets
 
     # Check the constraints
+    stray = [path for path in find(f"{design}_*.sdc")
+             if os.path.basename(path)[len(design) + 1:-len(".sdc")] not in args.modes]
+    report(not stray, "no SDC of another mode", ", ".join(os.path.basename(path) for path in stray))
     for path in files["sdc"]:
         name = os.path.basename(path)
         current, clocks, references = read_sdc(path)
@@ -409,19 +455,30 @@ def main():
 
     # Check the layout's die and pins
     die = (origin[0], origin[1], origin[0] + size[0], origin[1] + size[1])
+    masters = {}
     for path in files["def"]:
         name = os.path.basename(path)
-        def_design, def_die, pins, components = read_def(path)
+        def_design, def_die, pins, components, pin_layers = read_def(path)
         report(def_design == design, f"{name} design name", str(def_design))
         report(def_die is not None and all(abs(a - b) < 0.0005 for a, b in zip(def_die, die)),
                f"{name} DIEAREA against the abstract's SIZE", f"{def_die} against {die}")
         compare(f"{name} pins against the abstract", set(lef_pins), set(pins))
         compare_directions(f"{name} pin directions", signals, pins)
+        moved = [f"{pin} {'/'.join(sorted(pin_layers[pin]))} not {'/'.join(sorted(lef_pins[pin]['layers']))}"
+                 for pin in sorted(signals) if pin in pin_layers and pin_layers[pin] != lef_pins[pin]["layers"]]
+        report(not moved, f"{name} pin layers against the abstract", f"{len(moved)} differ, {sample(moved)}"
+               if moved else "")
+        placed = set(components)
         for netlist, instances in netlists.items():
-            unplaced = instances - components
+            unplaced = instances - placed
             report(not unplaced, f"{name} components against {netlist}",
-                   f"{len(components)} components, {len(components - instances)} not in the netlist" +
+                   f"{len(placed)} components, {len(placed - instances)} not in the netlist" +
                    (f", {len(unplaced)} netlist instances missing, {sample(unplaced)}" if unplaced else ""))
+            if netlist == f"{design}_physical.v":
+                report(not placed - instances, f"every {name} component in {netlist}",
+                       f"{len(placed - instances)} not, {sample(placed - instances)}" if placed - instances else "")
+        for master in components.values():
+            masters[master] = masters.get(master, 0) + 1
     for path in files["gds"]:
         name = os.path.basename(path)
         try:
@@ -438,6 +495,21 @@ def main():
             inside = box.left >= die[0] - 0.001 and box.bottom >= die[1] - 0.001 and \
                 box.right <= die[2] + 0.001 and box.top <= die[3] + 0.001
             report(inside, f"{name} shapes within the die", f"{box}")
+
+            # Count the placed cells and check that each has its layout
+            placed = {}
+            for instance in layout.top_cell().each_inst():
+                placed[instance.cell.name] = placed.get(instance.cell.name, 0) + instance.size()
+            if masters:
+                wrong = [f"{master} {placed.get(master, 0)} not {count}" for master, count in sorted(masters.items())
+                         if placed.get(master, 0) != count]
+                report(not wrong, f"{name} cell instances against the DEF's components",
+                       f"{sum(masters.values())} components of {len(masters)} masters" +
+                       (f", {len(wrong)} differ, {sample(wrong)}" if wrong else ""))
+            drawn = [cell for cell in placed if not masters or cell in masters]
+            empty = [cell for cell in drawn if layout.cell(cell).bbox().empty()]
+            report(drawn and not empty, f"{name} placed cells drawn",
+                   f"{len(drawn)} cells" + (f", empty {sample(empty)}" if empty else ""))
 
     # Check the bump map
     for path in files["bumps"]:
