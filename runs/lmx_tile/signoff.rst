@@ -1,6 +1,59 @@
 Tile sign-off run
 =================
 
+Rebuilt tile, 83.376 x 90.72 um
+-------------------------------
+
+The tile was built from an empty build folder on the sources of commit
+``a96b280``, whose tile inputs are unchanged to commit ``ec0f2dc``
+(``make tile-finish``, eight threads, 94 minutes, 77 of them in detailed
+routing, 7 iterations from 11,167 violations to 0). The finish report read
++22.4 ps of setup and no slew or capacitance violation. The ECO stage
+(``make tile-eco``, five threads) read +25.7 ps of setup and +6.9 ps of hold
+on the extraction and changed no cell, so with the ECO script of commit
+``5862759`` it kept the routing and took 4 minutes. The first attempt, with
+the earlier script, had begun to route all 31,004 nets again and was
+stopped. ``signoff run signoff/lmx_tile.toml -j 4 --record`` took 25
+minutes and ended:
+
+::
+
+   SIGNOFF PASS lmx_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+   goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO tile of commit ``9653a5d``
+     - Rebuilt tile
+   * - Setup at SS, func
+     - +20.9 ps
+     - +25.8 ps
+   * - Hold at FF, func
+     - +9.0 ps
+     - +6.9 ps
+   * - Port register skew at SS
+     - 30.7 ps
+     - 21.3 ps
+   * - IR drop at the virus power, VDD and VSS
+     - 0.55%, 0.52%
+     - 0.64%, 0.68% (at most 0.8%)
+   * - Virus power
+     - 43.5 mW
+     - 43.75 mW
+   * - Synthesised cells, die area
+     - 25,902, 7,575 um2
+     - 25,865, 7,564 um2
+   * - Wire length
+     - 206,792 um
+     - 197,490 um
+
+The worst drop of each rail lies at a clock buffer of
+``g_memory_response[31]`` at x = 81.6 um, at the east edge, where the split
+M6 pins meet the tile's last straps. Both rails keep 0.12 to 0.16 points of
+the tile's 0.8% share.
+
 ECO tile, commit ``604053a``
 ----------------------------
 
