@@ -185,6 +185,14 @@ check-views:
 	HANDOFF_VIEWS=$(VIEWS)/$(firstword $(VIEWS_LEVELS)) python3 -m pytest -q --basetemp=$(VIEWS)/work/pytest \
 	  tests/test_check_views.py
 
+# Timing table of the sign-off runs and the flat timing logs. A missing
+# report, item or log fails, so name the levels that have run so far.
+.PHONY: timing-table
+TIMING_TABLE_LEVELS ?= tile block flat
+timing-table:
+	mkdir -p build
+	python3 scripts/timing_table.py --levels $(TIMING_TABLE_LEVELS) --out build/timing_table.rst
+
 # Both levels from a clean checkout to GDS, signoff on each, and the
 # project's own checks
 signoff:
