@@ -56,10 +56,12 @@ puts "pre_global_route: spaced $spaced nets"
 # iterations: on trial t11 it reached its last worst slack (-32.6 ps, one
 # valid pin) by the 10th and then ran 620 more without a change.
 source flow/scripts/reference_register.tcl
+source flow/lmx_fabric/tile_input_hold.tcl
 proc ::repair_timing_helper {args} {
   constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     {*}$args -max_iterations 3000 -verbose
   constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
+  mend_tile_input_hold global_route $::env(HOLD_SLACK_MARGIN) 40 6 0
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -max_iterations 1000 -verbose
 }

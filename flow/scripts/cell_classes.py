@@ -15,16 +15,16 @@ CLASSES = ("logic", "clock gate", "clock tree", "hold buffer") + REPEATERS + ("s
 # Names that the tools and the flow scripts give to the cells they add. Every
 # other cell must carry a synthesis name, or it is counted as unattributed.
 INSERTED = [
-    (re.compile(r"^(clkbuf_|clkload\d|delaybuf_\d|entry_clock_buffer_|table_clock_delay_|tile_clock_delay_)"),
+    (re.compile(r"^(clkbuf_|clkload\d|delaybuf_\d|entry_clock_buffer_|table_clock_delay_|tile_clock_delay_|leaf_clock_delay_)"),
      "clock tree"),
-    (re.compile(r"^hold\d+$"), "hold buffer"),
+    (re.compile(r"^hold(_delay_)?\d+$"), "hold buffer"),
     (re.compile(r"^(input|output)\d+$"), "repeater, port buffer"),
     (re.compile(r"^(place|wire|load_slew|max_length|max_cap|fanout)\d+$"), "repeater, repair_design"),
     (re.compile(r"^(rebuffer|clone|split)\d+$"), "repeater, repair_timing"),
     (re.compile(r"^scan_out_buffer_\d+$"), "scan-path buffer"),
 ]
 SYNTHESIS_NAME = re.compile(r"^_\d+_$|[$.]")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^hold(_delay_)?\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP_MASTER = re.compile(r"^(SDF|DFF|ASYNC)")
 SCAN_PORT = re.compile(r"^scan_(in|out)")

@@ -1,0 +1,60 @@
+# Tile input hold
+
+# Put a delay cell in front of each tile input whose hold slack at the fast
+# corner is under the threshold, where its setup slack at the slow corner
+# exceeds the room given. Each round adds one HB1xp67 (about 10 ps at FF) to
+# each such input. Hold repair resized the same cells for thousands of
+# iterations at the valid inputs of u_tile_4, which sit next to their block
+# pins, without a gain (trial bt and the rebuild's first global route),
+# while those inputs had setup slack to spare.
+proc ::tile_input_slacks {kind} {
+  set slacks {}
+  foreach pin [get_pins -quiet u_tile_*/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin slack_$kind]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+# With a start value, only the inputs under it in the first round are
+# mended, up to the threshold.
+proc ::mend_tile_input_hold {stage threshold room rounds {start ""}} {
+  set added 0
+  set chosen {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
+    set setup [::tile_input_slacks max]
+    constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
+    set short {}
+    dict for {pin slack} [::tile_input_slacks min] {
+      if {$start ne "" && $round == 0 && $slack < $start} {
+        dict set chosen $pin 1
+      }
+      if {$start ne "" && ![dict exists $chosen $pin]} {
+        continue
+      }
+      if {$slack < $threshold && [dict exists $setup $pin] && [dict get $setup $pin] > $room} {
+        lappend short $pin
+      }
+    }
+    puts "$stage: round $round, [llength $short] tile inputs under $threshold ps of hold with over $room ps of setup"
+    if {![llength $short]} {
+      break
+    }
+    if {[llength $short] > 200} {
+      puts "$stage: more than 200 such inputs, none mended"
+      break
+    }
+    foreach pin $short {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name hold_delay_$added -net_name hold_delay_net_$added
+      incr added
+    }
+  }
+  puts "$stage: $added delay cells at tile inputs"
+}
