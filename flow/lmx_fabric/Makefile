@@ -61,11 +61,11 @@ route: grt
 finish: route
 	$(ORFS) finish
 
-# Repair the routed block on its own extraction and route it again in full,
-# then report and stream it. The thread count is pinned so that the run
-# repeats. Hold keeps 20 ps, since the flow's reference register for the
-# port budgets read 12 ps late at FF against sign-off's (run of commit
-# 90e0d0a).
+# Repair the routed block on its own extraction and route again only the
+# nets that the repair touched, then report and stream it. The thread count
+# is pinned so that the run repeats. Its one run with every net routed
+# again (commit 89a0b12) overflowed global routing by 594 and stalled near
+# 390 detailed-route violations.
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/eco
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=eco FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=8
@@ -73,7 +73,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
-	  ECO_FULL_ROUTE=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
+	  ECO_REROUTE=changed ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 

@@ -12,6 +12,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Note each net's pins, to find the nets that the edits touch
+proc ::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [[ord::get_db_block] getNets] {
+  dict set pins_before [$net getName] [::net_pins $net]
+}
+
 # Route again in full where ECO_FULL_ROUTE is 1: every wire is dropped and
 # global routing starts afresh. Otherwise start the incremental route before
 # the constraints are read. With the clocks defined, the global router looked
@@ -105,12 +121,33 @@ check_placement -verbose
 if {![llength $changed]} {
   puts "eco: no cell changed, the routing stays"
 } else {
-  # Drop the wires of every signal net and keep the guides. With only the
-  # changed nets' wires dropped, detailed routing of the tile stopped after
-  # 77 minutes on a pin of an untouched net (DRT-1231).
+  # Drop the wires of the nets that the edits touched where ECO_REROUTE is
+  # "changed", else of every signal net, keeping the guides. With only the
+  # changed nets' wires dropped, detailed routing of the tile once stopped
+  # after 77 minutes on a pin of an untouched net (DRT-1231); the route then
+  # starts again with every wire dropped.
+  set changed_only [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "changed"}]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [::net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
   set nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {$changed_only && ![dict exists $touched [$net getName]]} {
       continue
     }
     set wire [$net getWire]
@@ -131,7 +168,18 @@ if {![llength $changed]} {
   } else {
     global_route -end_incremental
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    if {!$changed_only} {
+      error $message
+    }
+    puts "eco: detailed routing of the changed nets stopped ($message), routing every net again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -94,3 +94,48 @@ valid input, where it made no progress over some 2,800 iterations. The run
 was stopped there, since the tile views of the tree step clock the tile
 later than the routed tile (the sign-off tool's notes on closing), and the block is built
 on the routed tile's views.
+
+Rebuild on the routed tile
+--------------------------
+
+The block was placed on views of the placed tile (``make -f
+flow/lmx_fabric/Makefile place``, six threads) while the tile was routed,
+and built from its tree step on views of the routed tile (eight threads).
+Those views were first written with the tile constraints' driving cells,
+which ``set_drive 0`` does not remove: the clock port's BUFx4 then added
+22 ps at SS and 9.5 ps at FF to the tile's clock tree path (221.9 against
+199.7 ps, 136.6 against 127.1 ps). The tree step had run on them and was
+run again on the corrected views (commit ``ec0f2dc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step estimate
+     - Views with driving cell
+     - Corrected views
+   * - Top registers at SS
+     - 672.1 to 710.4 ps
+     - 648.0 to 686.5 ps
+   * - Tile tree at SS
+     - 221.9 to 274.4 ps
+     - 199.7 to 250.9 ps
+   * - Tile chains, estimated skew at the worse corner
+     - 52.5 to 72.9 ps
+     - 51.2 to 72.5 ps at the tree step, 51.2 to 54.1 ps after the
+       rebalance on global-route parasitics
+   * - Setup after repair at the tree step
+     - -29.5 ps (7 valid inputs)
+     - -46.3 ps (9 valid inputs)
+   * - Hold after repair at the tree step
+     - -17.0 ps against a 20 ps margin
+     - -22.0 ps against a 20 ps margin
+
+The first global route on the corrected views ended with no overflow and
+repaired setup to +10.18 ps at SS. Its hold repair then found 3,173
+endpoints under its 20 ps margin, took the total from -167.8 to -83.8 ps in
+30 iterations, and stayed at -35.9 ps on ``u_tile_4/mem_rsp_valid[4]`` for
+the next 570, resizing cells without a gain. That valid input lies next to
+its block pin. It was stopped, and the global route step now puts a delay
+cell in front of each tile input that misses hold outright, round by round
+until it reaches the repair's margin, where its setup slack exceeds 40 ps
+(``flow/lmx_fabric/tile_input_hold.tcl``), before hold repair runs.
