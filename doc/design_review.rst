@@ -313,9 +313,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        its one run overflowed global routing by 594 and stalled near 390
        detailed-route violations.
      - Moderate
-     - None yet. The stage must keep the routed nets and route only what
-       its repair changed.
-     - not run
+     - The ECO drops the wires of the nets whose pins its repair changed
+       and routes only those again, and all nets only if that route stops
+       (``ECO_REROUTE=changed``, the block's setting). Where the repair
+       changes no cell the routing stays, as on the rebuilt tile.
+     - the rebuilt tile's ECO (no cell changed, 4 minutes); the changed-net
+       route has not yet run on the block
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the
@@ -356,9 +359,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        valid registers, and read its constraints before the extraction.
      - Minor
      - The swap is gone, since the valids now end at flop D pins, and the
-       ECO reads the extraction first.
-     - tile sign-off of the rebuilt tile
-     - open
+       ECO reads the extraction first. On the rebuilt tile it found nothing
+       to repair and kept the routing.
+     - tile sign-off of the rebuilt tile, ``SIGNOFF PASS lmx_tile``, setup
+       +25.8 ps, hold +6.9 ps (``runs/lmx_tile/signoff.rst``)
+     - passed
    * - V11
      - The virus toggle share had no settled flop set, and the per-rank
        figure failed on request ranks 4 and 5, which no legal virus can lift

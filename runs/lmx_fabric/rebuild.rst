@@ -139,3 +139,28 @@ its block pin. It was stopped, and the global route step now puts a delay
 cell in front of each tile input that misses hold outright, round by round
 until it reaches the repair's margin, where its setup slack exceeds 40 ps
 (``flow/lmx_fabric/tile_input_hold.tcl``), before hold repair runs.
+
+With the delay cells in place, global routing (commit ``e791aa3``, eight
+threads, 66 minutes) ended as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route step
+     - Figure
+   * - Overflow
+     - 0
+   * - Long nets with the spacing rule
+     - 11
+   * - Setup after repair at SS
+     - +10.18 ps, no endpoint under the 10 ps margin
+   * - Delay cells before hold repair
+     - 23 on 6 tile inputs, in 6 rounds
+   * - Hold after repair at FF
+     - +2.29 ps at ``u_tile_3/mem_rsp_valid[15]``, with 1,385 hold buffers
+       (3,168 endpoints started under the 20 ps margin)
+   * - Delay cells after the last repair
+     - 2, at 2 tile inputs under 5 ps
+
+Hold repair took about 45 of the step's 66 minutes, working the endpoints
+between 0 and 20 ps up to the margin.

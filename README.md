@@ -13,116 +13,87 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
 *Routed `lmx_fabric`, 668.928 x 151.74 um: the eight tiles in one row, the
-spine's routing below them, the M7 straps over the tiles (block of commit
-`90e0d0a` on the tile of commit `9653a5d`).*
+spine's routing below them, the M7 straps over the tiles (block run of
+commit `90e0d0a` on its earlier floorplan).*
 
-The design is **not signed off** at the block level. The tile is: `signoff`
-gave **SIGNOFF PASS lmx_tile** (26 passed) on the tile of commit `9653a5d`,
-the committed flow with its ECO stage. The block, rebuilt on the final tile
-views at commit `90e0d0a`, passes 24 check groups, among them equivalence,
-LVS, DRC, routing, crossings, bench, gatesim, coverage, mutants and every
-constraint audit. The macros and clocks groups failed only on their pending
-rows, under which nothing fails any more: the tile views match, and the port
-registers lie within 31.1 ps of the mean. The block fails setup by 102 ps on
-72 endpoints, hold by 27 ps at FF on the tiles' data and valid inputs, the
-slew limit on 2 pins, and IR drop (2.63% against the top's 1.6%, after three
-different grid attempts). RTL freeze is
-declared at the RTL of commit `7844df7` (doc/plan.rst). What is open stands
-in `signoff/pending`, and the list below the table gives the main items.
+The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
+passed) on the tile rebuilt at 83.376 x 90.72 um from the sources of commit
+`a96b280` (tile inputs unchanged to this commit), recorded at commit
+`2d17dc3` (`runs/lmx_tile/signoff.rst`). The block is **not signed off**.
+It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1), with both
+rails in every bump column, pipelined top register paths and per-corner
+port budgets, and its global route ended with no overflow, +10.18 ps of
+setup at SS and +2.29 ps of hold at FF in the flow's own view
+(`runs/lmx_fabric/rebuild.rst`). Its detailed routing and sign-off run were
+in progress when this README was written, so every block sign-off figure
+below is still that of the block of commit `90e0d0a`, which failed setup,
+hold, slew and IR drop. RTL freeze is declared at the RTL of commit
+`7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
+it for the review findings V3 and V4. What is open stands in
+`signoff/pending` and in the list below the table.
 
 ## Targets and measured results
 
+Every figure comes from the run named beside it. The tile and block runs
+were built from an empty build folder on the sources of commit
+`a96b280`, the block with the flow scripts of commit `e791aa3`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run at `9653a5d` |
+| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run recorded at `2d17dc3` |
 | Request latency | at most 5 cycles | 5 | same |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | same |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff` tile run at `9653a5d` (`runs/lmx_tile/signoff.rst`) |
-| Tile setup at SS, 941 ps | slack at least 0 | +20.9 ps | same |
-| Tile hold at FF | slack at least 0 | +9.0 ps | same |
-| Tile port register skew | at most 47.05 ps | 30.7 ps at SS | same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff run signoff/lmx_tile.toml -j 4 --record`, recorded at `2d17dc3` (`runs/lmx_tile/signoff.rst`) |
+| Tile setup at SS, 941 ps | slack at least 0 | +25.8 ps | same |
+| Tile hold at FF | slack at least 0 | +6.9 ps | same |
+| Tile port register skew | at most 47.05 ps | 21.3 ps at SS | same |
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
-| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.55%, VSS 0.52% at 43.5 mW | same |
-| Tile size | about 24,000 cells | 25,902 synthesised (`MIDDLE_COUNT` 4) | same |
-| SLVT share | at most 28% | 0.71% flat (2,012 of 282,440 logic cells) | `check_block.py` on the block of `90e0d0a` |
-| M7 bands free of block metal | one third of the tracks | no block metal in the 67 bands | same |
-| Block global route | no overflow | 0 (973,728 um) | block of `90e0d0a` |
-| Block detailed route, DRC, LVS | clean | 0 router violations, DRC passed, LVS passed | `signoff` block run on `90e0d0a` (`runs/lmx_fabric/signoff.rst`) |
-| Block setup at SS | slack at least 0 | -102.0 ps, 72 endpoints (ring target read data, select generator, valid pins) | same |
-| Block hold at FF | slack at least 0 | -27.2 ps, 1,838 endpoints (tiles' data and valid inputs); -16.9 ps at TT | same |
-| Block slew and capacitance | within the limits | capacitance passed; slew 2 pins over, worst 355.8 ps against 320 ps | same |
-| Block clock slew at TT | at most 60 ps | 48.5 ps | same |
-| Block port register skew | at most 47.05 ps about the mean | 31.1 ps at SS, 32.6 ps at FF | same |
-| Skew across the core domain, flat | at most 100 ps | 93.0 ps at SS, 88.5 ps at FF | `scripts/flat_timing.sh` on the block of `90e0d0a` |
-| Flat timing | slack at least 0 | setup -229.7 ps at SS (780 endpoints), hold -11.5 ps at FF (31 endpoints) | same |
+| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.64%, VSS 0.68% at 43.75 mW | same |
+| Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
+| Block outline | about 5:1 | 708.864 x 142.83 um (4.96:1), 101,247 um2 against the goal of 105,000 | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
+| Channels between tiles | at most 10 um | 5.04 um | same |
+| Block global route | no overflow | 0 | rebuild, commit `e791aa3` (`runs/lmx_fabric/rebuild.rst`) |
+| Block setup at SS, flow's view at global route | slack at least 0 | +10.18 ps | same |
+| Block hold at FF, flow's view at global route | slack at least 0 | +2.29 ps | same |
+| Block setup at SS, sign-off | slack at least 0 | -102.0 ps, 72 endpoints | `signoff` block run on `90e0d0a` (`runs/lmx_fabric/signoff.rst`) |
+| Block hold at FF, sign-off | slack at least 0 | -27.2 ps, 1,838 endpoints | same |
 | Block IR drop, top's share | at most 1.6% | VDD 2.63%, VSS 2.61% at 374.2 mW | same |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.17% (3.97% at 1.25 times), VDD at `u_tile_6`; 8 of 16 instance rails fail | `scripts/flat_ir.py` on the sign-off runs of `9653a5d` (tile) and `90e0d0a` (block) |
-| Block outline | about 5:1 | 668.928 x 151.74 um (4.41:1) | `check_block.py` on the block of `90e0d0a` |
-| Channels between tiles | at most 10 um | 7.92 um | same |
-| Scan chains | 8 core chains within 10%, ring chain alone | shift passes through the tile's 8 chains and the block's 9 (5,590 to 5,591 flops, ring chain 76) | `tests/scan_shift/run.sh` on the routed block of `90e0d0a` |
-| Virus toggle share | at least 80% of datapath flops each cycle | 83.0% of the data and parity flops in the worst cycle; request ranks 4 and 5 at 40% | `make toggle-share` at `0aabff0` |
-| Mutants caught | 26 of 30, 14 of 20 in control | block 30 of 30 and 19 of 20; tile passed | `signoff` runs above |
-| RTL coverage | 90% of lines and branches | tile 100% of lines and branches; block 99.2% and 98.3% | same |
+| Flat timing | slack at least 0 | setup -210.1 ps at SS, hold -13.5 ps at FF | `scripts/flat_timing.sh` with the corrected join on the block of `90e0d0a` (`runs/lmx_fabric/flat_join.rst`) |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.17% | `scripts/flat_ir.py` on the runs of `90e0d0a` |
+| Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
+| Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
+| RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | tile 100%; block 99.2% and 98.4%, mutants 30 of 30 and 19 of 20 | `signoff` runs of `a96b280` |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
 
 ## Open items
 
-- Block setup (-102.0 ps, 72 endpoints). Most are paths between the top's
-  own registers: the ring target's read data (address register to read
-  data, through nets of 24 to 42 fF with 100 to 310 ps of slew), the select
-  generator and the table's clock-gate enables. Setup repair over every
-  endpoint left 7 misses at global route (worst -6.3 ps), and the routed
-  extraction read the same path at -102 ps in the flow's own view as in
-  sign-off, so the loss lies between global route and the routed block. The
-  rest are valid pins (design review, T6).
-- Block hold at FF (-27.2 ps, 1,838 endpoints, all at tile inputs). The
-  flow's port budgets count from a reference register that the tree step
-  chose, a table flop clocked 12 ps later at FF than the register that
-  sign-off chooses for that corner, so the flow's hold repair stopped short.
-  At the valid pins the window is gone: setup is met by a few ps and hold
-  misses by 27 ps (T6).
-- A block ECO stage (`make -f flow/lmx_fabric/Makefile eco`, commit
-  `89a0b12`) repairs the routed block on its own extraction, with the
-  reference register chosen on that extraction, and routes it again in full.
-  In its own view it took setup from -102.0 to +2.5 ps and hold from a
-  total of -21,013 ps to -95.8 ps, worst still -28.0 ps on
-  `u_tile_4/mem_rsp_valid[21]`. Its fresh global route ended with 594
-  overflow, and detailed routing stalled near 390 violations after 17
-  iterations (125 minutes), so it was stopped (`runs/lmx_fabric/signoff.rst`).
-- Slew: 2 pins over the 320 ps limit at SS (355.8 ps), new on this run.
-- IR drop. The M7 straps beside each tile's pin centre line and the 3 x 7 V6
-  arrays took the top's drop from 3.41% and 3.47% to 2.63% and 2.61%
-  against 1.6% (`runs/lmx_fabric/ir_grid.rst`); flat, 8 of the 16 instance
-  rails still exceed 2.4%. The rest lies between each tile's centre line and
-  its nearest bump column. The bump pads themselves are not drawn (design
-  review, T4).
-- Flat timing: setup -229.7 ps at SS on select paths into the tiles, where
-  the joined flat extraction reads up to 756 ps on one net (not examined),
-  and hold -11.5 ps at FF on 31 endpoints (`runs/checks.rst`).
-- The tile ECO also swapped the hold buffers on the branches that reach only
-  the valid registers. They do not limit setup, and without them the tiles'
-  hold times at the valid pins rose by about 20 ps, which the top must make
-  up. The edit should keep them (`runs/lmx_tile/eco.rst`). The tile's ECO
-  also reads its constraints before the extraction (the block's reads them
-  after it, `ECO_SPEF_FIRST`).
-- The virus reaches 80% of the data and parity flops in every cycle, but
-  request ranks 4 and 5 stay at 40%: only 16 of their 32 lanes can be
-  enabled in a cycle, so no legal virus gets past 50% there (design review,
-  T7). The valid flops, which the virus holds at 1, bring the block-wide share
-  to 77.5%.
-- The aspect ratio is 4.41, short of about 5:1, because the spine needs 48 um
-  for its routing.
+- Block sign-off. The rebuilt block is in detailed routing; its sign-off
+  run, flat timing, flat IR and the hand-off views of the block follow it.
+- Valid inputs next to their pins. Hold repair at global route could not
+  lift the valid inputs of `u_tile_4`, which lie beside their block pins,
+  and stalled on them; delay cells now go in first
+  (`flow/lmx_fabric/tile_input_hold.tcl`). Hold repair then spent about 45
+  minutes and 1,385 buffers on raising 3,168 endpoints to its 20 ps margin.
+- The block's ECO stage now routes again only the nets that its repair
+  touched (`ECO_REROUTE=changed`); it has not run on the block (design
+  review V6).
+- Skew through the hierarchy is estimated at 51.2 to 54.1 ps against the
+  top's registers at the tree step; the flat figure waits for the routed
+  block.
+- The request ranks 4 and 5 reach 40% toggle share on their own, since only
+  16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - `make signoff` has not been run end to end from a clean checkout. Its
-  steps ran one at a time on the runs recorded in `runs/`.
+  stages ran one at a time, in the order that `scripts/signoff_all.sh`
+  gives, in the build of `runs/lmx_fabric/rebuild.rst`.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
 four-state reset check, the `signoff` lock, design, bench, coverage and
-mutant checks of the block, the tile flow
-through placement with `signoff --early` and the floorplan and scan check,
-and the block's synthesis with `signoff --early` on its netlist. It takes
-about 25 minutes and ends with a line `ci: N passed, N failed`.
+mutant checks of the block, the tile flow through placement with
+`signoff --early` and the floorplan and scan check, and the block's
+synthesis with `signoff --early` on its netlist. It takes about 25 minutes
+and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -130,13 +101,15 @@ about 25 minutes and ends with a line `ci: N passed, N failed`.
 | `make reset-check` | four-state reset check of the block in Icarus |
 | `make tile-place` | tile synthesis, floorplan with scan flops, placement |
 | `make check-floorplan` | holds the placed tile to its floorplan and scan targets |
-| `make fabric-place` | block top synthesis, floorplan and placement on the routed tile's views |
 | `make tile-finish tile-eco` | tile to GDS, then its ECO stage, which the block and sign-off use |
-| `make -f flow/lmx_fabric/Makefile finish views` | block to GDS, then its abstract, Liberty per corner, netlist, SPEF and SDC |
-| `make -f flow/lmx_fabric/Makefile eco` | the block's ECO stage on the routed block (variant `eco`; its one run was stopped in detailed routing) |
+| `make -f flow/lmx_fabric/Makefile tile-views` | the tile's abstract and Liberty per corner, one corner to a session, for the block |
+| `make fabric-place` | block top synthesis, floorplan and placement |
+| `make views` | hand-off views of both levels: GDS, abstract, Liberty per corner, netlists, SPEF, SDC per mode, DEF, bump map, scan chains |
+| `make check-views` | agreement of the hand-off views, with a test that fails on a missing pin |
 | `make scan-shift` | shifts patterns through every chain of the tile and block netlists |
 | `make toggle-share` | virus activity file and the toggle share by rank |
-| `make signoff` | both levels to GDS, `signoff` on each, and every check of the project's own |
+| `make timing-table` | timing of both levels and flat, every mode and corner, from the sign-off runs |
+| `make signoff` | both levels from RTL to GDS, `signoff` on each, the views and every check of the project's own (`scripts/signoff_all.sh`) |
 | `make signoff-function` | `signoff` lock, design and bench checks of both levels |
 
 Build output goes to `build/`, which can be a link to a cache folder.
@@ -144,10 +117,10 @@ Build output goes to `build/`, which can be a link to a cache folder.
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
-project's sign-off, configured in `signoff/`), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, OpenSTA (`sta`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest and
-NumPy.
+project's sign-off, configured in `signoff/`; only its `SIGNOFF PASS` counts
+as signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
+OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+and Python 3 with pytest and NumPy.
 
 ## Documents
 
