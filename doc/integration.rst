@@ -1019,40 +1019,52 @@ virus-activity`` (``build/activity/lmx_fabric_virus.vcd``).
 Hand-off views
 --------------
 
+``make views`` writes both levels' views from their signed-off databases
+into ``build/views/lmx_tile`` and ``build/views/lmx_fabric``, and ``make
+check-views`` checks that they agree. Each file name begins with the level's
+name (``NAME`` below).
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Made by
-   * - GDS, with the eight tiles
-     - ``build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds``
-     - ``make -f flow/lmx_fabric/Makefile finish``
-   * - Abstract, M7 bands open
-     - ``build/lmx_fabric/views/lmx_fabric.lef``
-     - ``make -f flow/lmx_fabric/Makefile views``
+     - Notes
+   * - GDS
+     - ``NAME.gds``
+     - the block's holds the eight tiles
+   * - Abstract
+     - ``NAME.lef``
+     - pin layers as drawn; the block's leaves the 71 M7 bands open
    * - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - ``build/lmx_fabric/views/lmx_fabric_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - same
-   * - Netlist, constraints, parasitics
-     - ``build/lmx_fabric/views/lmx_fabric.v``, ``lmx_fabric.sdc``,
-       ``lmx_fabric.spef``
-     - same
-   * - Bump feed points
-     - ``build/lmx_fabric/results/asap7/lmx_fabric/base/bumps.txt``
-     - the floorplan stage
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - one corner to a session, from the constraints without their port
+       driving cells
+   * - Netlist without and with physical cells
+     - ``NAME.v``, ``NAME_physical.v``
+     - the second holds taps, fill, decaps and the supply connections
+   * - Parasitics per corner
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the kit has one set of extraction rules, so the three are the same
+       extraction
+   * - Constraints per mode
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - written from the committed SDC with the mode set
+   * - DEF
+     - ``NAME.def``
+     -
+   * - Bump map (block only)
+     - ``lmx_fabric_bumps.txt``
+     - position and rail of each of the 42 bumps, checked against the grid
+       step's feed points
    * - Scan chain description
-     - ``build/scan_chains/lmx_fabric_scan_chains.json``
-     - ``make scan-chains``
-   * - Virus activity
-     - ``build/activity/lmx_fabric_virus.vcd``
-     - ``make virus-activity``
+     - ``NAME_scan_chains.json``
+     - chains, lengths, order and ports
 
-The SPEF serves every corner, and the SDC is the flow's functional one,
-with ``scan_enable`` left free. ``make check-views`` compares the abstract's
-pins with every other view. It fails until the views folder also holds the
-DEF, the GDS, a bump map and the scan description, which no target copies
-there yet.
+``make check-views`` compares pin names and counts, die size and corner
+names across the views, and it was seen to fail on a copy of the tile's
+views with one pin removed from the abstract, the FF Liberty or the DEF
+(``tests/test_check_views.py``).
 
 Known limitations and pending items
 -----------------------------------

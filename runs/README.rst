@@ -286,6 +286,34 @@ the stage did not reach that figure.
      - \-
      - \-
 
+   * - ``lmx_tile`` rebuilt, 83.376 x 90.72 um, and its ECO
+     - ``a96b280`` (ECO script ``5862759``)
+     - sign-off, ``SIGNOFF PASS lmx_tile``
+     - +25.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,521
+   * - ``lmx_fabric`` ``bt``, tile views of the tile's tree step
+     - ``4075bbd``
+     - global route, stopped in hold repair
+     - +10.15 (global route)
+     - 0
+     - -34.5 against a 20 ps margin
+     - 0
+     - \-
+     - \-
+   * - ``lmx_fabric`` rebuilt, 708.864 x 142.83 um
+     - ``e791aa3``
+     - global route (see ``lmx_fabric/rebuild.rst`` for the rest)
+     - +10.18 (global route)
+     - 0
+     - +2.29 (global route)
+     - 0
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -303,3 +331,8 @@ Records:
   and fixes.
 - ``lmx_fabric/ir_grid.rst``: where the top's drop lies, and the grid variants.
 - ``lmx_tile/eco.rst``: the tile's ECO stage.
+- ``lmx_fabric/rebuild.rst``: the rebuild at the 5:1 outline, its trials
+  and its tree and global route.
+- ``lmx_fabric/grt_vs_route.rst``: the top register paths from global route
+  to extraction.
+- ``ir_hotspots.rst``: hot spots and power by class under the virus load.

@@ -995,6 +995,8 @@ module lmx_fabric_tb;
 
   task automatic test_parity();
     logic [15:0] schedule [SLOT_COUNT][STAGE_COUNT];
+    int first_target [STAGE_COUNT];
+    int second_target [STAGE_COUNT];
 
     // Stage 0 in every slot, every stage in slots 0 and 8
     empty_schedule(schedule);
@@ -1054,6 +1056,62 @@ module lmx_fabric_tb;
     check_register(STAGE_PARITY_BASE);
     check_register(MEMORY_PARITY_BASE + 16'd20);
     check_register(MEMORY_PARITY_BASE + 16'd3);
+
+    // Clear every stage counter
+    for (int i = 0; i < stage_total; i++) begin
+      write_expect(STAGE_PARITY_BASE + 16'(i), 16'($urandom()), ANSWER_DONE);
+    end
+
+    // Count stage i to 127 - i, read, then on to 128 + i and read again. The two values of a stage
+    // have no bit in common and together set all eight, so a stuck count bit of any stage shows.
+    for (int i = 0; i < stage_total; i++) begin
+      first_target[i] = 127 - i;
+      second_target[i] = 128 + i;
+    end
+    start_fabric();
+    wait_running();
+    progress("stage parity counts 127 - i");
+    u_stages.error_stages = '0;
+    u_stages.set_traffic(100, 0, 100);
+    count_stage_errors(first_target);
+    check_counters(0, STAGE_COUNT);
+    progress("stage parity counts 128 + i");
+    count_stage_errors(second_target);
+    check_counters(0, STAGE_COUNT);
+    quiet();
+    stop_and_drain();
+  endtask
+
+  // Send bad parity from each stage in its scheduled slots until its counter reaches the target.
+  // The error mask is set between clock edges for the next launch, so the count is exact.
+  task automatic count_stage_errors(int target [STAGE_COUNT]);
+    int remaining [STAGE_COUNT];
+    int busy;
+    for (int i = 0; i < stage_total; i++) begin
+      remaining[i] = target[i] - int'(u_scoreboard.counter_value[i]);
+    end
+    busy = 1;
+    while (busy > 0) begin
+      @(negedge clk);
+      busy = 0;
+      for (int i = 0; i < stage_total; i++) begin
+        logic send;
+        send = remaining[i] > 0 && entry_valid(schedule_shadow[u_stages.slot_register][i]);
+        u_stages.error_stages[i] = send;
+        if (send) begin
+          remaining[i]--;
+        end
+        busy += remaining[i];
+      end
+    end
+    @(negedge clk);
+    u_stages.error_stages = '0;
+    run_cycles(30);
+    for (int i = 0; i < stage_total; i++) begin
+      check(int'(u_scoreboard.counter_value[i]) == target[i],
+            $sformatf("bench: stage %0d parity count at %0d, target %0d", i, u_scoreboard.counter_value[i],
+                      target[i]));
+    end
   endtask
 
   task automatic test_unscheduled();
