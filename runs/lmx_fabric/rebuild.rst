@@ -73,6 +73,19 @@ row registers and -221.4 ps on the select generator's entry registers,
 against +98.5 ps at worst without it. Why global placement did worse with
 the region was not examined. The region is not in the flow.
 
+Trial b11, on the routed tile
+-----------------------------
+
+Variant ``b11`` (the settings of commit ``f896edf``, with the tile views
+written from the routed tile of that build) reached detailed routing in the
+session before this rebuild. Its tree step put the top's registers at 601 to
+639 ps at SS and estimated 47 to 51 ps of skew for the tile chains; global
+routing ended with no overflow, 969,979 um, setup +10.4 ps, and hold
+repaired to its margin; the repair after the last incremental route fixed 18
+slews. Detailed routing stood at 1,576 violations after its first iteration
+when the session stopped, which ended the run and, later, its build folder,
+so none of its files remain.
+
 Trial bt, tile views from the tile's tree step
 ----------------------------------------------
 

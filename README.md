@@ -18,16 +18,19 @@ commit `90e0d0a` on its earlier floorplan).*
 
 The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
 passed) on the tile rebuilt at 83.376 x 90.72 um from the sources of commit
-`a96b280` (tile inputs unchanged to this commit), recorded at commit
-`2d17dc3` (`runs/lmx_tile/signoff.rst`). The block is **not signed off**.
+`a96b280`, recorded at commit `2d17dc3` (`runs/lmx_tile/signoff.rst`). Its
+inputs were unchanged to commit `c325db9`; the bench's new parity counts
+(commit `94e9e21`) are among them, and the tile's run on this commit was in
+progress when this README was written. The block is **not signed off**.
 It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1), with both
 rails in every bump column, pipelined top register paths and per-corner
 port budgets, and its global route ended with no overflow, +10.18 ps of
 setup at SS and +2.29 ps of hold at FF in the flow's own view
-(`runs/lmx_fabric/rebuild.rst`). Its detailed routing and sign-off run were
-in progress when this README was written, so every block sign-off figure
-below is still that of the block of commit `90e0d0a`, which failed setup,
-hold, slew and IR drop. RTL freeze is declared at the RTL of commit
+(`runs/lmx_fabric/rebuild.rst`). Its detailed routing was in progress when
+this README was written, so the rebuilt block has no sign-off run yet, and every block
+sign-off figure below is still that of the block of commit `90e0d0a`, which
+failed setup, hold, slew and IR drop. CI (`make ci`) passed on commit
+`e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
 `7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
 it for the review findings V3 and V4. What is open stands in
 `signoff/pending` and in the list below the table.
@@ -62,13 +65,19 @@ were built from an empty build folder on the sources of commit
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.17% | `scripts/flat_ir.py` on the runs of `90e0d0a` |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
-| RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | tile 100%; block 99.2% and 98.4%, mutants 30 of 30 and 19 of 20 | `signoff` runs of `a96b280` |
+| RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | block 99.2% of lines and 98.4% of branches; mutants 30 of 30 and 19 of 20 | `signoff run signoff/lmx_fabric.toml --only lock,design,bench,mutants` with the parity test of commit `94e9e21`; coverage from `make ci` on `e791aa3` |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
 
 ## Open items
 
 - Block sign-off. The rebuilt block is in detailed routing; its sign-off
-  run, flat timing, flat IR and the hand-off views of the block follow it.
+  run, flat timing, flat IR, the hand-off views of the block and the
+  release (`signoff run --release`, tag `v1.0`) follow it. Detailed routing
+  read 25,442 violations after its first pass and 6,548 after its second;
+  trial b11 of the same floorplan, with neither the spacing rule nor the
+  delay cells at the tile inputs, read 1,576 after its first
+  (`runs/lmx_fabric/rebuild.rst`). Why this run starts higher was not
+  examined.
 - Valid inputs next to their pins. Hold repair at global route could not
   lift the valid inputs of `u_tile_4`, which lie beside their block pins,
   and stalled on them; delay cells now go in first
