@@ -49,6 +49,15 @@ minutes and ended:
      - 206,792 um
      - 197,490 um
 
+The bench gained the parity counts of commit ``94e9e21``, which the tile's
+sign-off reads too, and the run was repeated on commit ``c3791d2``, every
+input as committed there, with the same result and figures:
+
+::
+
+   SIGNOFF PASS lmx_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+   goals, faults, record
+
 The worst drop of each rail lies at a clock buffer of
 ``g_memory_response[31]`` at x = 81.6 um, at the east edge, where the split
 M6 pins meet the tile's last straps. Both rails keep 0.12 to 0.16 points of

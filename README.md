@@ -17,13 +17,10 @@ spine's routing below them, the M7 straps over the tiles (block run of
 commit `90e0d0a` on its earlier floorplan).*
 
 The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
-passed) on the tile rebuilt at 83.376 x 90.72 um from the sources of commit
-`a96b280`, recorded at commit `2d17dc3` (`runs/lmx_tile/signoff.rst`). Its
-inputs were unchanged to commit `c325db9`; the bench's new parity counts
-(commit `94e9e21`) are among them, and the tile's run on this commit was in
-progress when this README was written. The block is **not signed off**.
-It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1), with both
-rails in every bump column, pipelined top register paths and per-corner
+passed) on the tile rebuilt at 83.376 x 90.72 um, with every input as
+committed at `c3791d2` (`runs/lmx_tile/signoff.rst`). The block is **not
+signed off**. It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1),
+with both rails in every bump column, pipelined top register paths and per-corner
 port budgets, and its global route ended with no overflow, +10.18 ps of
 setup at SS and +2.29 ps of hold at FF in the flow's own view
 (`runs/lmx_fabric/rebuild.rst`). Its detailed routing was in progress when
@@ -43,10 +40,10 @@ were built from an empty build folder on the sources of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run recorded at `2d17dc3` |
+| Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run on `c3791d2` |
 | Request latency | at most 5 cycles | 5 | same |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | same |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff run signoff/lmx_tile.toml -j 4 --record`, recorded at `2d17dc3` (`runs/lmx_tile/signoff.rst`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff run signoff/lmx_tile.toml -j 4 --record` on `c3791d2` (`runs/lmx_tile/signoff.rst`) |
 | Tile setup at SS, 941 ps | slack at least 0 | +25.8 ps | same |
 | Tile hold at FF | slack at least 0 | +6.9 ps | same |
 | Tile port register skew | at most 47.05 ps | 21.3 ps at SS | same |
