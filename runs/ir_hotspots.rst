@@ -149,26 +149,33 @@ Tile
 
 .. image:: ir_hotspots/lmx_tile_VSS.png
 
-The tile's worst drop is 0.546% on VDD and 0.518% on VSS, against its 0.8%
-share, at the 43.49 mW of the run ``test=power_virus`` at TT. Four places
-come within 0.3 points of the share:
+These are the rebuilt tile's maps (83.376 x 90.72 um, split M6 pins, run
+``build/signoff/lmx_tile`` on commit ``c3791d2``, ``python3
+scripts/ir_hotspots.py --run build/signoff/lmx_tile --out build/ir_hotspots
+--strap-layers M5,M6``). The worst drop is 0.638% on VDD and 0.683% on VSS,
+against the tile's 0.8% share, at the 43.75 mW of the run
+``test=power_virus`` at TT. Five places come within 0.3 points of the share:
 
-.. csv-table:: Hot places of the tile (ECO tile of ``9653a5d``)
-   :header: "Rail", "#", "x, y (um)", "Drop (%)", "Nodes", "Worst cell", "Feed (um)", "M5, M6 (um)", "Clock cells", "Density (%)", "Current (mA)", "Causes"
+.. csv-table:: Hot places of the rebuilt tile
+   :header: "Rail", "#", "x, y (um)", "Drop (%)", "Nodes", "Worst cell", "Feed (um)", "M6 strap (um)", "Clock cells", "Density (%)", "Current (mA)", "Causes"
 
-   VDD, 1, "21.01, 20.79", 0.546, 3, ``clkbuf_leaf_72_clk``, 2.1, "1.99, 2.23", 96, 64, 3.050, "far from strap, clock cluster, heavy cell"
-   VDD, 2, "12.04, 89.91", 0.544, 10, ``clkbuf_1_0__f_g_memory_response[4].u_port.gated_clk``, 2.4, "2.01, 2.57", 115, 81, 3.579, "far from feed, far from strap, clock cluster, cell density, local current, heavy cell"
-   VSS, 1, "16.25, 90.18", 0.518, 3, ``clkbuf_0_g_memory_response[6].u_port.gated_clk``, 2.0, "2.09, 2.14", 117, 82, 3.727, "far from strap, clock cluster, cell density, local current, heavy cell"
-   VSS, 2, "25.00, 3.24", 0.504, 1, ``clkbuf_leaf_40_clk_regs``, 3.2, "2.12, 3.32", 46, 73, 1.711, "far from feed, far from strap, heavy cell"
+   VDD, 1, "81.59, 82.35", 0.638, 27, ``clkbuf_1_1__f_g_memory_response[31].u_port.gated_clk``, 0.7, 0.83, 57, 64, 1.808, "grid (no local excess)"
+   VDD, 2, "81.59, 54.27", 0.531, 4, ``clkbuf_1_1__f_g_memory_response[31].u_delay.u_first.gated_clk``, 1.6, 1.71, 33, 54, 1.365, "far from strap, heavy cell"
+   VSS, 1, "81.59, 46.44", 0.683, 9, ``clkbuf_1_0__f_g_memory_response[31].u_delay.u_first.gated_clk``, 1.6, 1.72, 39, 49, 1.417, "far from strap, heavy cell"
+   VSS, 2, "81.54, 81.54", 0.631, 26, ``clkbuf_0_g_memory_response[31].u_port.gated_clk``, 1.1, 1.26, 57, 63, 1.898, "grid (no local excess)"
+   VSS, 3, "81.62, 2.70", 0.605, 9, ``hold5367``, 3.8, 3.94, 21, 52, 0.771, "far from feed, far from strap"
 
-Every hot place of the tile is a clock buffer (a ``BUFx24``) about 2 um from
-an M6 pin strap and an M5 strap. Nine nodes in ten of the tile lie within
-1.6 um of a strap, so the strap distance adds a little. What sets these
-places apart is the clock cells around them (96 to 117 within 10 um at three
-of the four, against a 90th percentile of 95) and the buffers' own current,
-which is in the top 2% of the tile's cells. Spreading the clock buffers is
-the remedy that applies. None of these places is over the tile's share, which
-has 0.25 points in hand on VDD.
+Every hot place now lies at the tile's east edge (x = 81.6 um), 2.4 to 2.7 um
+from the nearest M5 strap, where nine tile nodes in ten lie within 1.63 um
+of one. The hot places are no longer the clock clusters of the earlier tile
+(0.546% and 0.518% there), and the tile's worst drop rose by 0.09 points on
+VDD and 0.17 on VSS. A strap nearer the east edge is the local fix that
+applies. It was not made, since the tile passes its share with 0.12 points
+in hand.
+
+The maps of the earlier tile (ECO tile of commit ``9653a5d``) had four hot
+places, each a clock buffer about 2 um from an M6 pin strap, with 96 to 117
+clock cells within 10 um; spreading clock buffers was the remedy there.
 
 Block
 -----
