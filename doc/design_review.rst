@@ -279,7 +279,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        decodes, and both read slots are decoded one cycle ahead into
        registered one-hot selects (commit ``37ac38b``). A placement region
        for the table and the select generator was tried and made the table's
-       paths worse (-291.3 ps at placement against +98.5 ps without).
+       paths worse (-291.3 ps at placement against +98.5 ps without). The
+       loss between global route and extraction came from coupling on four
+       long spine nets, so long nets with under 25 ps of setup slack get
+       three times the minimum spacing before global routing (11 nets on
+       the rebuild).
      - bench, coverage and mutants on the RTL; block sign-off setup on the
        rebuilt block; ``runs/lmx_fabric/grt_vs_route.rst`` for the loss
        between global route and the routed block
@@ -291,7 +295,13 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - Serious
      - The stage request lanes load on the registered stage enable and the
        memory result lanes in every cycle out of reset, so the valids reach
-       flop D pins only (commit ``37ac38b``).
+       flop D pins only (commit ``37ac38b``). The valid inputs of
+       ``u_tile_4``, beside their block pins, still missed hold by up to
+       16 ps at global route, where hold repair stalled; a delay cell now
+       goes in front of each tile input that misses outright where setup
+       has over 40 ps to spare (``flow/lmx_fabric/tile_input_hold.tcl``).
+       The rebuild's global route then read +10.18 ps of setup and +2.29 ps
+       of hold on every endpoint (``runs/lmx_fabric/rebuild.rst``).
      - block sign-off setup at SS and hold at FF and TT on every valid pin
      - open
    * - V5
@@ -341,8 +351,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - The tile's tree clusters its registers by 12 within 20 um, and early
        leaf nets get a stage; the chains are sized for the least estimated
        skew at the worse of the two corners.
-     - tile clock tree trial ``ctsB`` (257 to 297 ps at SS); flat timing
-       skew on the rebuilt block
+     - tile clock tree trial ``ctsB`` (257 to 297 ps at SS); the routed
+       rebuilt tile spans 199.7 to 250.9 ps at SS and 127.1 to 157.4 ps at
+       FF in its views, and the block's chains were sized to an estimated
+       51.2 to 54.1 ps at the worse corner (``runs/lmx_fabric/rebuild.rst``);
+       flat timing skew on the rebuilt block has not run
      - open
    * - V9
      - Two routed nets exceeded 320 ps of slew at SS after passing at
