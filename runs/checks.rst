@@ -1,6 +1,38 @@
 Project checks on the routed design
 ===================================
 
+Rebuilt tile, commit ``c3791d2``
+--------------------------------
+
+These checks ran on the rebuilt tile (``runs/lmx_tile/signoff.rst``) and on
+the bench of commit ``94e9e21``. The block's checks wait for its rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, tile (``tests/scan_shift/run.sh tile``)
+     - pass on the ECO tile's ``6_final.v``: 8 chains of 628 to 652 flops,
+       chains 0, 5 and 7 inverted and the rest true, each as expected
+       (54 s)
+   * - Scan chains, tile (``make build/scan_chains/lmx_tile_scan_chains.json``)
+     - pass: every chain from its ``scan_in`` to its ``scan_out``, every
+       scan flop on a chain, one clock domain a chain, spread 3.7%
+       (628 to 652 of 5,105 flops)
+   * - Hand-off views, tile (``make views-tile``, ``make check-views
+       VIEWS_LEVELS=lmx_tile``)
+     - pass, 0 checks failed: 1,893 pins (946 on M3, 945 on M5), SS, TT and
+       FF Liberty with their own tables, both netlists, both mode SDCs,
+       three SPEFs, DEF, GDS (60,993 components of 67 masters) and the
+       scan description agree; the missing-pin test passed (4 passed)
+   * - Virus toggle share (``make toggle-share``)
+     - pass: 93.3% of the payload data bits of every lane register at every
+       edge, in the block and in every tile; data and parity 83.0%, with
+       the valids 77.5%; request ranks 4 and 5 stay under 80% on their own
+   * - Timing table, tile (``make timing-table TIMING_TABLE_LEVELS=tile``)
+     - 12 rows, none negative (``runs/timing_table.rst``)
+
 Third pass, commit ``90e0d0a``
 ------------------------------
 
