@@ -265,9 +265,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - The tile is drawn 83.376 x 90.720 um at the same 52%, the channels
        are 5.040 um, and the die is 708.864 x 142.830 um (4.96:1,
        101,247 um2).
-     - ``flow/scripts/check_block.py`` and the sign-off goal
-       ``die_area_um2`` on the rebuilt block
-     - open
+     - ``flow/scripts/check_block.py`` on the rebuilt block: 4.96:1,
+       channels 5.04 um, 14 passed (``runs/checks.rst``); the sign-off goal
+       ``die_area_um2`` waits for the block's full run
+     - passed
    * - V3
      - Setup missed by 102 ps on the top's own register paths: the ring
        target's read of the schedule table, the decoded write into 256
@@ -284,10 +285,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        long spine nets, so long nets with under 25 ps of setup slack get
        three times the minimum spacing before global routing (11 nets on
        the rebuild).
-     - bench, coverage and mutants on the RTL; block sign-off setup on the
-       rebuilt block; ``runs/lmx_fabric/grt_vs_route.rst`` for the loss
-       between global route and the routed block
-     - open
+     - bench, coverage and mutants on the RTL; the rebuilt block's sign-off
+       setup items pass in every mode and corner, +0.3 ps at SS
+       (``runs/lmx_fabric/signoff.rst``, unfinished run);
+       ``runs/lmx_fabric/grt_vs_route.rst`` for the loss between global
+       route and the routed block
+     - passed
    * - V4
      - A valid pin ended at a first-rank clock gate's enable clocked about
        100 ps early, so setup was met by a few ps at the far tiles while
@@ -364,9 +367,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - Slew and capacitance are repaired again after the last incremental
        global route (``flow/lmx_fabric/post_global_route.tcl``), and the
        tile pins now carry a slew limit.
-     - ``runs/lmx_fabric/slew_nets.rst``; block sign-off on the rebuilt
-       block
-     - open
+     - ``runs/lmx_fabric/slew_nets.rst``; the rebuilt block's sign-off slew
+       and capacitance items pass at every corner
+       (``runs/lmx_fabric/signoff.rst``, unfinished run)
+     - passed
    * - V10
      - The tile ECO swapped the hold buffers on branches that reach only the
        valid registers, and read its constraints before the extraction.

@@ -4,8 +4,9 @@ Project checks on the routed design
 Rebuilt tile, commit ``c3791d2``
 --------------------------------
 
-These checks ran on the rebuilt tile (``runs/lmx_tile/signoff.rst``) and on
-the bench of commit ``94e9e21``. The block's checks wait for its rebuild.
+These checks ran on the rebuilt tile (``runs/lmx_tile/signoff.rst``), on
+the bench of commit ``94e9e21`` and, for the layout check, on the rebuilt
+block. The block's scan shift and flat timing were running at the stop.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,11 @@ the bench of commit ``94e9e21``. The block's checks wait for its rebuild.
        the valids 77.5%; request ranks 4 and 5 stay under 80% on their own
    * - Timing table, tile (``make timing-table TIMING_TABLE_LEVELS=tile``)
      - 12 rows, none negative (``runs/timing_table.rst``)
+   * - Block layout (``flow/scripts/check_block.py``), rebuilt block
+     - 14 passed, 0 failed: outline 708.864 x 142.830 um (4.96:1), channels
+       5.040 um, 71 M7 bands of 3.328 um every 9.984 um (3,692 of 11,076
+       tracks, 33.3%) with no block metal in them, SLVT 0.09% flat (262 of
+       276,028 logic cells), top utilization 14.7%
 
 Third pass, commit ``90e0d0a``
 ------------------------------

@@ -93,7 +93,7 @@ if [ "${tile_status}" -eq 0 ]; then
   tile_signoff_pid=$!
 fi
 if [ "${tile_status}" -eq 0 ] && [ "${place_status}" -eq 0 ]; then
-  step block_route block_orfs do-cts do-route do-finish
+  step block_route block_orfs do-cts do-route do-finish do-gds
 fi
 if [ -n "${tile_signoff_pid}" ]; then
   collect tile_signoff "${tile_signoff_pid}"

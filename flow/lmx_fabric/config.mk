@@ -39,11 +39,9 @@ export POST_PDN_TCL = flow/lmx_fabric/post_pdn.tcl
 # placement, by location.
 export PLACE_DENSITY = 0.35
 
-# Buffer the inputs alone. Every output is driven by a tile's output buffer
-# or a top register, and repair buffers the long ones. The top's output
-# buffers were 4,681 of the 282,440 placed cells of the flat block of commit
-# 90e0d0a (runs/cell_classes.rst).
-export BUFFER_PORTS_ARGS = -inputs
+# Buffer every port. With the inputs alone buffered, sign-off's electrical
+# check found 5,497 outputs that meet a tile's pin with no buffer between
+# (the rebuild's sign-off run), since a tile counts as logic there.
 export PRE_GLOBAL_PLACE_TCL = flow/lmx_fabric/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/lmx_fabric/post_global_place.tcl
 

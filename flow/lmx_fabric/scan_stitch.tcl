@@ -370,6 +370,14 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   $tail disconnect
   remove_run_buffers [lrange $buffers 1 end]
 
+  # Rename the tile's net where it kept the port's name. Written out, a net
+  # named like the port drives the port too: with the inputs alone buffered,
+  # scan_out[4] to [7] had two drivers in the routed block's netlist
+  # (sign-off structure check on the rebuild).
+  if {$port_buffer eq "" && [$head getName] eq [$port getName]} {
+    $head rename "tile_scan_out_$chain"
+  }
+
   # Link the flops into the cut
   $tail connect [link_flops $block $head $flops]
   lappend top_counts [llength $flops]

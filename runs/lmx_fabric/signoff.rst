@@ -1,6 +1,90 @@
 Block sign-off run
 ==================
 
+Rebuilt block, unfinished run
+-----------------------------
+
+The rebuilt block (``runs/lmx_fabric/rebuild.rst``, 708.864 x 142.83 um) was
+routed to 0 violations in 11 detailed-route iterations and finished with
+``do-finish``, which leaves out the GDS, so the run's drc and lvs checks
+could not start. ``signoff run signoff/lmx_fabric.toml -j 11 --record``
+began at 17:59 UTC on the work tree of commit ``3155230`` with the block's
+pending rows taken out, and it had not ended when the session stopped. The
+groups that had ended:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 44 s
+   FAIL  structure    5 of 6 items passed, 58 s
+           fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers":
+           scan_out[4], scan_out[5], scan_out[6], scan_out[7]
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  crossings    7 of 7 items passed, 92 s
+   ERROR drc          0 of 1 items passed, 114 s
+           error run: files.gds: there is no file build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds
+   ERROR lvs          0 of 1 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  parasitics   3 of 3 items passed, 184 s
+   PASS  grid         7 of 7 items passed, 184 s
+   PASS  corners      11 of 11 items passed, 188 s
+   FAIL  electrical   12 of 13 items passed, 188 s
+           fail port_buffers: 5497 ports meet logic with no buffer or pad between: mem_req_data[0], ...
+   FAIL  slack        32 of 36 items passed, 189 s
+           fail hold/func/TT: -0.003932 ns (at least 0), mem_rsp_valid[6] to u_tile_3/mem_rsp_valid[6];
+           3 of 18283 endpoints miss, by 0.008159 ns in all
+           fail hold/func/FF: -0.018544 ns (at least 0), mem_rsp_valid[6] to u_tile_3/mem_rsp_valid[6];
+           2104 of 18283 endpoints miss, by 13.36 ns in all
+
+The worst setup paths of each corner's report (``timing/func/CORNER/setup.rpt``
+of the run) read +0.3 ps at SS, +123.4 ps at TT and +182.6 ps at FF, so
+setup passes in every mode and corner, against -102.0 ps on the block of
+commit ``90e0d0a``. The pipelined table reads, registered write decodes and
+select decodes (commit ``37ac38b``) and the spacing rule took the top's own
+register paths off the critical list; the worst SS path now runs from the
+ring node's address register to the ring target's, inside the ring clock's
+four-phase handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Block of ``90e0d0a``
+     - Rebuilt block
+   * - Setup at SS, worst path
+     - -102.0 ps, 72 endpoints
+     - +0.3 ps
+   * - Hold at FF
+     - -27.2 ps, 1,838 endpoints
+     - -18.5 ps, 2,104 endpoints
+   * - Hold at TT
+     - -16.9 ps, 92 endpoints
+     - -3.9 ps, 3 endpoints
+   * - Slew and capacitance
+     - 2 slew pins over
+     - pass (the only electrical miss is the port buffers)
+
+Three misses have causes that are understood:
+
+- Hold at FF and TT. The flow's global route repaired hold to +2.29 ps at
+  worst on its own parasitics, with a 20 ps margin that it could not reach
+  everywhere, and sign-off reads the same tile valid inputs about 20 ps
+  worse at FF. The gap between the flow's two-corner view and sign-off's
+  one-corner view at the tile inputs is not yet explained. The ECO stage,
+  which repairs on the extraction with sign-off's reference register and
+  now routes only the nets that it changes, is the next step.
+- Structure. The scan stitch cut ``scan_out[4]`` to ``[7]`` from their
+  tiles' nets, which kept the ports' names, so the written netlist drives
+  each port from the tile as well. ``flow/lmx_fabric/scan_stitch.tcl`` now
+  renames such a net.
+- Port buffers. The flow buffered the inputs alone (commit ``f896edf``),
+  and sign-off wants a buffer between every port and a tile pin.
+  ``flow/lmx_fabric/config.mk`` buffers every port again.
+
+Both fixes take effect at the block's next placement. The IR drop, power,
+bench, clocks and the rest had not reported at the stop.
+
 Run of commit ``90e0d0a``
 -------------------------
 

@@ -12,21 +12,23 @@ is the ASAP7 kit.
 
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
-*Routed `lmx_fabric`, 668.928 x 151.74 um: the eight tiles in one row, the
-spine's routing below them, the M7 straps over the tiles (block run of
-commit `90e0d0a` on its earlier floorplan).*
+*Routed `lmx_fabric`, 708.864 x 142.83 um: the eight tiles in one row, the
+spine below them, the M7 straps over the tiles (the rebuilt block).*
 
 The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
 passed) on the tile rebuilt at 83.376 x 90.72 um, with every input as
 committed at `c3791d2` (`runs/lmx_tile/signoff.rst`). The block is **not
 signed off**. It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1),
-with both rails in every bump column, pipelined top register paths and per-corner
-port budgets, and its global route ended with no overflow, +10.18 ps of
-setup at SS and +2.29 ps of hold at FF in the flow's own view
-(`runs/lmx_fabric/rebuild.rst`). Its detailed routing was in progress when
-this README was written, so the rebuilt block has no sign-off run yet, and every block
-sign-off figure below is still that of the block of commit `90e0d0a`, which
-failed setup, hold, slew and IR drop. CI (`make ci`) passed on commit
+with both rails in every bump column, pipelined top register paths and
+per-corner port budgets, and routed to 0 violations. Its sign-off run had
+not ended at the stop, and its GDS had not been written, so drc and lvs
+could not run. The groups that ended (`runs/lmx_fabric/signoff.rst`) show
+setup met in every mode and corner (+0.3 ps at SS, against -102.0 ps on the
+block of commit `90e0d0a`), slew and capacitance met, and three misses:
+hold at FF (-18.5 ps, 2,104 endpoints) and TT (-3.9 ps, 3), two drivers on
+`scan_out[4]` to `[7]` in the written netlist, and 5,497 unbuffered
+outputs. The last two are fixed in the flow for the next placement. The
+block's layout check passed every item, outline 4.96:1 included. CI (`make ci`) passed on commit
 `e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
 `7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
 it for the review findings V3 and V4. What is open stands in
@@ -36,7 +38,8 @@ it for the review findings V3 and V4. What is open stands in
 
 Every figure comes from the run named beside it. The tile and block runs
 were built from an empty build folder on the sources of commit
-`a96b280`, the block with the flow scripts of commit `e791aa3`.
+`a96b280`, the block with the flow scripts of commit `e791aa3` and routed
+with those of commit `3155230`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,16 +53,17 @@ were built from an empty build folder on the sources of commit
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
 | Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.64%, VSS 0.68% at 43.75 mW | same |
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
-| Block outline | about 5:1 | 708.864 x 142.83 um (4.96:1), 101,247 um2 against the goal of 105,000 | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
-| Channels between tiles | at most 10 um | 5.04 um | same |
+| Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 | rebuild, commit `e791aa3` (`runs/lmx_fabric/rebuild.rst`) |
-| Block setup at SS, flow's view at global route | slack at least 0 | +10.18 ps | same |
-| Block hold at FF, flow's view at global route | slack at least 0 | +2.29 ps | same |
-| Block setup at SS, sign-off | slack at least 0 | -102.0 ps, 72 endpoints | `signoff` block run on `90e0d0a` (`runs/lmx_fabric/signoff.rst`) |
-| Block hold at FF, sign-off | slack at least 0 | -27.2 ps, 1,838 endpoints | same |
-| Block IR drop, top's share | at most 1.6% | VDD 2.63%, VSS 2.61% at 374.2 mW | same |
-| Flat timing | slack at least 0 | setup -210.1 ps at SS, hold -13.5 ps at FF | `scripts/flat_timing.sh` with the corrected join on the block of `90e0d0a` (`runs/lmx_fabric/flat_join.rst`) |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | worst 3.17% | `scripts/flat_ir.py` on the runs of `90e0d0a` |
+| Block detailed route | no violation | 0 after 11 iterations | same |
+| Block setup at SS, sign-off | slack at least 0 | +0.3 ps (TT +123.4 ps, FF +182.6 ps) | unfinished `signoff` run on the rebuilt block, work tree of `3155230` (`runs/lmx_fabric/signoff.rst`) |
+| Block hold at FF and TT, sign-off | slack at least 0 | -18.5 ps at FF (2,104 of 18,283 endpoints), -3.9 ps at TT (3) | same |
+| Block slew and capacitance | within the limits | met; 5,497 outputs lack a port buffer | same |
+| Block structure | no fighting drivers | `scan_out[4]` to `[7]` driven twice in the netlist | same |
+| Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
+| Block IR drop, top's share | at most 1.6% | not measured on the rebuilt block; VDD 2.63%, VSS 2.61% on the block of `90e0d0a` | `signoff` block run on `90e0d0a` |
+| Flat timing | slack at least 0 | not measured on the rebuilt block; setup -210.1 ps at SS, hold -13.5 ps at FF on the block of `90e0d0a` | `scripts/flat_timing.sh` with the corrected join (`runs/lmx_fabric/flat_join.rst`) |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not measured on the rebuilt block; worst 3.17% on the block of `90e0d0a` | `scripts/flat_ir.py` on the runs of `90e0d0a` |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
 | RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | block 99.2% of lines and 98.4% of branches; mutants 30 of 30 and 19 of 20 | `signoff run signoff/lmx_fabric.toml --only lock,design,bench,mutants` with the parity test of commit `94e9e21`; coverage from `make ci` on `e791aa3` |
@@ -67,30 +71,31 @@ were built from an empty build folder on the sources of commit
 
 ## Open items
 
-- Block sign-off. The rebuilt block is in detailed routing; its sign-off
-  run, flat timing, flat IR, the hand-off views of the block and the
-  release (`signoff run --release`, tag `v1.0`) follow it. Detailed routing
-  read 25,442 violations after its first pass and 6,548 after its second;
-  trial b11 of the same floorplan, with neither the spacing rule nor the
-  delay cells at the tile inputs, read 1,576 after its first
-  (`runs/lmx_fabric/rebuild.rst`). Why this run starts higher was not
-  examined.
-- Valid inputs next to their pins. Hold repair at global route could not
-  lift the valid inputs of `u_tile_4`, which lie beside their block pins,
-  and stalled on them; delay cells now go in first
-  (`flow/lmx_fabric/tile_input_hold.tcl`). Hold repair then spent about 45
-  minutes and 1,385 buffers on raising 3,168 endpoints to its 20 ps margin.
-- The block's ECO stage now routes again only the nets that its repair
-  touched (`ECO_REROUTE=changed`); it has not run on the block (design
-  review V6).
-- Skew through the hierarchy is estimated at 51.2 to 54.1 ps against the
-  top's registers at the tree step; the flat figure waits for the routed
-  block.
+- Block sign-off. The rebuilt block's run had not ended at the stop; drc,
+  lvs, IR drop, power, bench, clocks and the rest have no result on it yet,
+  and its GDS must be written first (`do-gds`, now in `make signoff`).
+- Block hold at FF and TT (-18.5 ps, 2,104 endpoints at FF), all at tile
+  inputs, worst at the valid inputs of `u_tile_3`. The flow's global route
+  read +2.29 ps at worst on the same endpoints, so its view of the tile
+  inputs at FF still reads about 20 ps better than sign-off's. Hold repair
+  at global route stalled on the valid inputs beside their pins until delay
+  cells went in first (`flow/lmx_fabric/tile_input_hold.tcl`), and then
+  spent about 45 minutes and 1,385 buffers on reaching its 20 ps margin.
+  The ECO stage on the extraction, which now routes only the nets that it
+  changes, has not run on the block (design review V6).
+- Two drivers on `scan_out[4]` to `[7]` in the block's netlist, and 5,497
+  outputs without a port buffer. Both come from the flow and are fixed for
+  the next placement (`flow/lmx_fabric/scan_stitch.tcl`,
+  `flow/lmx_fabric/config.mk`).
+- IR drop, flat timing, flat IR and the skew through the hierarchy have
+  not been measured on the rebuilt block. The tile's chains were sized to
+  an estimated 51.2 to 54.1 ps of skew at the worse corner.
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
-- `make signoff` has not been run end to end from a clean checkout. Its
-  stages ran one at a time, in the order that `scripts/signoff_all.sh`
-  gives, in the build of `runs/lmx_fabric/rebuild.rst`.
+- The release (block views, `signoff run --release`, tag `v1.0`) waits for
+  the block's sign-off. `make signoff` has not been run end to end from a
+  clean checkout; its stages ran one at a time, in its order, in the build
+  of `runs/lmx_fabric/rebuild.rst`.
 
 ## Building and testing
 
