@@ -254,9 +254,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        pad lands on its own rail's strips. Each tile's M6 straps and pins
        are split into segments of about 10 um, so its current enters where
        the M7 straps of both rails cross it.
-     - block sign-off IR and ``scripts/flat_ir.py`` on the block rebuilt on
-       the new tile; the hot-spot fixes and the power by class stay with the
-       release's hot-spot report
+     - the rebuilt block's sign-off ir check (unfinished run): VDD 1.617%
+       at a clock delay buffer in the spine, VSS 1.529%, against 1.6%, from
+       2.63% and 2.61% (``runs/lmx_fabric/signoff.rst``); flat IR, the
+       hot-spot fixes and the power by class stay with the release's
+       hot-spot report
      - open
    * - V2
      - The outline was 4.41:1 against about 5:1, with the tile drawn 76 um

@@ -6,7 +6,7 @@ Rebuilt tile, commit ``c3791d2``
 
 These checks ran on the rebuilt tile (``runs/lmx_tile/signoff.rst``), on
 the bench of commit ``94e9e21`` and, for the layout check, on the rebuilt
-block. The block's scan shift and flat timing were running at the stop.
+block, its scan shift and its flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,24 @@ block. The block's scan shift and flat timing were running at the stop.
        the valids 77.5%; request ranks 4 and 5 stay under 80% on their own
    * - Timing table, tile (``make timing-table TIMING_TABLE_LEVELS=tile``)
      - 12 rows, none negative (``runs/timing_table.rst``)
+   * - Flat timing, rebuilt block, func (``bash scripts/flat_timing.sh
+       --corners CORNER`` for SS, TT and FF side by side, on the unfinished
+       sign-off run's extraction and the tile's)
+     - SS: setup -66.9 ps (53 endpoints, the stage request valid flops of
+       ``u_tile_0`` and ``u_tile_7``), hold +18.0 ps, skew 75.4 ps (pass), 1
+       pin over the slew limit (350.7 ps at ``_29872_/D``); TT: setup
+       +53.7 ps, hold +8.4 ps, skew 77.3 ps, all pass; FF: setup +112.9 ps,
+       hold -21.2 ps (80 endpoints, the select registers of ``u_tile_4``),
+       skew 80.0 ps (pass). Every session also failed on 8 partly
+       annotated drivers (``max_cap13698/Y`` and the other ``scan_out[4]``
+       to ``[7]`` nets, whose names the written netlist joins). The shift
+       sessions were not read.
+   * - Scan shift, rebuilt block (``tests/scan_shift/run.sh fabric``)
+     - fail, 4 of 9 chains: chains 0 to 3 and the ring chain shift as
+       expected, chains 4 to 7 do not (lengths 5,216, 5,048 and 5,080
+       against 5,618, and a corrupt pattern on chain 6), since their
+       ``scan_out`` ports have two drivers in the netlist
+       (``runs/lmx_fabric/signoff.rst``)
    * - Block layout (``flow/scripts/check_block.py``), rebuilt block
      - 14 passed, 0 failed: outline 708.864 x 142.830 um (4.96:1), channels
        5.040 um, 71 M7 bands of 3.328 um every 9.984 um (3,692 of 11,076

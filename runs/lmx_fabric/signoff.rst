@@ -37,6 +37,27 @@ groups that had ended:
            fail hold/func/FF: -0.018544 ns (at least 0), mem_rsp_valid[6] to u_tile_3/mem_rsp_valid[6];
            2104 of 18283 endpoints miss, by 13.36 ns in all
 
+Later groups of the same run, before the stop:
+
+::
+
+   PASS  rtl          6 of 6 items passed, 343 s
+   PASS  gatesim      18 of 18 items passed, 383 s
+   PASS  coverage     3 of 3 items passed, 383 s
+   PASS  power        4 of 4 items passed, 416 s
+   FAIL  ir           1 of 2 items passed, 703 s
+           fail drop/VDD: 1.6173 % (at most 1.6), 11.3 mV at delaybuf_55_clk (277.074, 41.31)
+
+VSS dropped 1.529% at worst (from the run's ``ir/VSS.voltage.csv``), and
+passes. Against 2.63% and 2.61% on the block of commit ``90e0d0a``, both
+rails in every bump column with the M9 strips interleaved by rail, and the
+tiles' split M6 pins, cut the top's drop by about 1.0 and 1.1 points. VDD
+misses by 0.017 points at a clock delay buffer of the top's tree in the
+spine (x = 277.1 um). The top's own cells drew 21.7 mW (the sum of the
+run's ``power/instances.tsv``), so the block drew about 371.7 mW with the
+eight tiles at 43.75 mW each. ``scripts/flat_ir.py`` needs the run's
+``report.json``, which is written at its end, so flat IR was not measured.
+
 The worst setup paths of each corner's report (``timing/func/CORNER/setup.rpt``
 of the run) read +0.3 ps at SS, +123.4 ps at TT and +182.6 ps at FF, so
 setup passes in every mode and corner, against -102.0 ps on the block of
@@ -82,8 +103,8 @@ Three misses have causes that are understood:
   and sign-off wants a buffer between every port and a tile pin.
   ``flow/lmx_fabric/config.mk`` buffers every port again.
 
-Both fixes take effect at the block's next placement. The IR drop, power,
-bench, clocks and the rest had not reported at the stop.
+Both fixes take effect at the block's next placement. Bench, clocks,
+sdc, mutants and the other long checks had not reported at the stop.
 
 Run of commit ``90e0d0a``
 -------------------------

@@ -24,7 +24,8 @@ per-corner port budgets, and routed to 0 violations. Its sign-off run had
 not ended at the stop, and its GDS had not been written, so drc and lvs
 could not run. The groups that ended (`runs/lmx_fabric/signoff.rst`) show
 setup met in every mode and corner (+0.3 ps at SS, against -102.0 ps on the
-block of commit `90e0d0a`), slew and capacitance met, and three misses:
+block of commit `90e0d0a`), slew and capacitance met, the top's IR drop at
+1.617% on VDD and 1.529% on VSS against 1.6%, and three further misses:
 hold at FF (-18.5 ps, 2,104 endpoints) and TT (-3.9 ps, 3), two drivers on
 `scan_out[4]` to `[7]` in the written netlist, and 5,497 unbuffered
 outputs. The last two are fixed in the flow for the next placement. The
@@ -61,8 +62,9 @@ with those of commit `3155230`.
 | Block slew and capacitance | within the limits | met; 5,497 outputs lack a port buffer | same |
 | Block structure | no fighting drivers | `scan_out[4]` to `[7]` driven twice in the netlist | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
-| Block IR drop, top's share | at most 1.6% | not measured on the rebuilt block; VDD 2.63%, VSS 2.61% on the block of `90e0d0a` | `signoff` block run on `90e0d0a` |
-| Flat timing | slack at least 0 | not measured on the rebuilt block; setup -210.1 ps at SS, hold -13.5 ps at FF on the block of `90e0d0a` | `scripts/flat_timing.sh` with the corrected join (`runs/lmx_fabric/flat_join.rst`) |
+| Block IR drop, top's share | at most 1.6% | VDD 1.617% (at a clock delay buffer of the spine), VSS 1.529% at about 371.7 mW | unfinished `signoff` run on the rebuilt block (`runs/lmx_fabric/signoff.rst`) |
+| Flat timing | slack at least 0 | setup -66.9 ps at SS (53 endpoints, far tiles' valid flops), hold -21.2 ps at FF (80, select registers of `u_tile_4`); TT passes | `scripts/flat_timing.sh` on the rebuilt block (`runs/checks.rst`) |
+| Skew across the core domain, flat | at most 100 ps | 75.4 ps at SS, 77.3 ps at TT, 80.0 ps at FF | same |
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not measured on the rebuilt block; worst 3.17% on the block of `90e0d0a` | `scripts/flat_ir.py` on the runs of `90e0d0a` |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
@@ -87,9 +89,14 @@ with those of commit `3155230`.
   outputs without a port buffer. Both come from the flow and are fixed for
   the next placement (`flow/lmx_fabric/scan_stitch.tcl`,
   `flow/lmx_fabric/config.mk`).
-- IR drop, flat timing, flat IR and the skew through the hierarchy have
-  not been measured on the rebuilt block. The tile's chains were sized to
-  an estimated 51.2 to 54.1 ps of skew at the worse corner.
+- Flat timing on the rebuilt block misses setup at SS by 66.9 ps on the
+  far tiles' valid flops, which the hierarchical run passes, and hold at
+  FF by 21.2 ps on the select registers of `u_tile_4`; the flat skew is
+  75.4 to 80.0 ps. The top's IR drop is 1.617% on VDD against 1.6%, at
+  a clock delay buffer in the spine, and 1.529% on VSS (2.63% and 2.61%
+  before); flat IR needs the run's end and was not measured.
+- The block's scan shift fails on chains 4 to 7, whose `scan_out` ports
+  have two drivers (above).
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - The release (block views, `signoff run --release`, tag `v1.0`) waits for
