@@ -305,14 +305,14 @@ the stage did not reach that figure.
      - \-
      - \-
    * - ``lmx_fabric`` rebuilt, 708.864 x 142.83 um
-     - ``e791aa3``
-     - global route (see ``lmx_fabric/rebuild.rst`` for the rest)
-     - +10.18 (global route)
+     - ``e791aa3`` (routed on ``3155230``)
+     - unfinished sign-off run (``lmx_fabric/signoff.rst``)
+     - +0.3 (sign-off)
      - 0
-     - +2.29 (global route)
+     - -18.5 (sign-off)
      - 0
-     - \-
-     - \-
+     - 0 router violations; drc not run
+     - 5,202 (top)
 
 Records:
 

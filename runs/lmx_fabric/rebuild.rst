@@ -177,3 +177,15 @@ threads, 66 minutes) ended as follows.
 
 Hold repair took about 45 of the step's 66 minutes, working the endpoints
 between 0 and 20 ps up to the margin.
+
+Detailed routing (eight threads, 65 minutes) went from 25,442 violations
+after its first pass to 6,548, 5,198, 451, 88, 47, 42, 41 and 41, then two
+slower "stubborn tiles" passes of about 25 minutes each ended at 6 and 0.
+At 41 the violations were 31 shorts and 6 spacing errors on M3, 2 on M5,
+one V6 cut spacing and one M7 spacing error; where they lay was not read.
+The finish step extracted the block, and ``do-gds`` streamed it afterwards,
+since the flow's ``do-finish`` target leaves the GDS out.
+
+The first detailed route attempt ran global routing a second time, since
+the flow's ``do-route`` target includes it; it was stopped, and
+``make signoff`` now runs ``do-cts do-route do-finish do-gds``.
