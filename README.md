@@ -29,8 +29,8 @@ block of commit `90e0d0a`), slew and capacitance met, the top's IR drop at
 hold at FF (-18.5 ps, 2,104 endpoints) and TT (-3.9 ps, 3), two drivers on
 `scan_out[4]` to `[7]` in the written netlist, and 5,497 unbuffered
 outputs. The last two are fixed in the flow for the next placement. The
-block's layout check passed every item, outline 4.96:1 included. CI (`make ci`) passed on commit
-`e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
+block's layout check passed every item, outline 4.96:1 included. CI
+(`make ci`) passed on commit `e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
 `7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
 it for the review findings V3 and V4. What is open stands in
 `signoff/pending` and in the list below the table.
@@ -74,8 +74,9 @@ with those of commit `3155230`.
 ## Open items
 
 - Block sign-off. The rebuilt block's run had not ended at the stop; drc,
-  lvs, IR drop, power, bench, clocks and the rest have no result on it yet,
-  and its GDS must be written first (`do-gds`, now in `make signoff`).
+  lvs, bench, clocks, sdc, mutants and the other long checks have no result
+  on it yet, and its GDS must be written first (`do-gds`, now in `make
+  signoff`).
 - Block hold at FF and TT (-18.5 ps, 2,104 endpoints at FF), all at tile
   inputs, worst at the valid inputs of `u_tile_3`. The flow's global route
   read +2.29 ps at worst on the same endpoints, so its view of the tile
