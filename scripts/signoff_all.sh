@@ -3,7 +3,6 @@
 
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-tile_base=build/lmx_tile/results/asap7/lmx_tile/base
 tile_results=build/lmx_tile/results/asap7/lmx_tile/eco
 block_results=build/lmx_fabric/results/asap7/lmx_fabric/base
 logs=build/signoff_all
@@ -59,31 +58,20 @@ tile_route() {
   make tile-finish && make tile-eco
 }
 
-# Block synthesis and placement on the placed tile's views, six threads. The
-# tile's pins and outline are fixed at its floorplan, and placement needs
-# no more of it.
+# Block synthesis and placement on the routed tile's views. A block placed
+# on the placed tile's abstract keeps that abstract in its database, and
+# sign-off's macros check then found 10 differences from the routed tile's
+# (obstructions on LVTN, LVTP and M1 to M6; the rebuild's sign-off run).
 block_place() {
-  make --no-print-directory -f flow/lmx_fabric/Makefile tile-views TILE_RESULTS="${tile_base}" \
-    TILE_STAGE=3_place TILE_VIEWS=build/lmx_fabric/tile_early &&
-  make --no-print-directory -f flow/lmx_fabric/Makefile place TILE_RESULTS="${tile_base}" \
-    TILE_STAGE=3_place TILE_VIEWS=build/lmx_fabric/tile_early CORES=6
+  make --no-print-directory -f flow/lmx_fabric/Makefile place CORES=8
 }
 
-# Tile placement, the base for both levels
+# Tile placement and route
 step tile_place make tile-place || { echo "signoff_all: 0 passed, 1 failed"; exit 1; }
-
-# Route the tile while the block is placed
-echo "=== tile_route in the background ($(date -u +%H:%M:%S))"
-tile_route >"${logs}/tile_route.log" 2>&1 &
-tile_pid=$!
-step block_place block_place
-place_status=$?
-collect tile_route "${tile_pid}"
+step tile_route tile_route
 tile_status=$?
 
-# Sign the tile off while the block's tree and routing are built on the
-# routed tile's views. The tree is balanced to those views, so it waits for
-# the tile's ECO.
+# Sign the tile off while the block is built on the routed tile's views
 if [ "${tile_status}" -eq 0 ]; then
   step tile_views make --no-print-directory -f flow/lmx_fabric/Makefile tile-views
   tile_status=$?
@@ -91,9 +79,7 @@ fi
 if [ "${tile_status}" -eq 0 ]; then
   signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile >"${logs}/tile_signoff.log" 2>&1 &
   tile_signoff_pid=$!
-fi
-if [ "${tile_status}" -eq 0 ] && [ "${place_status}" -eq 0 ]; then
-  step block_route block_orfs do-cts do-route do-finish do-gds
+  step block_place block_place && step block_route block_orfs do-cts do-route do-finish do-gds
 fi
 if [ -n "${tile_signoff_pid}" ]; then
   collect tile_signoff "${tile_signoff_pid}"

@@ -48,6 +48,23 @@ Later groups of the same run, before the stop:
    FAIL  ir           1 of 2 items passed, 703 s
            fail drop/VDD: 1.6173 % (at most 1.6), 11.3 mV at delaybuf_55_clk (277.074, 41.31)
 
+   FAIL  macros       6 of 7 items passed, 290 s
+           fail lef/lmx_tile: 10 differences from the LEF that the layout was made with: the
+           obstructions on LVTN, the obstructions on LVTP, the obstructions on M1, the obstructions
+           on M2, the obstructions on M3 and 5 more
+   PASS  routing      6 of 6 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 892 s
+
+After ``do-gds``, ``signoff run signoff/lmx_fabric.toml --only drc,lvs -j 4
+--out build/signoff/lmx_fabric_drc`` gave ``PASS  lvs  7 of 7 items
+passed``; its drc check had not ended at the stop.
+
+The macros miss comes from the early placement: the block was floorplanned
+and placed on an abstract written from the placed tile, which its database
+keeps, while the routed tile's abstract carries the obstructions of the
+tile's routing. ``make signoff`` now places the block only on the routed
+tile's views.
+
 VSS dropped 1.529% at worst (from the run's ``ir/VSS.voltage.csv``), and
 passes. Against 2.63% and 2.61% on the block of commit ``90e0d0a``, both
 rails in every bump column with the M9 strips interleaved by rail, and the

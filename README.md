@@ -74,9 +74,9 @@ with those of commit `3155230`.
 ## Open items
 
 - Block sign-off. The rebuilt block's run had not ended at the stop; drc,
-  lvs, bench, clocks, sdc, mutants and the other long checks have no result
-  on it yet, and its GDS must be written first (`do-gds`, now in `make
-  signoff`).
+  bench, clocks, sdc and the other long checks have no result on it yet.
+  Routing and mutants passed, and lvs passed in a run of its own once the
+  GDS was written (`do-gds`, now in `make signoff`).
 - Block hold at FF and TT (-18.5 ps, 2,104 endpoints at FF), all at tile
   inputs, worst at the valid inputs of `u_tile_3`. The flow's global route
   read +2.29 ps at worst on the same endpoints, so its view of the tile
@@ -86,10 +86,12 @@ with those of commit `3155230`.
   spent about 45 minutes and 1,385 buffers on reaching its 20 ps margin.
   The ECO stage on the extraction, which now routes only the nets that it
   changes, has not run on the block (design review V6).
-- Two drivers on `scan_out[4]` to `[7]` in the block's netlist, and 5,497
-  outputs without a port buffer. Both come from the flow and are fixed for
-  the next placement (`flow/lmx_fabric/scan_stitch.tcl`,
-  `flow/lmx_fabric/config.mk`).
+- Two drivers on `scan_out[4]` to `[7]` in the block's netlist, 5,497
+  outputs without a port buffer, and the tile abstract in the block's
+  database, which came from the placed tile (sign-off's macros check found
+  10 differences from the routed tile's). All three come from the flow and
+  are fixed for the next placement (`flow/lmx_fabric/scan_stitch.tcl`,
+  `flow/lmx_fabric/config.mk`, `scripts/signoff_all.sh`).
 - Flat timing on the rebuilt block misses setup at SS by 66.9 ps on the
   far tiles' valid flops, which the hierarchical run passes, and hold at
   FF by 21.2 ps on the select registers of `u_tile_4`; the flat skew is
