@@ -21,14 +21,16 @@ committed at `c3791d2` (`runs/lmx_tile/signoff.rst`). The block is **not
 signed off**. It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1),
 with both rails in every bump column, pipelined top register paths and
 per-corner port budgets, and routed to 0 violations. Its sign-off run had
-not ended at the stop, and its GDS had not been written, so drc and lvs
-could not run. The groups that ended (`runs/lmx_fabric/signoff.rst`) show
+not ended at the stop, and its GDS had not been written in time for its
+drc and lvs checks. The groups that ended (`runs/lmx_fabric/signoff.rst`) show
 setup met in every mode and corner (+0.3 ps at SS, against -102.0 ps on the
 block of commit `90e0d0a`), slew and capacitance met, the top's IR drop at
-1.617% on VDD and 1.529% on VSS against 1.6%, and three further misses:
-hold at FF (-18.5 ps, 2,104 endpoints) and TT (-3.9 ps, 3), two drivers on
-`scan_out[4]` to `[7]` in the written netlist, and 5,497 unbuffered
-outputs. The last two are fixed in the flow for the next placement. The
+1.617% on VDD and 1.529% on VSS against 1.6%, routing, mutants and LVS
+passed, and four further misses: hold at FF (-18.5 ps, 2,104 endpoints) and
+TT (-3.9 ps, 3), two drivers on `scan_out[4]` to `[7]` in the written
+netlist, 5,497 unbuffered outputs, and a tile abstract in the block's
+database from the placed tile. The last three are fixed in the flow for the
+next placement. The
 block's layout check passed every item, outline 4.96:1 included. CI
 (`make ci`) passed on commit `e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
 `7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
