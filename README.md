@@ -32,7 +32,9 @@ netlist, 5,497 unbuffered outputs, and a tile abstract in the block's
 database from the placed tile. The last three are fixed in the flow for the
 next placement. The
 block's layout check passed every item, outline 4.96:1 included. CI
-(`make ci`) passed on commit `e791aa3` (10 passed, 0 failed). RTL freeze is declared at the RTL of commit
+(`make ci`) passed in a clean clone of commit `b98ce65` (10 passed, 0
+failed); the later commits change documents and `scripts/signoff_all.sh`
+alone. RTL freeze is declared at the RTL of commit
 `7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
 it for the review findings V3 and V4. What is open stands in
 `signoff/pending` and in the list below the table.
