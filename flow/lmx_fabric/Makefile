@@ -71,10 +71,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=eco FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=8
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/lmx_fabric.sdc
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/eco_hold.tcl \
+  flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_REROUTE=changed ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
-	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	  ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -99,6 +99,17 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 3000 -verb
 constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 
+# Spread the tree's delay buffers. The builder strings its BUFx24 delay
+# cells side by side, and on the block's first rebuild the worst VDD drop of
+# the sign-off run (1.617% against 1.6%) lay at one of them,
+# delaybuf_55_clk at (277.1, 41.3) um. A pad of 30 sites (1.62 um) on each
+# side leaves each a third of the row that it had.
+set delay_buffers [get_cells -quiet delaybuf_*]
+puts "cts: [llength $delay_buffers] delay buffers padded by 30 sites a side"
+if {[llength $delay_buffers]} {
+  set_placement_padding -instances $delay_buffers -left 30 -right 30
+}
+
 # Legalise
 detailed_placement
 check_placement -verbose

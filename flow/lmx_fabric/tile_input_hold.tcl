@@ -22,9 +22,12 @@ proc ::tile_input_slacks {kind} {
 }
 
 # With a start value, only the inputs under it in the first round are
-# mended, up to the threshold.
-proc ::mend_tile_input_hold {stage threshold room rounds {start ""}} {
+# mended, up to the threshold. A round that finds more inputs than the cap
+# mends none: before routing, so many short inputs mean a clock imbalance,
+# which the tree step and hold repair answer instead.
+proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200}} {
   set added 0
+  set count 0
   set chosen {}
   for {set round 0} {$round < $rounds} {incr round} {
     constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
@@ -46,15 +49,20 @@ proc ::mend_tile_input_hold {stage threshold room rounds {start ""}} {
     if {![llength $short]} {
       break
     }
-    if {[llength $short] > 200} {
-      puts "$stage: more than 200 such inputs, none mended"
+    if {[llength $short] > $cap} {
+      puts "$stage: more than $cap such inputs, none mended"
       break
     }
     foreach pin $short {
+      # Names stay unique across the steps that call this
+      while {[[ord::get_db_block] findInst hold_delay_$added] ne "NULL"} {
+        incr added
+      }
       insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
         -buffer_name hold_delay_$added -net_name hold_delay_net_$added
       incr added
+      incr count
     }
   }
-  puts "$stage: $added delay cells at tile inputs"
+  puts "$stage: $count delay cells at tile inputs"
 }

@@ -91,6 +91,11 @@ if {$corner_reference} {
   report_worst_slack -min
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# The level's own hold edits after the repair, on the same extraction
+if {[info exists ::env(ECO_HOLD_EDITS)]} {
+  source $::env(ECO_HOLD_EDITS)
+}
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
