@@ -130,6 +130,39 @@ set example [lindex [concat $missing $partial] 0]
 verdict unannotated_drivers [expr {$count <= $unannotated_limit}] $count \
   "[llength $missing] unannotated, [llength $partial] partly, $floating without loads left out, at most $unannotated_limit[expr {$count ? ", such as $example" : ""}]"
 
+# Count the port budgets from the top's registers alone. Sign-off reads the
+# tiles as macros, so its mean clock arrival leaves their registers out; the
+# mean over every register of the flat netlist took a tile register 27.3 ps
+# later at SS on the block of commit 3155230, and moved every clk input and
+# output of the flat run by that much against sign-off.
+proc ::reference_register {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set corner [lindex [dict keys $means] 0]
+  set times {}
+  dict for {pin corners} $pins {
+    if {![string match u_tile_* [sta::get_full_name $pin]] && [dict exists $corners $corner]} {
+      lappend times [dict get $corners $corner]
+    }
+  }
+  if {![llength $times]} {
+    error "reference_register: $name reaches no register outside the tiles"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[string match u_tile_* [sta::get_full_name $pin]]} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name $corner]} {
+      lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "flat_timing: $name budgets from $label, nearest the mean of [llength $times] top registers"
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Constrain the mode with propagated clocks and 5% OCV
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

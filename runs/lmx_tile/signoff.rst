@@ -1,6 +1,23 @@
 Tile sign-off run
 =================
 
+Release run
+-----------
+
+``signoff run signoff/lmx_tile.toml --release -j 4 --out
+build/signoff/lmx_tile_release`` ran on the same tile database and
+configuration at commit ``b72d45b`` (the tile's inputs unchanged since
+``c3791d2``) and took 25 minutes. With ``--release`` nothing may be open,
+and the run adds the record check. It printed:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=43.753 period_ns=0.941 setup_slack_ns=0.025816
+     hold_slack_ns=0.006893 timed_endpoints=27797 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS lmx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+     levels, goals, faults
+
 Rebuilt tile, 83.376 x 90.72 um
 -------------------------------
 
