@@ -25,11 +25,20 @@ proc ::tile_input_slacks {kind} {
 # mended, up to the threshold. A round that finds more inputs than the cap
 # mends none: before routing, so many short inputs mean a clock imbalance,
 # which the tree step and hold repair answer instead.
-proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200}} {
+#
+# With global-route parasitics each insert_buffer routes the changed nets
+# again at once, about half a second a cell on the block (4,389 inputs took
+# over 35 minutes a round). Such a step passes "global_routing": the cells
+# then go in on placement parasitics, and the routes are brought up to date
+# once a round.
+proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200} {estimate ""}} {
   set added 0
   set count 0
   set chosen {}
   for {set round 0} {$round < $rounds} {incr round} {
+    if {$estimate eq "global_routing"} {
+      estimate_parasitics -global_routing
+    }
     constraints_for_corner [lindex $::env(CORNERS) 0] $::env(FABRIC_SDC)
     set setup [::tile_input_slacks max]
     constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
@@ -53,6 +62,9 @@ proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200}} {
       puts "$stage: more than $cap such inputs, none mended"
       break
     }
+    if {$estimate eq "global_routing"} {
+      estimate_parasitics -placement
+    }
     foreach pin $short {
       # Names stay unique across the steps that call this
       while {[[ord::get_db_block] findInst hold_delay_$added] ne "NULL"} {
@@ -63,6 +75,9 @@ proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200}} {
       incr added
       incr count
     }
+  }
+  if {$estimate eq "global_routing"} {
+    estimate_parasitics -global_routing
   }
   puts "$stage: $count delay cells at tile inputs"
 }
