@@ -92,7 +92,7 @@ scan-shift:
 .PHONY: scan-chains check-views
 SCAN_CHAINS ?= build/scan_chains
 SCAN_TILE_DB ?= $(TILE_ECO)/6_final.odb
-SCAN_BLOCK_DB ?= build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb
+SCAN_BLOCK_DB ?= build/lmx_fabric/results/asap7/lmx_fabric/eco/6_final.odb
 scan-chains: $(SCAN_CHAINS)/lmx_fabric_scan_chains.json
 
 $(SCAN_CHAINS)/lmx_tile_scan_chains.json: $(SCAN_TILE_DB) flow/scripts/scan_chains.py
@@ -112,7 +112,7 @@ $(SCAN_CHAINS)/lmx_fabric_scan_chains.json: $(SCAN_BLOCK_DB) $(SCAN_TILE_CHAINS)
 # port lands in every arc of the model.
 VIEWS ?= build/views
 VIEWS_TILE_RESULTS ?= $(TILE_ECO)
-VIEWS_BLOCK_RESULTS ?= build/lmx_fabric/results/asap7/lmx_fabric/base
+VIEWS_BLOCK_RESULTS ?= build/lmx_fabric/results/asap7/lmx_fabric/eco
 VIEWS_BLOCK_FLOORPLAN ?= build/lmx_fabric/floorplan_base
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift

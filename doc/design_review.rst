@@ -8,7 +8,7 @@ specified. A reading of the block's changes in its first routed pass (wider
 channels, tile clock delay chains, the top's scan bands and the M9 strips)
 added cases T1 to T5, and the tile's valid budget and the virus figures
 added T6 and T7. A reading of the landed block and tile after their first
-full pass added V1 to V11. Each row gives the failing case, its severity, the fix
+full pass added V1 to V11, and a trace of one flat path added V12. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the test or run that shows it. A row
 is open until that test or run exists in this repository and passes. The bench
 runs named below passed in signoff's bench check at commit ``802f043``.
@@ -332,9 +332,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        and routes only those again, and all nets only if that route stops
        (``ECO_REROUTE=changed``, the block's setting). Where the repair
        changes no cell the routing stays, as on the rebuilt tile.
-     - the rebuilt tile's ECO (no cell changed, 4 minutes); the changed-net
-       route has not yet run on the block
-     - open
+     - the rebuilt tile's ECO (no cell changed, 4 minutes); on the rebuilt
+       block's routing, 5,434 hold buffers and 291 tile-input delay cells
+       routed to 0 violations in 89 minutes, and sign-off's slack group
+       then passed with +2.6 ps of setup and +11.0 ps of hold
+       (``runs/lmx_fabric/eco.rst``)
+     - passed
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the
        hierarchical sign-off passed.
@@ -346,7 +349,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        up to 1 ns. The tile views now carry the kit's 320 ps limit.
      - ``python3 tests/flat/run.py`` (agrees within 5 ps on a plain net,
        fails on three planted bad joins); flat timing of ``90e0d0a`` with
-       the fixed join, -210.1 ps (``runs/lmx_fabric/flat_join.rst``)
+       the fixed join, -210.1 ps (``runs/lmx_fabric/flat_join.rst``). On the
+       rebuilt block the remaining 67.2 ps on a stage request valid split
+       into 27.3 ps of port budget reference, which the flat script now
+       takes from the top's registers as sign-off does, and 39.8 ps that the
+       tile's view leaves out (V12, ``runs/lmx_fabric/flat_vs_hier.rst``)
      - open
    * - V8
      - The skew through the hierarchy was 93.0 ps at SS against 100 ps: the
@@ -394,3 +401,19 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - ``make toggle-share``: 93.3% in every cycle
        (``runs/toggle_share.rst``)
      - passed
+   * - V12
+     - The tile's timing views leave out the tile's own 5% OCV, since
+       ``write_timing_model`` ignores derates, and are written with ideal
+       edges at the pins (``set_drive 0``). On ``st_req_valid[8]`` into
+       ``u_tile_0`` the view's setup arc is 39.8 ps more optimistic than the
+       tile timed with the block's 97.4 ps edge and its derates, so the
+       hierarchical run passes a path that flat timing misses by about
+       40 ps. The view's hold arcs lack the OCV as well.
+     - Serious
+     - Not fixed. Either the block adds setup and hold uncertainty at the
+       tile clock pins for the tile's share of OCV, or flat timing is the
+       binding check on tile-input paths; the views can be written with
+       the block's pin edges, though each scalar arc is then right only at
+       that edge.
+     - ``runs/lmx_fabric/flat_vs_hier.rst``
+     - open

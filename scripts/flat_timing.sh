@@ -4,7 +4,7 @@
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 tile_netlist=build/lmx_tile/results/asap7/lmx_tile/eco/6_final.v
-top_netlist=build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.v
+top_netlist=build/lmx_fabric/results/asap7/lmx_fabric/eco/6_final.v
 tile_spef=build/signoff/lmx_tile/parasitics/CORNER.spef
 top_spef=build/signoff/lmx_fabric/parasitics/CORNER.spef
 sdc=flow/lmx_fabric/lmx_fabric.sdc

@@ -4,7 +4,7 @@
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 tile_results=build/lmx_tile/results/asap7/lmx_tile/eco
-block_results=build/lmx_fabric/results/asap7/lmx_fabric/base
+block_results=build/lmx_fabric/results/asap7/lmx_fabric/eco
 logs=build/signoff_all
 mkdir -p "${logs}"
 passed=0
@@ -79,7 +79,8 @@ fi
 if [ "${tile_status}" -eq 0 ]; then
   signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile >"${logs}/tile_signoff.log" 2>&1 &
   tile_signoff_pid=$!
-  step block_place block_place && step block_route block_orfs do-cts do-route do-finish do-gds
+  step block_place block_place && step block_route block_orfs do-cts do-route do-finish do-gds \
+    && step block_eco make --no-print-directory -f flow/lmx_fabric/Makefile eco
 fi
 if [ -n "${tile_signoff_pid}" ]; then
   collect tile_signoff "${tile_signoff_pid}"

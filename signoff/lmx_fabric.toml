@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/lmx_fabric/results/asap7/lmx_fabric/base/1_2_yosys.v"
-odb = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb"
-gds = "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.gds"
+odb = "build/lmx_fabric/results/asap7/lmx_fabric/eco/6_final.odb"
+gds = "build/lmx_fabric/results/asap7/lmx_fabric/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -63,9 +63,10 @@ finish: route
 
 # Repair the routed block on its own extraction and route again only the
 # nets that the repair touched, then report and stream it. The thread count
-# is pinned so that the run repeats. Its one run with every net routed
-# again (commit 89a0b12) overflowed global routing by 594 and stalled near
-# 390 detailed-route violations.
+# is pinned so that the run repeats, and a block that keeps 5 ps of setup
+# and 10 ps of hold on its extraction is left as routed. The one run that
+# routed every net again (commit 89a0b12) overflowed global routing by 594
+# and stalled near 390 detailed-route violations.
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/eco
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=eco FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=8
@@ -74,12 +75,13 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/lmx_fabric/eco_hold.tcl \
   flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
-	  ECO_REROUTE=changed ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
+	  ECO_REROUTE=changed ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
 	  ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/bumps.txt $(ECO_RESULTS)/bumps.txt
 	$(ORFS_ECO) do-6_report do-gds
 
 # Hand-off views of the routed block, one corner to a session, with the M7

@@ -18,7 +18,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 DESIGNS = {"tile": "lmx_tile", "block": "lmx_fabric"}
 DEFAULT_DB = {
     "tile": "build/lmx_tile/results/asap7/lmx_tile/eco/6_final.odb",
-    "block": "build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb",
+    "block": "build/lmx_fabric/results/asap7/lmx_fabric/eco/6_final.odb",
 }
 
 failures = []
