@@ -122,8 +122,26 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
+# Route again the signal nets that the source's detailed route left in a
+# violation. On the re-placed block one net kept a short to VSS on M3 from
+# the 20th iteration to the last.
+set dirty {}
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set dirty $name 1
+      }
+    }
+  }
+  close $report
+  puts "eco: [dict size $dirty] signal nets in violation in $::env(ECO_DRC_REPORT)"
+}
+
 # Keep the routing where no cell changed
-if {![llength $changed]} {
+if {![llength $changed] && ![dict size $dirty]} {
   puts "eco: no cell changed, the routing stays"
 } else {
   # Drop the wires of the nets that the edits touched where ECO_REROUTE is
@@ -147,6 +165,7 @@ if {![llength $changed]} {
       dict set touched $name 1
     }
   }
+  set touched [dict merge $touched $dirty]
   set nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
