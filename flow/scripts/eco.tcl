@@ -192,7 +192,42 @@ if {![llength $changed] && ![dict size $dirty]} {
   } else {
     global_route -end_incremental
   }
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  # A pin that the router finds without an access point stops it (DRT-1231),
+  # on the block once at a scan input beside new hold buffers. Drop the
+  # wires of every net on that pin's cell and route again, up to three times.
+  # The error carries only its number, so the pin is read from the log.
+  proc ::pin_without_access {} {
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    if {![file exists $log]} {
+      return ""
+    }
+    set handle [open $log]
+    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    return [lindex $found end]
+  }
+  set attempts 0
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  while {$failed && $changed_only && $attempts < 3 && [set pin_name [::pin_without_access]] ne ""} {
+    incr attempts
+    set pin_name [string map {"\\" ""} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set dropped 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    puts "eco: no access point at $pin_name, $dropped nets of [$inst getName] to route again"
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  }
+  if {$failed} {
     if {!$changed_only} {
       error $message
     }
