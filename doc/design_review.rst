@@ -256,9 +256,13 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        the M7 straps of both rails cross it.
      - the rebuilt block's sign-off ir check (unfinished run): VDD 1.617%
        at a clock delay buffer in the spine, VSS 1.529%, against 1.6%, from
-       2.63% and 2.61% (``runs/lmx_fabric/signoff.rst``); flat IR, the
-       hot-spot fixes and the power by class stay with the release's
-       hot-spot report
+       2.63% and 2.61% (``runs/lmx_fabric/signoff.rst``). The clock delay
+       buffers were then spread (84 cells, 30 sites of padding a side), and
+       on the re-placed block the hot spot moved to the row of port buffers
+       and tile-input delay cells under the tiles: VDD 1.708%, VSS 1.692%,
+       with the top at 29.0 mW against 21.7 (``runs/lmx_fabric/replace.rst``).
+       Flat IR and the power by class stay with the release's hot-spot
+       report
      - open
    * - V2
      - The outline was 4.41:1 against about 5:1, with the tile drawn 76 um
@@ -321,7 +325,14 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        inputs alone. Placed cells by class are counted by
        ``flow/scripts/cell_classes.py``.
      - block sign-off hold on the rebuilt block; ``runs/cell_classes.rst``
-       (207,451 logic cells, 75,000 added in implementation, by cause)
+       (207,451 logic cells, 75,000 added in implementation, by cause). The
+       rebuilt block still missed hold at FF by 18.5 ps where the flow's
+       global route read +2.29 ps; its extraction, read by the flow and by
+       sign-off, agreed to the picosecond, so the gap lies between the
+       global-route parasitics and the routed wires. Mending the tile
+       inputs to 35 ps at global route (7,935 delay cells) still left
+       -24.9 ps on 1,539 endpoints once routed, and the ECO stage now
+       repairs hold on the extraction (V6)
      - open
    * - V6
      - The block's ECO stage drops every wire and routes the block again;

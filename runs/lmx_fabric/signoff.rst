@@ -1,6 +1,68 @@
 Block sign-off run
 ==================
 
+Re-placed block before its ECO stage
+------------------------------------
+
+The block placed again on the routed tile (``runs/lmx_fabric/replace.rst``)
+was signed off as routed, beside its ECO stage, from a copy of the
+configuration that names the ``base`` database
+(``build/probe/base_signoff.toml``, so the run is called ``base_signoff``
+and the block's pending rows do not apply to it):
+``signoff run build/probe/base_signoff.toml -j 7 --out
+build/signoff/lmx_fabric_base``, 44 minutes, on the work tree of commit
+``a238984``. It ended:
+
+::
+
+   PASS  structure    6 of 6 items passed, 48 s
+   FAIL  electrical   10 of 13 items passed, 240 s
+           fail slew/func/SS: 4 pins over; worst _29960_/A1 0.3436 ns (at most 0.32), ...
+           fail port_buffers: 8 ports meet logic with no buffer or pad between:
+           mem_rsp_data[644], mem_rsp_data[654], mem_rsp_data[660], ...
+   FAIL  slack        31 of 36 items passed, 241 s
+           fail setup/func/SS: -0.078408 ns (at least 0), u_tile_7/st_parity_error[13] to
+           u_error_counters.stage_error[13]$_SDFF_PN0_/D; 18 of 18286 endpoints miss
+           fail hold/func/TT: -0.001831 ns (at least 0), mem_rsp_valid[20] to u_tile_4/mem_rsp_valid[20]
+           fail hold/func/FF: -0.024934 ns (at least 0), mem_rsp_valid[20] to u_tile_4/mem_rsp_valid[20];
+           1539 of 18283 endpoints miss, by 14.71 ns in all
+   PASS  macros       7 of 7 items passed, 258 s
+   PASS  power        4 of 4 items passed, 385 s
+   PASS  lvs          7 of 7 items passed, 457 s
+   PASS  routing      6 of 6 items passed, 533 s
+   FAIL  ir           0 of 2 items passed, 654 s
+           fail drop/VDD: 1.7084 % (at most 1.6), 12 mV at input511 (305.397, 46.17)
+           fail drop/VSS: 1.6919 % (at most 1.6), 11.8 mV at output5448 (302.481, 45.9)
+   PASS  gatesim      18 of 18 items passed, 689 s
+   PASS  mutants      2 of 2 items passed, 2118 s
+   PASS  drc          3 of 3 items passed, 2414 s
+   PASS  clocks       16 of 16 items passed, 2632 s
+   PASS  sdc          21 of 21 items passed, 2643 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for base_signoff
+   figures: ... synth_cells=20748 die_area_um2=1.0125e+05 ... power_mw=379.01 period_ns=0.941
+     setup_slack_ns=-0.078408 hold_slack_ns=-0.024934 timed_endpoints=45952
+   SIGNOFF FAIL base_signoff (not signed off): 26 passed; failed: ir, slack, electrical,
+     record; not applicable: frozen, antenna, rebuilt, faults
+
+The structure and macros misses of the rebuilt block are gone: each
+``scan_out`` has one driver, and the database holds the routed tile's
+abstract. The die area goal of 105,000 um2 passes (101,250 um2), and so do
+drc and LVS on the block's GDS. The record error belongs to the copied
+configuration, which has no row in ``runs/signoff.csv``.
+
+Setup misses on the paths from ``u_tile_7``'s error flags to the error
+counters, which the flow's global route already read at -242.3 ps before
+its repair. Hold misses at the tile inputs, as before, although the flow
+mended them to 35 ps at global route. The eight inputs without a port
+buffer lost it to setup repair at global route. The drop now peaks at the
+row of port buffers and tile-input delay cells under the tiles near
+x = 303 um, and the top's cells drew 29.0 mW (the sum of the run's
+``power/instances.tsv``) against 21.7 mW on the rebuilt block; the clock
+delay buffers, spread by the tree step, no longer lead. The ECO stage that
+``make signoff`` runs next repairs setup, hold and slew on the extraction.
+
 Rebuilt block, unfinished run
 -----------------------------
 

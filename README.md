@@ -13,38 +13,38 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
 *Routed `lmx_fabric`, 708.864 x 142.83 um: the eight tiles in one row, the
-spine below them, the M7 straps over the tiles (the rebuilt block).*
+spine below them, the M7 straps over the tiles (the re-placed block before its ECO stage).*
 
 The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
 passed) on the tile rebuilt at 83.376 x 90.72 um, with every input as
-committed at `c3791d2` (`runs/lmx_tile/signoff.rst`). The block is **not
-signed off**. It was rebuilt on that tile at 708.864 x 142.83 um (4.96:1),
-with both rails in every bump column, pipelined top register paths and
-per-corner port budgets, and routed to 0 violations. Its sign-off run had
-not ended at the stop, and its GDS had not been written in time for its
-drc and lvs checks. The groups that ended (`runs/lmx_fabric/signoff.rst`) show
-setup met in every mode and corner (+0.3 ps at SS, against -102.0 ps on the
-block of commit `90e0d0a`), slew and capacitance met, the top's IR drop at
-1.617% on VDD and 1.529% on VSS against 1.6%, routing, mutants and LVS
-passed, and four further misses: hold at FF (-18.5 ps, 2,104 endpoints) and
-TT (-3.9 ps, 3), two drivers on `scan_out[4]` to `[7]` in the written
-netlist, 5,497 unbuffered outputs, and a tile abstract in the block's
-database from the placed tile. The last three are fixed in the flow for the
-next placement. The
-block's layout check passed every item, outline 4.96:1 included. CI
-(`make ci`) passed in a clean clone of commit `b98ce65` (10 passed, 0
-failed); the later commits change documents and `scripts/signoff_all.sh`
-alone. RTL freeze is declared at the RTL of commit
-`7844df7` (doc/plan.rst), with the changes of commit `37ac38b` made under
-it for the review findings V3 and V4. What is open stands in
+committed at `c3791d2`, and the same with `--release` (27 passed, record
+check included) on commit `b72d45b` (`runs/lmx_tile/signoff.rst`). The
+block is **not signed off**. It was placed again from synthesis on the
+routed tile's views, with the scan-stitch and port-buffer fixes, spread
+clock delay buffers and tile-input hold mending, and routed to 0
+violations (`runs/lmx_fabric/replace.rst`). A full sign-off run of that
+routed block before its ECO stage (`build/signoff/lmx_fabric_base`, a copy
+of the configuration that names the `base` database) passed structure,
+macros, LVS, routing, gatesim, mutants, power and the function checks, and
+failed setup at SS (-78.4 ps on 18 error-counter endpoints), hold at FF
+(-24.9 ps, 1,539 tile inputs) and TT (-1.8 ps, 1), slew on 4 pins, the port
+buffers of 8 memory response inputs, and IR drop (VDD 1.708%, VSS 1.692%
+against 1.6%). The ECO stage, which `make signoff` now runs, was repairing
+that block on its extraction when this README was written; on the block
+before it, the same stage brought sign-off's slack group to a pass
+(`runs/lmx_fabric/eco.rst`). CI (`make ci`) passed in a clean clone of
+commit `b98ce65` (10 passed, 0 failed). RTL freeze is declared at the RTL
+of commit `7844df7` (doc/plan.rst), with the changes of commit `37ac38b`
+made under it for the review findings V3 and V4. What is open stands in
 `signoff/pending` and in the list below the table.
 
 ## Targets and measured results
 
-Every figure comes from the run named beside it. The tile and block runs
-were built from an empty build folder on the sources of commit
-`a96b280`, the block with the flow scripts of commit `e791aa3` and routed
-with those of commit `3155230`.
+Every figure comes from the run named beside it. The tile was built from
+an empty build folder on the sources of commit `a96b280`. The block was
+placed again on the routed tile with the flow scripts of commit `b72d45b`
+(`runs/lmx_fabric/replace.rst`); the flat figures are from the block
+before that (routed on commit `3155230`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,14 +59,14 @@ with those of commit `3155230`.
 | Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.64%, VSS 0.68% at 43.75 mW | same |
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
-| Block global route | no overflow | 0 | rebuild, commit `e791aa3` (`runs/lmx_fabric/rebuild.rst`) |
-| Block detailed route | no violation | 0 after 11 iterations | same |
-| Block setup at SS, sign-off | slack at least 0 | +0.3 ps (TT +123.4 ps, FF +182.6 ps) | unfinished `signoff` run on the rebuilt block, work tree of `3155230` (`runs/lmx_fabric/signoff.rst`) |
-| Block hold at FF and TT, sign-off | slack at least 0 | -18.5 ps at FF (2,104 of 18,283 endpoints), -3.9 ps at TT (3) | same |
-| Block slew and capacitance | within the limits | met; 5,497 outputs lack a port buffer | same |
-| Block structure | no fighting drivers | `scan_out[4]` to `[7]` driven twice in the netlist | same |
+| Block global route | no overflow | 0 | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`) |
+| Block detailed route | no violation | 0 after 26 iterations | same |
+| Block setup at SS, sign-off | slack at least 0 | -78.4 ps (18 of 18,286 endpoints, `u_tile_7/st_parity_error[13]` to the error counters) before the ECO stage | full `signoff` run of the re-placed block before its ECO (`build/signoff/lmx_fabric_base`, `runs/lmx_fabric/signoff.rst`) |
+| Block hold at FF and TT, sign-off | slack at least 0 | -24.9 ps at FF (1,539 of 18,283 endpoints), -1.8 ps at TT (1) before the ECO stage; +11.0 ps after the ECO stage on the block before it | same; `runs/lmx_fabric/eco.rst` |
+| Block slew and capacitance, port buffers | within the limits; every port buffered | 4 pins over 320 ps at SS (worst 343.6 ps); 8 memory response inputs without a buffer | same |
+| Block structure, macros, LVS, routing | clean | pass (scan outputs with one driver each, the routed tile's abstract in the database) | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
-| Block IR drop, top's share | at most 1.6% | VDD 1.617% (at a clock delay buffer of the spine), VSS 1.529% at about 371.7 mW | unfinished `signoff` run on the rebuilt block (`runs/lmx_fabric/signoff.rst`) |
+| Block IR drop, top's share | at most 1.6% | VDD 1.708%, VSS 1.692% at port buffers under the tiles' south edge (x = 303 um); top 29.0 mW, about 379 mW in all | same |
 | Flat timing | slack at least 0 | setup -66.9 ps at SS (53 endpoints, far tiles' valid flops), hold -21.2 ps at FF (80, select registers of `u_tile_4`); TT passes | `scripts/flat_timing.sh` on the rebuilt block (`runs/checks.rst`) |
 | Skew across the core domain, flat | at most 100 ps | 75.4 ps at SS, 77.3 ps at TT, 80.0 ps at FF | same |
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not measured on the rebuilt block; worst 3.17% on the block of `90e0d0a` | `scripts/flat_ir.py` on the runs of `90e0d0a` |
@@ -77,39 +77,44 @@ with those of commit `3155230`.
 
 ## Open items
 
-- Block sign-off. The rebuilt block's run had not ended at the stop; drc,
-  bench, clocks, sdc and the other long checks have no result on it yet.
-  Routing and mutants passed, and lvs passed in a run of its own once the
-  GDS was written (`do-gds`, now in `make signoff`).
-- Block hold at FF and TT (-18.5 ps, 2,104 endpoints at FF), all at tile
-  inputs, worst at the valid inputs of `u_tile_3`. The flow's global route
-  read +2.29 ps at worst on the same endpoints, so its view of the tile
-  inputs at FF still reads about 20 ps better than sign-off's. Hold repair
-  at global route stalled on the valid inputs beside their pins until delay
-  cells went in first (`flow/lmx_fabric/tile_input_hold.tcl`), and then
-  spent about 45 minutes and 1,385 buffers on reaching its 20 ps margin.
-  The ECO stage on the extraction, which now routes only the nets that it
-  changes, has not run on the block (design review V6).
-- Two drivers on `scan_out[4]` to `[7]` in the block's netlist, 5,497
-  outputs without a port buffer, and the tile abstract in the block's
-  database, which came from the placed tile (sign-off's macros check found
-  10 differences from the routed tile's). All three come from the flow and
-  are fixed for the next placement (`flow/lmx_fabric/scan_stitch.tcl`,
-  `flow/lmx_fabric/config.mk`, `scripts/signoff_all.sh`).
-- Flat timing on the rebuilt block misses setup at SS by 66.9 ps on the
-  far tiles' valid flops, which the hierarchical run passes, and hold at
-  FF by 21.2 ps on the select registers of `u_tile_4`; the flat skew is
-  75.4 to 80.0 ps. The top's IR drop is 1.617% on VDD against 1.6%, at
-  a clock delay buffer in the spine, and 1.529% on VSS (2.63% and 2.61%
-  before); flat IR needs the run's end and was not measured.
-- The block's scan shift fails on chains 4 to 7, whose `scan_out` ports
-  have two drivers (above).
+- Block sign-off. The re-placed block's ECO stage and its sign-off run had
+  not ended when this README was written. The run of the routed block
+  before its ECO failed setup, hold, slew, port buffers and IR drop (table
+  above); its drc check had not ended.
+- Block setup at SS, -78.4 ps on 18 paths from `u_tile_7`'s error flags to
+  the error counters. The tree step read +215.9 ps on the worst of them,
+  and the flow's global route -242.3 ps before its repair, which ended at
+  -149.4 ps; the ECO stage read -78.4 ps and brought it to +6.0 ps before
+  routing (`runs/lmx_fabric/replace.rst`). Why the global route lost so
+  much on these paths has not been traced.
+- Block hold at FF on tile inputs. After 7,935 delay cells at tile inputs
+  at global route, the routed block still missed by 24.9 ps on 1,539
+  endpoints, so the routed extraction still reads the tile inputs at FF
+  worse than the global route by more than the 20 ps allowed for. The ECO
+  stage repairs hold on the extraction (design review V5, V6).
+- Eight memory response inputs lost their port buffers to setup repair at
+  global route, where the far tiles leave about 9 ps of setup; the repair
+  is not yet kept from removing port buffers.
+- IR drop of the top, VDD 1.708% and VSS 1.692% against 1.6%, now at the
+  row of port buffers and tile-input delay cells under the tiles' south
+  edge. Spreading the clock delay buffers removed the last run's hot spot,
+  and the top's power rose from 21.7 to 29.0 mW with the port buffers and
+  the delay cells (design review V1).
+- The tile's timing views leave out the tile's own OCV and are written
+  with ideal pin edges, so the hierarchical run reads tile-input setup
+  about 40 ps better than flat timing on a stage request valid (design
+  review V12, `runs/lmx_fabric/flat_vs_hier.rst`). Flat timing and flat IR
+  have not run on the re-placed block. On the block before it, flat timing
+  missed setup at SS by 66.9 ps, of which 27.3 ps came from the flat
+  script's port budget reference, now taken from the top's registers as
+  sign-off does.
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
-- The release (block views, `signoff run --release`, tag `v1.0`) waits for
-  the block's sign-off. `make signoff` has not been run end to end from a
-  clean checkout; its stages ran one at a time, in its order, in the build
-  of `runs/lmx_fabric/rebuild.rst`.
+- The release (block views, `signoff run --release` on the block, tag
+  `v1.0`) waits for the block's sign-off. `make signoff` has not been run
+  end to end from a clean checkout; its stages ran one at a time, in its
+  order, in the builds of `runs/lmx_fabric/rebuild.rst` and
+  `runs/lmx_fabric/replace.rst`.
 
 ## Building and testing
 
@@ -134,7 +139,7 @@ and ends with a line `ci: N passed, N failed`.
 | `make scan-shift` | shifts patterns through every chain of the tile and block netlists |
 | `make toggle-share` | virus activity file and the toggle share by rank |
 | `make timing-table` | timing of both levels and flat, every mode and corner, from the sign-off runs |
-| `make signoff` | both levels from RTL to GDS, `signoff` on each, the views and every check of the project's own (`scripts/signoff_all.sh`) |
+| `make signoff` | both levels from RTL to GDS with their ECO stages, `signoff` on each, the views and every check of the project's own (`scripts/signoff_all.sh`) |
 | `make signoff-function` | `signoff` lock, design and bench checks of both levels |
 
 Build output goes to `build/`, which can be a link to a cache folder.
