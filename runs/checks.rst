@@ -1,6 +1,44 @@
 Project checks on the routed design
 ===================================
 
+Re-placed block before its ECO stage
+------------------------------------
+
+These checks ran on the re-placed block as routed
+(``runs/lmx_fabric/replace.rst``), with the extraction of its sign-off run
+(``build/signoff/lmx_fabric_base``) and the rebuilt tile's, on commit
+``1cc5f22``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat IR (``python3 scripts/flat_ir.py --top-run
+       build/signoff/lmx_fabric_base --tile-run build/signoff/lmx_tile``)
+     - pass, 0 of 16 instance rails failed: worst 1.727% of 0.7 V at the
+       virus power (VSS of ``u_tile_5``, top 1.044% and tile 0.683%), and
+       2.159% at 1.25 times, against 2.4%; the block drew 379 mW. On the
+       block of ``90e0d0a`` the worst was 3.17%.
+   * - Flat timing, func and shift (``bash scripts/flat_timing.sh
+       --top-netlist build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.v
+       --top-spef build/signoff/lmx_fabric_base/parasitics/CORNER.spef
+       --out build/flat_timing_base --corners CORNER``, SS and FF side by
+       side)
+     - fail. SS: setup -87.9 ps (106 endpoints), hold -18.2 ps (54), 17
+       pins over the slew limit (443.3 ps at ``u_tile_7/input611/A``),
+       skew 181.6 ps. FF: setup +123.6 ps, hold -33.2 ps (2,259 endpoints),
+       4 slew pins, skew 108.5 ps. Every driver annotated. Shift mode reads
+       the same hold, slew and skew, and passes setup.
+
+The skew comes from a delay cell that the flow's tile-input hold mending
+put in front of ``u_tile_2/clk``: the tile's clock pin reads 192 ps of
+slew and arrives at 561.1 ps at SS in sign-off, and that tile's registers
+are clocked up to 181.6 ps after the table's earliest. The mending now
+leaves clock pins alone (commit ``1cc5f22``); the block has not been built
+again with it. The flat script counted the port budgets from the top's
+registers, as sign-off does (commit ``51d5744``).
+
 Rebuilt tile, commit ``c3791d2``
 --------------------------------
 

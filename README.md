@@ -43,8 +43,7 @@ made under it for the review findings V3 and V4. What is open stands in
 Every figure comes from the run named beside it. The tile was built from
 an empty build folder on the sources of commit `a96b280`. The block was
 placed again on the routed tile with the flow scripts of commit `b72d45b`
-(`runs/lmx_fabric/replace.rst`); the flat figures are from the block
-before that (routed on commit `3155230`).
+(`runs/lmx_fabric/replace.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,9 +66,9 @@ before that (routed on commit `3155230`).
 | Block structure, macros, LVS, routing | clean | pass (scan outputs with one driver each, the routed tile's abstract in the database) | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
 | Block IR drop, top's share | at most 1.6% | VDD 1.708%, VSS 1.692% at port buffers under the tiles' south edge (x = 303 um); top 29.0 mW, about 379 mW in all | same |
-| Flat timing | slack at least 0 | setup -66.9 ps at SS (53 endpoints, far tiles' valid flops), hold -21.2 ps at FF (80, select registers of `u_tile_4`); TT passes | `scripts/flat_timing.sh` on the rebuilt block (`runs/checks.rst`) |
-| Skew across the core domain, flat | at most 100 ps | 75.4 ps at SS, 77.3 ps at TT, 80.0 ps at FF | same |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not measured on the rebuilt block; worst 3.17% on the block of `90e0d0a` | `scripts/flat_ir.py` on the runs of `90e0d0a` |
+| Flat timing | slack at least 0 | setup -87.9 ps at SS (106 endpoints), hold -18.2 ps at SS and -33.2 ps at FF (2,259); 17 pins over the slew limit at SS | `scripts/flat_timing.sh` on the re-placed block before its ECO stage (`runs/checks.rst`) |
+| Skew across the core domain, flat | at most 100 ps | 181.6 ps at SS, 108.5 ps at FF, from a delay cell in front of `u_tile_2/clk` (75.4 to 80.0 ps on the block before) | same |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.727% (VSS of `u_tile_5`), 2.159% at 1.25 times, 379 mW | `scripts/flat_ir.py` on the sign-off runs of the re-placed block before its ECO stage and of the tile (`runs/checks.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
 | RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | block 99.2% of lines and 98.4% of branches; mutants 30 of 30 and 19 of 20 | `signoff run signoff/lmx_fabric.toml --only lock,design,bench,mutants` with the parity test of commit `94e9e21`; coverage from `make ci` on `e791aa3` |
@@ -103,11 +102,12 @@ before that (routed on commit `3155230`).
 - The tile's timing views leave out the tile's own OCV and are written
   with ideal pin edges, so the hierarchical run reads tile-input setup
   about 40 ps better than flat timing on a stage request valid (design
-  review V12, `runs/lmx_fabric/flat_vs_hier.rst`). Flat timing and flat IR
-  have not run on the re-placed block. On the block before it, flat timing
-  missed setup at SS by 66.9 ps, of which 27.3 ps came from the flat
-  script's port budget reference, now taken from the top's registers as
-  sign-off does.
+  review V12, `runs/lmx_fabric/flat_vs_hier.rst`). Flat timing of the
+  re-placed block before its ECO stage misses setup at SS by 87.9 ps and
+  hold at FF by 33.2 ps, and its skew reads 181.6 ps, since the flow's
+  tile-input hold mending put a delay cell in front of `u_tile_2/clk`.
+  The mending now leaves clock pins alone, and the block has not been
+  built again with that fix. Flat IR passes at every tile instance.
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - The release (block views, `signoff run --release` on the block, tag
