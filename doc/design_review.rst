@@ -347,8 +347,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        block's routing, 5,434 hold buffers and 291 tile-input delay cells
        routed to 0 violations in 89 minutes, and sign-off's slack group
        then passed with +2.6 ps of setup and +11.0 ps of hold
-       (``runs/lmx_fabric/eco.rst``)
-     - passed
+       (``runs/lmx_fabric/eco.rst``). On the re-placed block the stage met
+       setup and hold on the extraction before routing (+3.63 ps, +10.05
+       ps), but its route of the 1,881 changed nets stopped twice on a pin
+       without an access point (DRT-1231), and the retry could not read
+       the pin from the log in time, so it fell back to routing every net
+     - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the
        hierarchical sign-off passed.

@@ -88,3 +88,44 @@ The ECO's own view read -5.17 ps of setup before routing, where sign-off
 read +2.6 ps after it. The database is the old block with its two
 structure and port-buffer misses, so only its timing was judged. The other
 groups were not run on it.
+
+Re-placed block
+---------------
+
+The stage ran on the re-placed block (``runs/lmx_fabric/replace.rst``) as
+``make -f flow/lmx_fabric/Makefile eco``, eight threads, with the margins of
+commit ``a238984`` (5 ps of setup, 10 ps of hold). Its repairs met both on
+the extraction before routing:
+
+::
+
+   eco: before
+   worst slack max -78.41
+   worst slack min -26.12
+   [INFO RSZ-0038] Inserted 18 buffers in 17 nets.
+   [INFO RSZ-0051] Resized 26 instances: 6 up, 0 up match, 0 down, 20 VT
+   [INFO RSZ-0046] Found 1836 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 250 hold buffers.
+   eco: 7 delay cells at tile inputs
+   eco: after repair
+   worst slack max 3.63
+   worst slack min 10.05
+   eco: 1891 cells changed, 1881 nets to route again
+
+The detailed route of the 1,881 nets then stopped in its third iteration on
+a pin that it found without an access point:
+
+::
+
+   [ERROR DRT-1231] Pin u_select_generator.response_second_group\[5\]$_DFF_P_/SI
+     does not have access point
+   eco: detailed routing of the changed nets stopped (DRT-1231), routing every net again
+
+The same pin stopped it again with the script of commit ``8b93720``, which
+is meant to drop the wires of that pin's cell and route the changed nets
+again. The error reaches Tcl as its number alone, and the script reads the
+pin from the run's log, but the line was not yet in the log when the
+script read it (the tool's output is buffered), so the script went on to
+route every net again. That full route had not ended when this record was
+written, and the block's sign-off has no ECO database yet. A way to find
+the pin that does not depend on the log is still needed.
