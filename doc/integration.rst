@@ -12,11 +12,12 @@ along the north edge. What you see at the ports and in the registers is
 specified in the interface specification (``doc/interface.rst``), and the
 structure, floorplan and clocking in the plan (``doc/plan.rst``).
 
-The block is not signed off. The tile has passed sign-off, and the block
-still fails setup, hold, slew and IR drop in sign-off, and flat timing and
-flat IR in the project's own checks. Every open figure stands in
-``signoff/pending``, and section `Known limitations and pending items`_
-lists them.
+The block is not signed off. The tile is signed off, and its release run
+passed as well. The newest sign-off run of the block, on the re-placed block
+as routed and before its ECO stage, fails setup, hold, slew, port buffers
+and IR drop. On the same block the project's flat timing fails and its flat
+IR passes. Section `Known limitations and pending items`_ lists what is
+open, with the rows of ``signoff/pending``.
 
 Outline and layers
 ------------------
@@ -676,18 +677,32 @@ block of commit ``90e0d0a`` (``runs/scan_chains.rst``).
      - passed
      - ``tests/scan_shift/run.sh fabric`` on the routed block of ``90e0d0a``
        (``runs/checks.rst``)
+   * - Shift through every chain, rebuilt block
+     - failed on chains 4 to 7, whose ``scan_out`` ports had two drivers
+     - ``tests/scan_shift/run.sh fabric`` on the rebuilt block
+       (``runs/checks.rst``)
+
+The stitch now renames the tile net that kept a port's name, and the
+re-placed block's sign-off passes its structure check with one driver on
+each ``scan_out`` (``runs/lmx_fabric/signoff.rst``). No shift of the
+re-placed block is recorded.
 
 Results of the recorded runs
 ----------------------------
 
 The figures below are those of the latest recorded runs. The block of record
-is that of commit ``90e0d0a``, which predates the current floorplan. It was
-drawn 668.928 x 151.74 um with 7.92 um channels, 67 M7 bands and the rails
-alternating by bump column, on a tile of 76.032 x 99.630 um
-(``runs/lmx_fabric/rebuild.rst``, ``runs/checks.rst``). The tile of record
-is the ECO tile of commit ``604053a`` (``runs/lmx_tile/signoff.rst``,
-recorded at commit ``9653a5d``). Each row names the run that gave it, and
-every coordinate in these tables is on that block.
+is the re-placed block, placed again from synthesis on the routed tile's
+views with the flow scripts of commit ``b72d45b`` and routed to 0 violations
+(``runs/lmx_fabric/replace.rst``), on the outline and floorplan above. Its
+newest sign-off run is that of the routed block before its ECO stage,
+``signoff run build/probe/base_signoff.toml -j 7 --out
+build/signoff/lmx_fabric_base`` on the work tree of commit ``a238984``, whose
+configuration is a copy of the block's that names the ``base`` database
+(``runs/lmx_fabric/signoff.rst``). The tile of record is the tile rebuilt at
+83.376 x 90.72 um and signed off at commit ``c3791d2``
+(``runs/lmx_tile/signoff.rst``). Each row names the run that gave it. Every
+coordinate in these tables is on the re-placed block, and a row measured on
+another block says so.
 
 Timing
 ~~~~~~
@@ -702,93 +717,104 @@ Timing
    * - Tile verdict
      - SIGNOFF PASS
      - SIGNOFF PASS lmx_tile, 26 passed
-     - ``signoff run signoff/lmx_tile.toml -j 3 --record --out
-       build/signoff/lmx_tile_pass``, ECO tile of ``604053a``
-       (``runs/lmx_tile/signoff.rst``)
+     - ``signoff run signoff/lmx_tile.toml -j 4 --record``, rebuilt tile,
+       commit ``c3791d2`` (``runs/lmx_tile/signoff.rst``)
    * - Tile setup, ``func`` at SS
      - at least 0
-     - +20.9 ps
+     - +25.8 ps
      - same
    * - Tile hold at FF
      - at least 0
-     - +9.0 ps
+     - +6.9 ps
      - same
    * - Tile port register skew at SS
      - at most 47.05 ps
-     - 30.7 ps
+     - 21.3 ps
      - same
+   * - Tile release verdict
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS lmx_tile, 27 passed, record check included
+     - ``signoff run signoff/lmx_tile.toml --release -j 4 --out
+       build/signoff/lmx_tile_release``, same tile at commit ``b72d45b``
+       (``runs/lmx_tile/signoff.rst``)
    * - Block verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 24 passed, failed macros, clocks and electrical, open
-       ir and slack
-     - ``signoff run signoff/lmx_fabric.toml -j 10 --record``, block of
-       ``90e0d0a`` (``runs/lmx_fabric/signoff.rst``)
+     - SIGNOFF FAIL, 26 passed, failed ir, slack, electrical and record (the
+       copied configuration has no row in ``runs/signoff.csv``)
+     - block sign-off before the ECO stage, ``build/signoff/lmx_fabric_base``
+       (``runs/lmx_fabric/signoff.rst``)
    * - Block setup, ``func`` at SS
      - at least 0
-     - -102.0 ps, 72 of 17,852 endpoints
-       (``u_ring_target.access_address[3]`` to
-       ``u_ring_target.core_read_data[11]``)
+     - -78.4 ps, 18 of 18,286 endpoints
+       (``u_tile_7/st_parity_error[13]`` to
+       ``u_error_counters.stage_error[13]``)
      - same
    * - Block hold, ``func`` at FF
      - at least 0
-     - -27.2 ps, 1,838 of 17,849 endpoints (``mem_rsp_valid[21]`` to
-       ``u_tile_4/mem_rsp_valid[21]``)
+     - -24.9 ps, 1,539 of 18,283 endpoints (``mem_rsp_valid[20]`` to
+       ``u_tile_4/mem_rsp_valid[20]``)
      - same
    * - Block hold, ``func`` at TT
      - at least 0
-     - -16.9 ps, 92 endpoints
+     - -1.8 ps on the same path
      - same
-   * - Block port register skew at SS
-     - at most 47.05 ps
-     - 31.1 ps
-     - same
-   * - Block clock slew at TT
-     - at most 60 ps
-     - 48.5 ps
+   * - Block port register skew at SS, clock slew at TT
+     - at most 47.05 ps, at most 60 ps
+     - passed (clocks, 16 of 16 items)
      - same
    * - Block slew at SS
      - at most 320 ps
-     - 2 pins over, worst ``place19711/Y`` at 355.8 ps
+     - 4 pins over, worst ``_29960_/A1`` at 343.6 ps
+     - same
+   * - Block port buffers
+     - a buffer at every port
+     - 8 memory response data inputs without one (``mem_rsp_data[644]`` and
+       7 more)
      - same
    * - Block global route
      - no overflow
-     - 0 overflow, 973,728 um
-     - same
+     - 0 overflow
+     - the re-placed block's flow (``runs/lmx_fabric/replace.rst``)
    * - Block detailed route, DRC, LVS
      - clean
-     - 0 violations after 21 iterations, DRC passed, LVS passed
-     - same
+     - 0 violations after 26 iterations, DRC passed, LVS passed
+     - same, and the sign-off run above
    * - Flat setup, ``func`` at SS
      - at least 0
-     - -210.1 ps, 449 endpoints
-     - ``bash scripts/flat_timing.sh --out build/flat_join/after_all`` with
-       the corrected join, block of ``90e0d0a``
-       (``runs/lmx_fabric/flat_join.rst``)
+     - -87.9 ps, 106 endpoints
+     - ``bash scripts/flat_timing.sh`` on the re-placed block with the
+       extraction of ``build/signoff/lmx_fabric_base``, commit ``1cc5f22``
+       (``runs/checks.rst``)
    * - Flat setup, ``func`` at FF
      - at least 0
-     - +44.3 ps
+     - +123.6 ps
      - same
    * - Flat hold at SS
      - at least 0
-     - +18.9 ps
+     - -18.2 ps, 54 endpoints
      - same
    * - Flat hold at FF
      - at least 0
-     - -13.5 ps, 44 endpoints
+     - -33.2 ps, 2,259 endpoints
+     - same
+   * - Flat slew
+     - at most 320 ps
+     - 17 pins over at SS (worst 443.3 ps at ``u_tile_7/input611/A``), 4 at
+       FF
      - same
    * - Skew across the core domain, flat, at SS
      - at most 100 ps
-     - 93.2 ps
+     - 181.6 ps, from a delay cell in front of ``u_tile_2/clk``
      - same
    * - Skew across the core domain, flat, at FF
      - at most 100 ps
-     - 88.5 ps
+     - 108.5 ps
      - same
    * - SLVT share, flat
      - at most 28%
-     - 0.71% (2,012 of 282,440 logic cells)
-     - ``flow/scripts/check_block.py``, block of ``90e0d0a``
-       (``runs/checks.rst``)
+     - 0.09% (262 of 276,028 logic cells)
+     - ``flow/scripts/check_block.py`` on the rebuilt block, which the
+       re-placed block replaced (``runs/checks.rst``)
 
 IR drop by rail
 ~~~~~~~~~~~~~~~
@@ -807,33 +833,34 @@ the top's drop at each tile's node.
      - Run
    * - Top, VDD
      - 1.6%
-     - 2.627% (18.4 mV) at ``u_tile_6`` (544.32, 97.884) at 374.2 mW
-     - block sign-off of ``90e0d0a`` (``runs/lmx_fabric/signoff.rst``)
+     - 1.708% (12 mV) at ``input511`` (305.40, 46.17) at 379.0 mW
+     - block sign-off before the ECO stage, ``build/signoff/lmx_fabric_base``
+       (``runs/lmx_fabric/signoff.rst``)
    * - Top, VSS
      - 1.6%
-     - 2.615% (18.3 mV) at ``u_tile_1`` (124.56, 100.18)
+     - 1.692% (11.8 mV) at ``output5448`` (302.48, 45.90)
      - same
    * - Tile, VDD
      - 0.8%
-     - 0.546% at 43.49 mW
-     - tile sign-off, ECO tile of ``604053a`` (``runs/lmx_tile/signoff.rst``,
-       ``runs/ir_hotspots.rst``)
+     - 0.638% at 43.75 mW
+     - tile sign-off of ``c3791d2``, ``build/signoff/lmx_tile``
+       (``runs/lmx_tile/signoff.rst``, ``runs/ir_hotspots.rst``)
    * - Tile, VSS
      - 0.8%
-     - 0.518%
+     - 0.683%
      - same
    * - Flat, worst VDD
      - 2.4%
-     - 3.172% at ``u_tile_6`` (3.966% at 1.25 times)
+     - 1.644% at ``u_tile_3`` (2.055% at 1.25 times)
      - ``python3 scripts/flat_ir.py`` on the two runs above
-       (``runs/ir_hotspots.rst``)
+       (``runs/ir_hotspots.rst``, ``runs/checks.rst``)
    * - Flat, worst VSS
      - 2.4%
-     - 3.133% at ``u_tile_1`` (3.916% at 1.25 times)
+     - 1.727% at ``u_tile_5`` (2.159% at 1.25 times)
      - same
    * - Flat, instance rails over the limit
      - none
-     - 8 of 16
+     - none of 16
      - same
 
 .. list-table::
@@ -845,53 +872,51 @@ the top's drop at each tile's node.
      - VDD at 1.25 times (%)
      - VSS at 1.25 times (%)
    * - ``u_tile_0``
-     - 2.387
-     - 2.222
-     - 2.984
-     - 2.778
+     - 1.365
+     - 1.579
+     - 1.707
+     - 1.974
    * - ``u_tile_1``
-     - 2.412
-     - 3.133
-     - 3.014
-     - 3.916
+     - 1.549
+     - 1.350
+     - 1.937
+     - 1.687
    * - ``u_tile_2``
-     - 1.226
-     - 2.932
-     - 1.533
-     - 3.666
+     - 1.634
+     - 1.370
+     - 2.043
+     - 1.712
    * - ``u_tile_3``
-     - 1.855
-     - 2.820
-     - 2.318
-     - 3.525
+     - 1.644
+     - 1.529
+     - 2.055
+     - 1.911
    * - ``u_tile_4``
-     - 2.534
-     - 2.273
-     - 3.167
-     - 2.841
+     - 1.588
+     - 1.651
+     - 1.985
+     - 2.063
    * - ``u_tile_5``
-     - 2.778
-     - 1.249
-     - 3.473
-     - 1.561
+     - 1.492
+     - 1.727
+     - 1.865
+     - 2.159
    * - ``u_tile_6``
-     - 3.172
-     - 2.314
-     - 3.966
-     - 2.892
+     - 1.381
+     - 1.678
+     - 1.726
+     - 2.098
    * - ``u_tile_7``
-     - 2.114
-     - 2.566
-     - 2.642
-     - 3.207
+     - 1.551
+     - 1.450
+     - 1.939
+     - 1.813
 
-The two instance rails that pass best, ``u_tile_2`` on VDD and ``u_tile_5``
-on VSS, have their pin node within 1 um of a bump column of that rail, while
-the others lie 15 to 49 um from the nearest column of their rail. The
-checkerboard bumps of the current floorplan put both rails in every column,
-and their effect is not yet measured.
+The top's own drop at the tile pin nodes is 0.728% to 1.006% on VDD and
+0.666% to 1.044% on VSS, so the top fails its share at its own spine cells,
+not at the tiles.
 
-The top's worst places fall in three regions of the same run
+The top's worst places fall in the spine and the north row of the same run
 (``scripts/ir_hotspots.py``, ``runs/ir_hotspots.rst``):
 
 .. list-table::
@@ -901,27 +926,33 @@ The top's worst places fall in three regions of the same run
      - Worst VDD
      - Worst VSS
      - Cause
-   * - Tile pin nodes
-     - 2.627%, ``u_tile_6``
-     - 2.615%, ``u_tile_1``
-     - the lateral run to the nearest bump column of the rail, each rail's
-       columns being 100 um apart
+   * - Spine, top row under ``u_tile_3``
+     - 1.708% at (305.40, 46.17)
+     - 1.692% at (302.48, 45.90)
+     - port buffers and tile-input delay cells in the spine's last row,
+       which has no M8 and no M7 to M8 via of its own in x = 290 to 320 um,
+       12 um north of the schedule table's cluster of 273 clock cells
    * - North row
-     - 2.384% at (456.98, 150.39)
-     - 2.063% at (211.92, 150.12)
-     - on VDD, no strap of its own along the row
-   * - Spine
-     - 2.026% at (266.65, 36.45)
-     - 1.897% at (232.44, 45.90)
-     - the schedule table's cluster of 293 clock cells (VDD), no local
-       excess (VSS)
+     - 1.365% at (195.75, 141.21)
+     - 1.441% at (421.98, 140.40)
+     - tile-input delay cells in front of the memory-side inputs, classed
+       cell density or vias, within the share
+   * - Tile pin nodes
+     - 1.006%, ``u_tile_3``
+     - 1.044%, ``u_tile_5``
+     - none hot
 
-The tile's four hot places (0.504% to 0.546%) are ``BUFx24`` clock buffers
-about 2 um from an M6 pin strap, three of them among 96 to 117 clock cells
-within 10 um.
+Every node over 1.6% lies in the spine between x = 296.6 and 307.7 um. An
+M7 to M8 connection along the spine's top row, or a keep-out for port
+buffers there near x = 300 um, is the local fix, and spreading the table's
+clock gates and buffers over a wider strip would relieve the cluster.
+Neither has been tried.
 
-The grid changes of the last three block runs moved the top's drop as
-follows:
+The tile's five hot places (0.531% to 0.683%) lie at its east edge
+(x = 81.6 um), 2.4 to 2.7 um from the nearest M5 strap, and four of them are
+clock buffers of ``g_memory_response[31]``.
+
+The grid changes of the block runs moved the top's drop as follows:
 
 .. list-table::
    :header-rows: 1
@@ -946,14 +977,27 @@ follows:
      - 2.63
      - 2.61
      - 374.2 mW
+   * - rebuilt block, unfinished run on ``3155230``
+     - both rails in every bump column, M9 strips interleaved by rail, the
+       tiles' M6 pins split
+     - 1.617
+     - 1.529
+     - about 371.7 mW
+   * - re-placed block, run on ``a238984``
+     - the same grid, with every port buffered and delay cells at the tile
+       inputs
+     - 1.708
+     - 1.692
+     - 379.0 mW
 
 Virus power
 ~~~~~~~~~~~
 
 The virus power is that of the bench's ``power_virus`` run over its window of
-2,000 cycles, with OpenSTA at TT on each run's own extraction. Every tile
-instance is charged its tile run's power, so the runs give no figure for one
-instance against another. The activity file comes from ``make
+2,000 cycles, with OpenSTA at TT on each run's own extraction and the
+activity of that sign-off run's own bench run. Every tile instance is
+charged its tile run's power, so the runs give no figure for one instance
+against another. The hand-off activity file comes from ``make
 virus-activity`` (``build/activity/lmx_fabric_virus.vcd``).
 
 .. list-table::
@@ -963,38 +1007,44 @@ virus-activity`` (``build/activity/lmx_fabric_virus.vcd``).
      - Value
      - Run
    * - Block, flat
-     - 374.193 mW (467.7 mW at 1.25 times)
-     - block sign-off of ``90e0d0a`` (``runs/lmx_fabric/signoff.rst``,
-       ``runs/signoff.csv``)
+     - 379.012 mW (473.8 mW at 1.25 times)
+     - block sign-off before the ECO stage, ``build/signoff/lmx_fabric_base``
+       (``runs/lmx_fabric/signoff.rst``)
    * - One tile
-     - 43.494 mW
-     - tile sign-off, ECO tile of ``604053a``
+     - 43.753 mW
+     - tile sign-off of ``c3791d2``
    * - Eight tiles
-     - 347.954 mW (93.0%)
+     - 350.027 mW (92.4%)
      - ``scripts/power_classes.py`` on both runs (``runs/ir_hotspots.rst``)
    * - The top's own cells
-     - 26.238 mW (7.0%)
+     - 28.986 mW (7.6%)
      - same
    * - Clock tree buffers, flat
-     - 133.844 mW (35.8%)
+     - 139.257 mW (36.7%)
      - same
    * - Registers, flat
-     - 128.670 mW (34.4%)
+     - 128.759 mW (34.0%)
      - same
    * - Combinational logic, flat
-     - 67.220 mW (18.0%)
+     - 65.916 mW (17.4%)
      - same
-   * - Port buffers and repeaters, flat
-     - 29.008 mW (7.8%)
+   * - Port buffers, flat
+     - 19.243 mW (5.1%)
      - same
    * - Hold buffers, flat
-     - 9.057 mW (2.4%)
+     - 9.854 mW (2.6%)
+     - same
+   * - Repeaters, flat
+     - 6.058 mW (1.6%)
      - same
    * - Clock gates, flat
-     - 5.691 mW (1.5%)
+     - 5.708 mW (1.5%)
+     - same
+   * - Tile-input delay cells, flat
+     - 3.501 mW (0.9%)
      - same
    * - Scan-path buffers, flat
-     - 0.702 mW (0.2%)
+     - 0.716 mW (0.2%)
      - same
    * - Virus window
      - 20,073.6 to 21,957.6 ns
@@ -1071,42 +1121,54 @@ Known limitations and pending items
 
 These are open on the runs of record:
 
-- Block setup misses by 102.0 ps on the top's own register paths (the ring
-  target's read data, the select generator and the table's clock-gate
-  enables). The worst of them read +14.1 ps at global route
-  (``runs/lmx_fabric/grt_vs_route.rst``). The RTL of commit ``37ac38b``
-  pipelines the table's reads and writes and the select decode, which is not
-  yet measured on a routed block.
-- Block hold misses by 27.2 ps at FF on the tiles' data and valid inputs. The
-  flow now chooses the reference register of the port budgets for each
-  corner as sign-off does, which is not yet measured.
-- Two routed nets exceed the 320 ps slew limit at SS
-  (``runs/lmx_fabric/slew_nets.rst``).
-- The top's IR drop is 2.63% and 2.61% against its 1.6% share, and 8 of the
-  16 flat instance rails exceed 2.4%. The checkerboard bumps and the split
-  tile supply pins of the current sources are not yet measured.
-- Flat setup misses by 210.1 ps through the top's select nets, which reach
-  the tiles with edges up to about 1 ns. The tile views now carry the kit's
-  320 ps slew limit on their inputs, which is not yet measured.
-- The outline of the block of record is 4.41:1. The current floorplan gives
-  4.96:1 and has not yet been routed and signed off.
-- The block's ECO stage (``make -f flow/lmx_fabric/Makefile eco``) routes
-  every net again. Its one run, of commit ``89a0b12``, took setup to +2.5 ps
-  in its own view and stopped in detailed routing with 386 violations, so the
-  block of record has no ECO.
+- The re-placed block has no ECO database. The ECO stage met setup and hold
+  on the extraction (+3.63 ps and +10.05 ps before routing), but the route
+  of the 1,881 changed nets stopped on a pin without an access point
+  (``DRT-1231`` at
+  ``u_select_generator.response_second_group[5]$_DFF_P_/SI``), and the
+  route of every net that followed had not ended when it was recorded
+  (``runs/lmx_fabric/eco.rst``). On the rebuilt block the same stage routed
+  to 0 violations, and sign-off's slack group then passed with +2.6 ps of
+  setup and +11.0 ps of hold.
+- Before the ECO stage, block setup misses by 78.4 ps at SS on 18 paths from
+  ``u_tile_7``'s error flags to the error counters. The tree step read
+  +215.9 ps on the worst of them and the flow's global route -242.3 ps, and
+  why the global route lost so much has not been traced
+  (``runs/lmx_fabric/replace.rst``).
+- Before the ECO stage, block hold misses by 24.9 ps at FF on 1,539 tile
+  inputs and by 1.8 ps at TT, after 7,935 delay cells at the tile inputs at
+  global route.
+- Four pins exceed the 320 ps slew limit at SS, worst 343.6 ps.
+- Eight memory response data inputs have no port buffer. Setup repair at
+  global route removed them on the way to the far tiles, and it is not yet
+  kept from doing so.
+- The top's IR drop is 1.708% on VDD and 1.692% on VSS against its 1.6%
+  share, at the spine's top row under ``u_tile_3``. Every flat instance rail
+  passes, the worst at 1.727%.
+- Flat timing misses setup by 87.9 ps at SS and hold by 33.2 ps at FF, and
+  its skew reads 181.6 ps at SS, because the flow's tile-input hold mending
+  put a delay cell in front of ``u_tile_2/clk``. The mending leaves clock
+  pins alone since commit ``1cc5f22``, and the block has not been built
+  again with it (``runs/checks.rst``).
+- The tile's timing views leave out the tile's own 5% OCV and are written
+  with ideal pin edges, so the hierarchical run reads tile-input setup about
+  40 ps better than flat timing on a stage request valid. The view's hold
+  arcs lack the OCV as well (design review V12,
+  ``runs/lmx_fabric/flat_vs_hier.rst``).
 - The bump pads are not drawn, and the 8 feed points of each bump stand for
   its pad in the IR analysis.
 - Dynamic IR drop was not run. Every drop figure is static.
 - Request ranks 4 and 5 cannot toggle more than 50% of their data flops in
   any legal virus, because only 16 of their 32 lanes load in a cycle. The
   80% is held over the payload data flops of every rank.
-- The hand-off views have not been read by a chip-level run.
+- The hand-off views have not been read by a chip-level run, and the
+  block's release waits for its sign-off.
 - The four-state reset check has run on the RTL only, not on the netlists.
 - ``make signoff`` has not run end to end from a clean checkout. Its steps
   ran one at a time on the runs recorded in ``runs/``.
 
-``signoff/pending`` holds one row for each miss, with the figure of the run
-of record:
+``signoff/pending`` holds these rows, each with the figure of the re-placed
+block before its ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -1114,25 +1176,27 @@ of record:
    * - Key
      - Figure
    * - ``lmx_fabric:slack:setup/*``
-     - -102.0 ps at SS in ``func``, 72 endpoints
+     - -78.4 ps at SS on 18 paths from ``u_tile_7``'s error flags to the
+       error counters
    * - ``lmx_fabric:slack:hold/*``
-     - -27.2 ps at FF and -16.9 ps at TT, 1,838 endpoints at FF
+     - -24.9 ps at FF on 1,539 tile inputs, -1.8 ps at TT on one
    * - ``lmx_fabric:electrical:slew/*``
-     - 2 pins over at SS, 355.8 ps and 322.3 ps
-   * - ``flat_timing``
-     - setup -229.7 ps at SS (780 endpoints), hold -11.5 ps at FF (31
-       endpoints), skew 93.0 and 88.5 ps passing
-   * - ``block_outline``
-     - aspect 4.41 against about 5:1
+     - 4 pins over 320 ps at SS, worst 343.6 ps
    * - ``lmx_fabric:ir:drop/*``
-     - VDD 2.63% and VSS 2.61% against 1.6% at 374.2 mW
-   * - ``flat_ir``
-     - worst 3.17% at the virus power (3.97% at 1.25 times), VDD at
-       ``u_tile_6``, 8 of 16 instance rails over
+     - VDD 1.708% and VSS 1.692% against 1.6%, at the spine's row of port
+       buffers and tile-input delay cells near x = 303 um
+   * - ``lmx_fabric:electrical:port_buffers``
+     - 8 memory response data inputs (``mem_rsp_data[644]`` and 7 more)
+       with no buffer
+   * - ``flat_timing``
+     - setup -87.9 ps at SS (106 endpoints), hold -18.2 ps at SS and
+       -33.2 ps at FF (2,259 endpoints), skew 181.6 ps at SS and 108.5 ps
+       at FF, 17 slew pins
 
-The ``flat_timing`` row holds the figure of the join before its correction.
-With the corrected join the same block reads -210.1 ps and -13.5 ps, as in
-the timing table.
+The block's sign-off configuration names the database of the ECO stage,
+which repairs setup, hold and slew on the extraction and has not finished
+on the re-placed block, so these figures come from the run of the routed
+block before it.
 
 Rebuilding from the repository
 ------------------------------

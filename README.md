@@ -29,11 +29,12 @@ macros, LVS, routing, gatesim, mutants, power and the function checks, and
 failed setup at SS (-78.4 ps on 18 error-counter endpoints), hold at FF
 (-24.9 ps, 1,539 tile inputs) and TT (-1.8 ps, 1), slew on 4 pins, the port
 buffers of 8 memory response inputs, and IR drop (VDD 1.708%, VSS 1.692%
-against 1.6%). The ECO stage, which `make signoff` now runs, was repairing
-that block on its extraction when this README was written; on the block
-before it, the same stage brought sign-off's slack group to a pass
+against 1.6%). The ECO stage, which `make signoff` now runs, met setup
+and hold on that block's extraction, but its route stopped on a pin
+without an access point (open items below); on the block before it, the
+same stage brought sign-off's slack group to a pass
 (`runs/lmx_fabric/eco.rst`). CI (`make ci`) passed in a clean clone of
-commit `b98ce65` (10 passed, 0 failed). RTL freeze is declared at the RTL
+commit `be323a7` (10 passed, 0 failed). RTL freeze is declared at the RTL
 of commit `7844df7` (doc/plan.rst), with the changes of commit `37ac38b`
 made under it for the review findings V3 and V4. What is open stands in
 `signoff/pending` and in the list below the table.
@@ -76,15 +77,21 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
 
 ## Open items
 
-- Block sign-off. The re-placed block's ECO stage and its sign-off run had
-  not ended when this README was written. The run of the routed block
-  before its ECO failed setup, hold, slew, port buffers and IR drop (table
-  above); its drc check had not ended.
+- Block sign-off. The re-placed block's ECO stage met setup and hold on
+  the extraction (+3.6 ps, +10.1 ps), but its route of the changed nets
+  stopped twice on a pin without an access point (DRT-1231), and its
+  fallback, a route of every net, had not ended when this README was
+  written, so the block has no sign-off run of an ECO database. The full
+  run of the routed block before its ECO failed setup, hold, slew, port
+  buffers and IR drop, and passed drc, LVS, structure, macros and the rest
+  (table above, `runs/lmx_fabric/signoff.rst`). The retry that should drop
+  the blocked pin's nets reads the pin from the log, where the line had not
+  yet arrived (design review V6).
 - Block setup at SS, -78.4 ps on 18 paths from `u_tile_7`'s error flags to
   the error counters. The tree step read +215.9 ps on the worst of them,
   and the flow's global route -242.3 ps before its repair, which ended at
-  -149.4 ps; the ECO stage read -78.4 ps and brought it to +6.0 ps before
-  routing (`runs/lmx_fabric/replace.rst`). Why the global route lost so
+  -149.4 ps; the ECO stage read -78.4 ps and ended its repairs at +3.6 ps,
+  before routing (`runs/lmx_fabric/eco.rst`). Why the global route lost so
   much on these paths has not been traced.
 - Block hold at FF on tile inputs. After 7,935 delay cells at tile inputs
   at global route, the routed block still missed by 24.9 ps on 1,539
