@@ -314,6 +314,35 @@ the stage did not reach that figure.
      - 0 router violations; drc not run
      - 5,202 (top)
 
+   * - ``lmx_fabric`` placed again on the routed tile, spread delay buffers,
+       tile-input hold mending
+     - ``b72d45b``
+     - ``signoff`` in full before the ECO stage (``base_signoff``)
+     - -78.4 (sign-off, SS)
+     - -366 (18 endpoints)
+     - -24.9 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS passed
+     - 5,794 (top)
+   * - ``lmx_fabric`` ``eco`` on the block of ``3155230``
+     - ``b72d45b``
+     - changed nets routed, slack group of ``signoff``
+     - +2.6 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - \-
+     - 0 router violations
+     - \-
+   * - ``lmx_fabric`` ``eco`` on the re-placed block
+     - ``8b93720``
+     - detailed route of the changed nets stopped (DRT-1231)
+     - +3.63 (ECO's own view, before routing)
+     - 0
+     - +10.05 (ECO's own view)
+     - \-
+     - \-
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -336,3 +365,7 @@ Records:
 - ``lmx_fabric/grt_vs_route.rst``: the top register paths from global route
   to extraction.
 - ``ir_hotspots.rst``: hot spots and power by class under the virus load.
+- ``lmx_fabric/flat_vs_hier.rst``: a stage request valid path traced flat
+  and through the tile's view.
+- ``lmx_fabric/eco.rst``: the block's ECO stage.
+- ``lmx_fabric/replace.rst``: the block placed again on the routed tile.
