@@ -195,19 +195,20 @@ if {![llength $changed] && ![dict size $dirty]} {
   # A pin that the router finds without an access point stops it (DRT-1231),
   # on the block once at a scan input beside new hold buffers. Drop the
   # wires of every net on that pin's cell and route again, up to three times.
-  # The error carries only its number, so the pin is read from the log.
+  # The error carries only its number, and the log file lags behind the
+  # tool's buffered output, so the route's messages are kept in a string.
+  proc ::route_capturing {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} ::route_error]
+    set ::route_messages [utl::teeStringEnd]
+    return $failed
+  }
   proc ::pin_without_access {} {
-    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-    if {![file exists $log]} {
-      return ""
-    }
-    set handle [open $log]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-    close $handle
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
     return [lindex $found end]
   }
   set attempts 0
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set failed [::route_capturing]
   while {$failed && $changed_only && $attempts < 3 && [set pin_name [::pin_without_access]] ne ""} {
     incr attempts
     set pin_name [string map {"\\" ""} $pin_name]
@@ -225,13 +226,13 @@ if {![llength $changed] && ![dict size $dirty]} {
       }
     }
     puts "eco: no access point at $pin_name, $dropped nets of [$inst getName] to route again"
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set failed [::route_capturing]
   }
   if {$failed} {
     if {!$changed_only} {
-      error $message
+      error $::route_error
     }
-    puts "eco: detailed routing of the changed nets stopped ($message), routing every net again"
+    puts "eco: detailed routing of the changed nets stopped, routing every net again"
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -127,5 +127,8 @@ again. The error reaches Tcl as its number alone, and the script reads the
 pin from the run's log, but the line was not yet in the log when the
 script read it (the tool's output is buffered), so the script went on to
 route every net again. That full route had not ended when this record was
-written, and the block's sign-off has no ECO database yet. A way to find
-the pin that does not depend on the log is still needed.
+written, and the block's sign-off has no ECO database yet. The script now
+keeps the route's messages in a string (``utl::teeStringBegin``) and reads
+the pin from there; that version was tried only on a stand-in
+``detailed_route`` that fails once with the same message, where it found
+the cell and routed again, and it has not run on the block.
