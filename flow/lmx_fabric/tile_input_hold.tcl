@@ -9,7 +9,6 @@
 # while those inputs had setup slack to spare.
 proc ::tile_input_slacks {kind} {
   set slacks {}
-  set block [ord::get_db_block]
   foreach pin [get_pins -quiet u_tile_*/*] {
     if {[get_property $pin direction] ne "input"} {
       continue
@@ -18,11 +17,7 @@ proc ::tile_input_slacks {kind} {
     # on the re-placed block a delay cell went in front of u_tile_2/clk,
     # which clocked that tile about 100 ps late.
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       continue
     }
     set slack [get_property $pin slack_$kind]
