@@ -30,6 +30,18 @@ These checks ran on the re-placed block as routed
        skew 181.6 ps. FF: setup +123.6 ps, hold -33.2 ps (2,259 endpoints),
        4 slew pins, skew 108.5 ps. Every driver annotated. Shift mode reads
        the same hold, slew and skew, and passes setup.
+   * - Scan chains, block (``make scan-chains
+       SCAN_BLOCK_DB=build/lmx_fabric/results/asap7/lmx_fabric/base/6_final.odb
+       SCAN_CHAINS=build/scan_chains_base``)
+     - pass, every check of both levels: 9 chains of 45,018 flops, the 8
+       on ``clk`` of 5,617 to 5,618 flops (spread 0.0%) and the ``ring_clk``
+       chain of 76; every clock gate's test enable driven by
+       ``scan_enable``
+   * - Scan shift, block (``FABRIC_RESULTS=build/lmx_fabric/results/asap7/lmx_fabric/base
+       bash tests/scan_shift/run.sh fabric``)
+     - pass: every one of the 9 chains shifts its pattern at its expected
+       length (352 s); chains 4 to 7 failed on the rebuilt block, whose
+       ``scan_out`` ports had two drivers
 
 The skew comes from a delay cell that the flow's tile-input hold mending
 put in front of ``u_tile_2/clk``: the tile's clock pin reads 192 ps of

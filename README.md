@@ -71,6 +71,7 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
 | Skew across the core domain, flat | at most 100 ps | 181.6 ps at SS, 108.5 ps at FF, from a delay cell in front of `u_tile_2/clk` (75.4 to 80.0 ps on the block before) | same |
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.727% (VSS of `u_tile_5`), 2.159% at 1.25 times, 379 mW | `scripts/flat_ir.py` on the sign-off runs of the re-placed block before its ECO stage and of the tile (`runs/checks.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
+| Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block before its ECO stage (`runs/checks.rst`) |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
 | RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | block 99.2% of lines and 98.4% of branches; mutants 30 of 30 and 19 of 20 | `signoff run signoff/lmx_fabric.toml --only lock,design,bench,mutants` with the parity test of commit `94e9e21`; coverage from `make ci` on `e791aa3` |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` |
