@@ -86,8 +86,9 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
   run of the routed block before its ECO failed setup, hold, slew, port
   buffers and IR drop, and passed drc, LVS, structure, macros and the rest
   (table above, `runs/lmx_fabric/signoff.rst`). The retry that should drop
-  the blocked pin's nets reads the pin from the log, where the line had not
-  yet arrived (design review V6).
+  the blocked pin's nets read the pin from the log, where the line had not
+  yet arrived; it now reads the route's own messages, and that version has
+  run only on a stand-in route (design review V6).
 - Block setup at SS, -78.4 ps on 18 paths from `u_tile_7`'s error flags to
   the error counters. The tree step read +215.9 ps on the worst of them,
   and the flow's global route -242.3 ps before its repair, which ended at
