@@ -351,7 +351,9 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        setup and hold on the extraction before routing (+3.63 ps, +10.05
        ps), but its route of the 1,881 changed nets stopped twice on a pin
        without an access point (DRT-1231), and the retry could not read
-       the pin from the log in time, so it fell back to routing every net
+       the pin from the log in time, so it fell back to routing every net,
+       which stalled at 354 violations by its 21st iteration and was
+       stopped
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

@@ -1135,8 +1135,8 @@ These are open on the runs of record:
   of the 1,881 changed nets stopped on a pin without an access point
   (``DRT-1231`` at
   ``u_select_generator.response_second_group[5]$_DFF_P_/SI``), and the
-  route of every net that followed had not ended when it was recorded
-  (``runs/lmx_fabric/eco.rst``). On the rebuilt block the same stage routed
+  route of every net that followed stalled at 354 violations by its 21st
+  iteration and was stopped (``runs/lmx_fabric/eco.rst``). On the rebuilt block the same stage routed
   to 0 violations, and sign-off's slack group then passed with +2.6 ps of
   setup and +11.0 ps of hold.
 - Before the ECO stage, block setup misses by 78.4 ps at SS on 18 paths from
@@ -1203,7 +1203,7 @@ block before its ECO stage:
        at FF, 17 slew pins
 
 The block's sign-off configuration names the database of the ECO stage,
-which repairs setup, hold and slew on the extraction and has not finished
+which repairs setup, hold and slew on the extraction and did not finish
 on the re-placed block, so these figures come from the run of the routed
 block before it.
 

@@ -335,7 +335,8 @@ the stage did not reach that figure.
      - \-
    * - ``lmx_fabric`` ``eco`` on the re-placed block
      - ``8b93720``
-     - detailed route of the changed nets stopped (DRT-1231)
+     - changed-net route stopped (DRT-1231); full route stopped at 354
+       violations after 21 iterations
      - +3.63 (ECO's own view, before routing)
      - 0
      - +10.05 (ECO's own view)

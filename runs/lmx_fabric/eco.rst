@@ -126,8 +126,16 @@ is meant to drop the wires of that pin's cell and route the changed nets
 again. The error reaches Tcl as its number alone, and the script reads the
 pin from the run's log, but the line was not yet in the log when the
 script read it (the tool's output is buffered), so the script went on to
-route every net again. That full route had not ended when this record was
-written, and the block's sign-off has no ECO database yet. The script now
+route every net again. That full route began at 00:17 UTC with every signal wire dropped
+and the guides kept, and it did not converge:
+
+::
+
+   Number of violations = 29019 (first pass), 6928, 6370, 1004, 552, 465, 400,
+     397, 393, 392, 368, 366, 363, 361, 361, 358, 358, 354, 354, 354, 354
+
+It was stopped at 01:42 UTC in its 21st iteration, at 354 violations, so
+the re-placed block has no ECO database and no sign-off run of one. The script now
 keeps the route's messages in a string (``utl::teeStringBegin``) and reads
 the pin from there; that version was tried only on a stand-in
 ``detailed_route`` that fails once with the same message, where it found

@@ -31,7 +31,8 @@ failed setup at SS (-78.4 ps on 18 error-counter endpoints), hold at FF
 buffers of 8 memory response inputs, and IR drop (VDD 1.708%, VSS 1.692%
 against 1.6%). The ECO stage, which `make signoff` now runs, met setup
 and hold on that block's extraction, but its route stopped on a pin
-without an access point (open items below); on the block before it, the
+without an access point, and the full route that followed did not converge
+(open items below); on the block before it, the
 same stage brought sign-off's slack group to a pass
 (`runs/lmx_fabric/eco.rst`). CI (`make ci`) passed in a clean clone of
 commit `be323a7` (10 passed, 0 failed). RTL freeze is declared at the RTL
@@ -81,8 +82,9 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
 - Block sign-off. The re-placed block's ECO stage met setup and hold on
   the extraction (+3.6 ps, +10.1 ps), but its route of the changed nets
   stopped twice on a pin without an access point (DRT-1231), and its
-  fallback, a route of every net, had not ended when this README was
-  written, so the block has no sign-off run of an ECO database. The full
+  fallback, a route of every net, stalled at 354 violations by its 21st
+  iteration and was stopped, so the block has no sign-off run of an ECO
+  database. The full
   run of the routed block before its ECO failed setup, hold, slew, port
   buffers and IR drop, and passed drc, LVS, structure, macros and the rest
   (table above, `runs/lmx_fabric/signoff.rst`). The retry that should drop
