@@ -24,6 +24,20 @@ set vss_offset [expr {$vdd_offset + 2 * $third}]
 add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_offset
 add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_offset
 
+# A second strap of each net in the other net's third, 0.712 um beside the
+# other net's strap, so that each net has a strap and a via stack down to the
+# rails every 5.4 um or less, where one came every band period (9.984 um).
+# The top's cells reach the nearest stack along the 18 nm M1 and M2 rails.
+# On the re-placed block's routed database, with each cell drawing its power
+# of that block's sign-off run, the static drop of the top went from 1.71% to
+# 1.36% on VDD and from 1.69% to 1.43% on VSS with these straps over the
+# spine (the analysis on the flow side, runs/lmx_fabric/ir_straps.rst).
+set second_gap 0.712
+set vdd_second [expr {2 * $third + $third / 2 - $m7_width / 2 - $second_gap - $m7_width}]
+set vss_second [expr {$vdd_offset + $m7_width + $second_gap}]
+add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_second
+add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_second
+
 # Cross with M8 at the widest strap and closest spacing that the deck allows
 add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -starts_with POWER
 
