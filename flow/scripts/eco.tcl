@@ -84,7 +84,9 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   }
   set tns [expr {[info exists ::env(ECO_SETUP_TNS)] ? $::env(ECO_SETUP_TNS) : 0}]
   set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-  repair_timing -setup -setup_margin $margin -repair_tns $tns -max_iterations 3000 -verbose
+  # ECO_SETUP_ARGS adds options, such as -skip_buffer_removal
+  set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+  repair_timing -setup -setup_margin $margin -repair_tns $tns -max_iterations 3000 -verbose {*}$setup_args
 }
 if {$corner_reference} {
   constraints_for_corner [lindex $::env(CORNERS) end] $::env(ECO_SDC)
@@ -207,9 +209,30 @@ if {![llength $changed] && ![dict size $dirty]} {
     set found [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
     return [lindex $found end]
   }
+  # A pin that stops the route a second time after its nets were dropped has
+  # its cell moved by a few sites and legalised with every other cell held.
+  proc ::move_cell {inst} {
+    set block [ord::get_db_block]
+    set site [[[$inst getMaster] getSite] getWidth]
+    set held {}
+    foreach other [$block getInsts] {
+      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+        $other setPlacementStatus LOCKED
+        lappend held $other
+      }
+    }
+    set from [$inst getLocation]
+    $inst setLocation [expr {[lindex $from 0] + 8 * $site}] [lindex $from 1]
+    detailed_placement
+    foreach other $held {
+      $other setPlacementStatus PLACED
+    }
+    puts "eco: moved [$inst getName] from $from to [$inst getLocation]"
+  }
   set attempts 0
+  set seen {}
   set failed [::route_capturing]
-  while {$failed && $changed_only && $attempts < 3 && [set pin_name [::pin_without_access]] ne ""} {
+  while {$failed && $changed_only && $attempts < 4 && [set pin_name [::pin_without_access]] ne ""} {
     incr attempts
     set pin_name [string map {"\\" ""} $pin_name]
     set slash [string last / $pin_name]
@@ -217,6 +240,10 @@ if {![llength $changed] && ![dict size $dirty]} {
     if {$inst eq "NULL"} {
       break
     }
+    if {[dict exists $seen $pin_name]} {
+      ::move_cell $inst
+    }
+    dict set seen $pin_name 1
     set dropped 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -1,0 +1,66 @@
+# Block ECO edits before the repairs: port buffers, and tile clock pins
+
+# Setup repair after global routing removes port buffers (its UnbufferMove):
+# on the re-placed block 8 memory response inputs reached a tile pin with
+# nothing between, and sign-off's electrical check failed on them
+# (runs/lmx_fabric/signoff.rst). Put a BUFx2 back on each such port before
+# the ECO's repairs, which then run without buffer removal.
+set block [ord::get_db_block]
+set port_buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+proc ::is_buffer_master {name} {
+  return [regexp {^(BUF|HB)} $name]
+}
+set mended 0
+set clock_ports {clk ring_clk}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $name in $clock_ports || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![::is_buffer_master [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name eco_port_buffer_$mended
+  incr mended
+  puts "eco: port buffer on $name ([$bterm getIoType])"
+}
+puts "eco: $mended ports buffered again"
+
+# Take off any buffer that the tile-input hold mending of the re-placed block
+# put in front of a tile's clk pin: one HB1 delay cell drove u_tile_2/clk with
+# 192 ps of slew, and flat timing read 181.6 ps of skew (runs/checks.rst).
+# The mending leaves clock pins alone since commit 1cc5f22.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lmx_tile"} {
+    continue
+  }
+  foreach pin_name {clk ring_clk} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^hold_delay} [[$driver getInst] getName]]} {
+        lappend clock_buffers [[$driver getInst] getName]
+        puts "eco: delay cell [[$driver getInst] getName] on [$inst getName]/$pin_name taken off"
+      }
+    }
+  }
+}
+if {[llength $clock_buffers]} {
+  remove_buffers [get_cells $clock_buffers]
+}
+puts "eco: [llength $clock_buffers] delay cells on tile clock pins taken off"
