@@ -427,10 +427,15 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        hierarchical run passes a path that flat timing misses by about
        40 ps. The view's hold arcs lack the OCV as well.
      - Serious
-     - Not fixed. Either the block adds setup and hold uncertainty at the
-       tile clock pins for the tile's share of OCV, or flat timing is the
-       binding check on tile-input paths; the views can be written with
-       the block's pin edges, though each scalar arc is then right only at
-       that edge.
+     - Decided: flat timing (``scripts/flat_timing.sh``, setup at SS, hold
+       at FF and TT, both modes) is the binding check on every path through
+       a tile pin, as closure requires it on the signed-off commit anyway;
+       the hierarchical sign-off stays the check of the top's own paths.
+       The views keep ideal pin edges and no OCV, and the integration notes
+       say so. Adding block uncertainty at the tile clock pins was not
+       chosen, since one figure would over-constrain the paths that the
+       views already time right; writing the views at the block's pin edges
+       was not chosen, since each scalar arc is then right only at that
+       edge.
      - ``runs/lmx_fabric/flat_vs_hier.rst``
      - open

@@ -1163,7 +1163,10 @@ These are open on the runs of record:
   with ideal pin edges, so the hierarchical run reads tile-input setup about
   40 ps better than flat timing on a stage request valid. The view's hold
   arcs lack the OCV as well (design review V12,
-  ``runs/lmx_fabric/flat_vs_hier.rst``).
+  ``runs/lmx_fabric/flat_vs_hier.rst``). Flat timing is therefore the
+  binding check on every path through a tile pin; an integrator who times
+  the block with the tile views alone should add the tile's OCV share at
+  the tile pins.
 - The bump pads are not drawn, and the 8 feed points of each bump stand for
   its pad in the IR analysis.
 - Dynamic IR drop was not run. Every drop figure is static.
