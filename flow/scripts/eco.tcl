@@ -195,8 +195,8 @@ if {![llength $changed] && ![dict size $dirty]} {
     global_route -end_incremental
   }
   # A pin that the router finds without an access point stops it (DRT-1231),
-  # on the block once at a scan input beside new hold buffers. Drop the
-  # wires of every net on that pin's cell and route again, up to three times.
+  # on the block at a scan input beside new hold buffers. Move that pin's
+  # cell, drop the wires of its nets and route again, up to four times.
   # The error carries only its number, and the log file lags behind the
   # tool's buffered output, so the route's messages are kept in a string.
   proc ::route_capturing {} {
@@ -209,8 +209,11 @@ if {![llength $changed] && ![dict size $dirty]} {
     set found [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
     return [lindex $found end]
   }
-  # A pin that stops the route a second time after its nets were dropped has
-  # its cell moved by a few sites and legalised with every other cell held.
+  # The cell of such a pin is moved by 8 sites and legalised with every other
+  # cell held, and its nets are routed again. On the re-placed block the same
+  # scan input stopped three changed-net routes in the same way, the last two
+  # with different repairs around it, so dropping its wires alone is not
+  # tried.
   proc ::move_cell {inst} {
     set block [ord::get_db_block]
     set site [[[$inst getMaster] getSite] getWidth]
@@ -230,20 +233,21 @@ if {![llength $changed] && ![dict size $dirty]} {
     puts "eco: moved [$inst getName] from $from to [$inst getLocation]"
   }
   set attempts 0
-  set seen {}
   set failed [::route_capturing]
   while {$failed && $changed_only && $attempts < 4 && [set pin_name [::pin_without_access]] ne ""} {
     incr attempts
-    set pin_name [string map {"\\" ""} $pin_name]
+    # The database keeps the escapes of the message's name
     set slash [string last / $pin_name]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {"\\" ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "eco: no cell $inst_name in the database"
       break
     }
-    if {[dict exists $seen $pin_name]} {
-      ::move_cell $inst
-    }
-    dict set seen $pin_name 1
+    ::move_cell $inst
     set dropped 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
