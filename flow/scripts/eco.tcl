@@ -118,7 +118,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+# ECO_PAD_SITES keeps that many free sites on each side of every new or
+# resized cell, so that no unchanged cell gets a new neighbour. On the
+# re-placed block the changed-net route stopped three times on pins of
+# unchanged flops in the schedule table, where the repair had put its
+# cells, that it found without an access point (DRT-1231).
+set pad [expr {[info exists ::env(ECO_PAD_SITES)] ? $::env(ECO_PAD_SITES) : 0}]
+if {$pad > 0 && [llength $changed]} {
+  set padded [get_cells [lmap inst $changed {$inst getName}]]
+  set_placement_padding -instances $padded -left $pad -right $pad
+  puts "eco: [llength $changed] new or resized cells padded by $pad sites a side"
+}
 detailed_placement
+if {$pad > 0 && [llength $changed]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
