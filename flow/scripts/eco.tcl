@@ -208,71 +208,9 @@ if {![llength $changed] && ![dict size $dirty]} {
   } else {
     global_route -end_incremental
   }
-  # A pin that the router finds without an access point stops it (DRT-1231),
-  # on the block at a scan input beside new hold buffers. Move that pin's
-  # cell, drop the wires of its nets and route again, up to four times.
-  # The error carries only its number, and the log file lags behind the
-  # tool's buffered output, so the route's messages are kept in a string.
-  proc ::route_capturing {} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} ::route_error]
-    set ::route_messages [utl::teeStringEnd]
-    return $failed
-  }
-  proc ::pin_without_access {} {
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
-    return [lindex $found end]
-  }
-  # The cell of such a pin is moved by 8 sites and legalised with every other
-  # cell held, and its nets are routed again. On the re-placed block the same
-  # scan input stopped three changed-net routes in the same way, the last two
-  # with different repairs around it, so dropping its wires alone is not
-  # tried.
-  proc ::move_cell {inst} {
-    set block [ord::get_db_block]
-    set site [[[$inst getMaster] getSite] getWidth]
-    set held {}
-    foreach other [$block getInsts] {
-      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-        $other setPlacementStatus LOCKED
-        lappend held $other
-      }
-    }
-    set from [$inst getLocation]
-    $inst setLocation [expr {[lindex $from 0] + 8 * $site}] [lindex $from 1]
-    detailed_placement
-    foreach other $held {
-      $other setPlacementStatus PLACED
-    }
-    puts "eco: moved [$inst getName] from $from to [$inst getLocation]"
-  }
-  set attempts 0
-  set failed [::route_capturing]
-  while {$failed && $changed_only && $attempts < 4 && [set pin_name [::pin_without_access]] ne ""} {
-    incr attempts
-    # The database keeps the escapes of the message's name
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {"\\" ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      puts "eco: no cell $inst_name in the database"
-      break
-    }
-    ::move_cell $inst
-    set dropped 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
-    }
-    puts "eco: no access point at $pin_name, $dropped nets of [$inst getName] to route again"
-    set failed [::route_capturing]
-  }
+  # Route, moving the cell of any pin found without an access point
+  source flow/scripts/eco_route.tcl
+  set failed [::eco_detailed_route [expr {$changed_only ? 4 : 0}]]
   if {$failed} {
     if {!$changed_only} {
       error $::route_error

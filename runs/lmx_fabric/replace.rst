@@ -66,3 +66,46 @@ placement parasitics (SS), and a global route of the tree step's database
 in a session of its own read +158.6 ps. The flow's global route step read
 -242.3 ps on it before its repair. Sign-off read -78.4 ps on the routed
 block.
+
+Variant ``r9``: the second M7 straps, and the mending of commit ``cc28586``
+-------------------------------------------------------------------------
+
+``make -f flow/lmx_fabric/Makefile FLOW_VARIANT=r9 route`` ran on the work
+tree of commit ``e34cd42`` (the grid step's second M7 strap of each net,
+``runs/lmx_fabric/ir_straps.rst``, and the tile-input mending of commits
+``cc28586``, ``1cc5f22`` and ``1371931``), eight threads, from 02:03 UTC.
+Synthesis, the grid and placement took 8 minutes and the tree step 29; the
+tree step's figures are those of the re-placed block to the tenth of a
+picosecond (top registers 602.3 to 637.1 ps at SS, the same stages for each
+tile), so the straps did not move the placement. The grid check passed on
+both rails.
+
+The global route step ended with no overflow: M7 carried 4.31% of its
+capacity (3.45% without the straps), 984,728 um. Its repair of slew then
+setup ran as before, and the mending before hold repair, now on placement
+parasitics with one routing update a round, put 274 delay cells in front of
+tile inputs in six rounds. The hold repair that follows then stopped the
+tool 41.6 minutes into the step:
+
+::
+
+   [INFO RSZ-0046] Found 1945 endpoints with hold violations.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    4# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+    6# drt::TritonRoute::updateDirtyPAData()
+    7# grt::GlobalRouter::updateDirtyRoutes(bool)
+    8# est::EstimateParasitics::updateParasitics()
+    9# rsz::RepairHold::repairHoldPass(...)
+
+The crash is in the tool's incremental routing update during hold repair,
+after the mending's own routing updates (the re-placed block's run, whose
+mending in this hook inserted one cell at a time with the routing updated
+on each, went through the same hold repair). The variant was not run
+again: a full rebuild from here (global route, detailed route, ECO and
+sign-off, about five hours) could not end within the session, and the
+straps went onto the routed block as an ECO stage instead
+(``flow/lmx_fabric/strap_eco.tcl``). The mending hook in front of hold
+repair needs to end its incremental routing before the repair; that is not
+yet changed.
