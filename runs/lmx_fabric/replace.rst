@@ -106,6 +106,6 @@ on each, went through the same hold repair). The variant was not run
 again: a full rebuild from here (global route, detailed route, ECO and
 sign-off, about five hours) could not end within the session, and the
 straps went onto the routed block as an ECO stage instead
-(``flow/lmx_fabric/strap_eco.tcl``). The mending hook in front of hold
-repair needs to end its incremental routing before the repair; that is not
-yet changed.
+(``flow/lmx_fabric/strap_eco.tcl``). The cause was not traced further:
+the mending's routing updates in this hook are what changed since the run
+that passed, and the flow keeps them until a run shows otherwise.
