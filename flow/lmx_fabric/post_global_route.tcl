@@ -17,7 +17,7 @@ repair_design_helper
 # delay cell a round, so that about 15 ps remain once routed.
 source flow/scripts/reference_register.tcl
 source flow/lmx_fabric/tile_input_hold.tcl
-mend_tile_input_hold post_global_route 35 40 4 "" 6000 global_routing
+mend_tile_input_hold post_global_route 35 40 4 "" 6000
 detailed_placement
 global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing

@@ -62,6 +62,6 @@ proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     {*}$args -max_iterations 3000 -verbose
   constraints_for_corner [lindex $::env(CORNERS) end] $::env(FABRIC_SDC)
-  mend_tile_input_hold global_route $::env(HOLD_SLACK_MARGIN) 40 6 0 200 global_routing
+  mend_tile_input_hold global_route $::env(HOLD_SLACK_MARGIN) 40 6 0
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -max_iterations 1000 -verbose
 }

@@ -87,13 +87,38 @@ foreach net_name {VDD VSS} {
     }
   }
   puts "strap_eco: $net_name [llength $straps] straps, [llength $pattern] vias under the first at x = [expr {$centre / double($dbu)}] um"
+  # Every M7 supply strap already drawn, of either net
+  set taken {}
+  foreach other_name {VDD VSS} {
+    foreach swire [[$block findNet $other_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box yMin] < $spine_top} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
   set shift [expr {round(($net_name eq "VDD" ? 5.4 : -5.4) * $dbu)}]
   set added 0
+  set skipped 0
   set vias 0
   foreach strap $straps {
     lassign $strap left right bottom
     set x [expr {($left + $right) / 2 + $shift}]
     if {![::in_ranges [expr {$x / double($dbu)}] $ranges]} {
+      continue
+    }
+    # A block whose grid step drew the straps already has them: no strap
+    # goes within a strap width and 0.1 um of another
+    set clear 1
+    foreach other $taken {
+      if {abs($other - $x) < $m7_width + round(0.1 * $dbu)} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      incr skipped
       continue
     }
     odb::dbSBox_create $wire $m7 [expr {$x - $m7_width / 2}] $bottom [expr {$x + $m7_width / 2}] $strap_top STRIPE
@@ -104,7 +129,7 @@ foreach net_name {VDD VSS} {
     }
     incr added
   }
-  puts "strap_eco: $net_name $added straps and $vias vias added"
+  puts "strap_eco: $net_name $added straps and $vias vias added, $skipped places already taken"
 }
 
 # Route: the router moves the signal wires that meet the new shapes

@@ -37,7 +37,10 @@ proc ::tile_input_slacks {kind} {
 # again at once, about half a second a cell on the block (4,389 inputs took
 # over 35 minutes a round). Such a step passes "global_routing": the cells
 # then go in on placement parasitics, and the routes are brought up to date
-# once a round.
+# once a round. The block's flow does not pass it: on variant r9 the tool
+# crashed in the hold repair that followed the mending in that mode
+# (runs/lmx_fabric/replace.rst), so the block keeps the slower mode that its
+# re-placed run went through.
 proc ::mend_tile_input_hold {stage threshold room rounds {start ""} {cap 200} {estimate ""}} {
   set added 0
   set count 0
