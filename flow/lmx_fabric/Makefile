@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) \
   TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb
 
-.PHONY: tile-views synth floorplan place grt route finish eco straps views cuts cuts-placed picture
+.PHONY: tile-views synth floorplan place grt route finish eco views cuts cuts-placed picture
 
 # Write the tile's abstract and timing views, one corner to a session
 TILE_RESULTS ?= build/lmx_tile/results/asap7/lmx_tile/eco
@@ -85,29 +85,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/bumps.txt $(ECO_RESULTS)/bumps.txt
 	$(ORFS_ECO) do-6_report do-gds
-
-# Local M7 straps over the spine, drawn on the routed ECO block with its
-# signal wires moved by the detailed router (flow/lmx_fabric/strap_eco.tcl).
-# The grid step draws them before routing since commit e34cd42; this stage
-# serves a block routed without them.
-STRAP_VARIANT ?= eco_straps
-STRAP_SOURCE ?= $(ECO_RESULTS)
-STRAP_RANGES ?= 240 420
-STRAP_RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(STRAP_VARIANT)
-ORFS_STRAP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
-  TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(STRAP_VARIANT) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=8
-straps: $(STRAP_RESULTS)/6_final.gds
-
-$(STRAP_RESULTS)/6_1_fill.odb: $(STRAP_SOURCE)/6_final.odb flow/lmx_fabric/strap_eco.tcl flow/scripts/eco_route.tcl
-	$(ORFS_STRAP) STRAP_ECO_SOURCE=$(STRAP_SOURCE) STRAP_ECO_RANGES="$(STRAP_RANGES)" \
-	  RUN_SCRIPT=flow/lmx_fabric/strap_eco.tcl RUN_LOG_NAME_STEM=6_0_strap_eco run
-	test -f $@
-
-$(STRAP_RESULTS)/6_final.gds: $(STRAP_RESULTS)/6_1_fill.odb
-	cp $(STRAP_SOURCE)/6_final.sdc $(STRAP_RESULTS)/6_final.sdc
-	cp $(STRAP_SOURCE)/6_final.sdc $(STRAP_RESULTS)/6_1_fill.sdc
-	cp $(STRAP_SOURCE)/bumps.txt $(STRAP_RESULTS)/bumps.txt
-	$(ORFS_STRAP) do-6_report do-gds
 
 # Hand-off views of the routed block, one corner to a session, with the M7
 # bands left open in the abstract

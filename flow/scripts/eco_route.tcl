@@ -1,5 +1,5 @@
 # Detailed routing for the ECO stages, flow/scripts/eco.tcl and the block's
-# strap ECO (flow/lmx_fabric/strap_eco.tcl). ::eco_detailed_route TRIES routes
+# strap ECO (a strap ECO, since removed). ::eco_detailed_route TRIES routes
 # and returns 1 if the route still stopped after TRIES moves.
 
 # A pin that the router finds without an access point stops it (DRT-1231),

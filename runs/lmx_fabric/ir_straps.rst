@@ -114,3 +114,31 @@ there, and over the north row they add stacks as in the spine. M7 carried
 
 The block built with it is variant ``r9``; its sign-off figures are in
 ``runs/lmx_fabric/signoff.rst`` when that run exists.
+
+Straps on the routed block
+--------------------------
+
+The variant built with the grid step's straps stopped in global routing
+(runs/lmx_fabric/replace.rst, variant r9), so two ways of drawing the
+straps on the routed re-placed block were tried, both with the straps over
+x = 240 to 420 um (18 a net), where the estimate at 250 to 360 um read 1.51%
+and 1.44%:
+
+- Drawn in full, with the detailed router left to move the signal wires
+  they meet (``flow/lmx_fabric/strap_eco.tcl``, ``make straps``, commit
+  ``629d284``, variant ``straps_trial``, eight threads): 69,006
+  violations after the first pass (13,414 shorts on M3 and 10,820 on M5),
+  68,984 after the second, and the third stopped on a pin found without an
+  access point (``u_select_generator.response_second_group[5]$_DFF_P_/SI``,
+  DRT-1231, the pin that stopped the first ECO routes). Stopped at 04:45 UTC.
+- Fitted around the signal wires, with no routing
+  (``flow/lmx_fabric/fit_straps.py``, commit ``dbabb91``): each strap is
+  cut where an M7 signal shape lies within 0.1 um, and a piece is kept only
+  if it carries a via to M8 and at least one clear stack. Of the 88,452
+  20 nm steps along the 36 straps, 81,192 (92%) lay within 0.1 um of an M7
+  signal wire, since the router packs the top's M7 wires into the two thirds
+  of each band period that the bands leave, and no piece reached an M8 via;
+  the stacks alone were clear at all but 114 rails.
+
+Neither gave a block to sign off. The straps need the grid step, before
+routing; the block is not built with them yet.
