@@ -1,6 +1,6 @@
-# Detailed routing for the ECO stages, flow/scripts/eco.tcl and the block's
-# strap ECO (a strap ECO, since removed). ::eco_detailed_route TRIES routes
-# and returns 1 if the route still stopped after TRIES moves.
+# Detailed routing for the ECO stage (flow/scripts/eco.tcl).
+# ::eco_detailed_route TRIES routes and returns 1 if the route still stopped
+# after TRIES moves.
 
 # A pin that the router finds without an access point stops it (DRT-1231),
 # on the block at a scan input beside new hold buffers. Move that pin's
