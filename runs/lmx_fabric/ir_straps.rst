@@ -119,7 +119,7 @@ Straps on the routed block
 --------------------------
 
 The variant built with the grid step's straps stopped in global routing
-(runs/lmx_fabric/replace.rst, variant r9), so two ways of drawing the
+(``runs/lmx_fabric/replace.rst``, variant ``r9``), so two ways of drawing the
 straps on the routed re-placed block were tried, both with the straps over
 x = 240 to 420 um (18 a net), where the estimate at 250 to 360 um read 1.51%
 and 1.44%:
