@@ -136,8 +136,9 @@ and 1.44%:
   cut where an M7 signal shape lies within 0.1 um, and a piece is kept only
   if it carries a via to M8 and at least one clear stack. Of the 88,452
   20 nm steps along the 36 straps, 81,192 (92%) lay within 0.1 um of an M7
-  signal wire, since the router packs the top's M7 wires into the two thirds
-  of each band period that the bands leave, and no piece reached an M8 via;
+  signal wire (the top's M7 wires can use only the two thirds of each band
+  period that the bands leave, where the straps go too), and no piece
+  reached an M8 via;
   the stacks alone were clear at all but 114 rails.
 
 Neither gave a block to sign off. The straps need the grid step, before
