@@ -208,8 +208,31 @@ if {![llength $changed] && ![dict size $dirty]} {
   } else {
     global_route -end_incremental
   }
-  # Route, moving the cell of any pin found without an access point
+  # Route, moving the cell of any pin found without an access point. The
+  # cells listed in ECO_MOVE_CELLS, whose pins stopped earlier routes in
+  # that way, are moved first.
   source flow/scripts/eco_route.tcl
+  if {[info exists ::env(ECO_MOVE_CELLS)]} {
+    set list [open $::env(ECO_MOVE_CELLS)]
+    foreach line [split [read $list] "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string index $name 0] eq "#"} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name of $::env(ECO_MOVE_CELLS) in the database"
+      }
+      ::move_cell $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    close $list
+  }
   set failed [::eco_detailed_route [expr {$changed_only ? 4 : 0}]]
   if {$failed} {
     if {!$changed_only} {
