@@ -261,8 +261,16 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        on the re-placed block the hot spot moved to the row of port buffers
        and tile-input delay cells under the tiles: VDD 1.708%, VSS 1.692%,
        with the top at 29.0 mW against 21.7 (``runs/lmx_fabric/replace.rst``).
-       Flat IR and the power by class stay with the release's hot-spot
-       report
+       The power by class and flat IR are in ``runs/ir_hotspots.rst``. The
+       flow-side estimate (``flow/lmx_fabric/ir_probe/``) then weighed the
+       local causes: removing the power of the hot row's port buffers or of
+       the table's clock cluster gains 0.06 and 0.08 points, while a second
+       M7 strap of each net in each band period, with its via stacks, takes
+       the spine to 1.36% (VDD) and 1.43% (VSS). The grid step draws those
+       straps since commit ``e34cd42``; the block built with them stopped in
+       global routing on a tool crash, and drawing them on the routed block
+       failed (``runs/lmx_fabric/ir_straps.rst``), so no sign-off run has
+       them yet
      - open
    * - V2
      - The outline was 4.41:1 against about 5:1, with the tile drawn 76 um
@@ -353,7 +361,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        without an access point (DRT-1231), and the retry could not read
        the pin from the log in time, so it fell back to routing every net,
        which stalled at 354 violations by its 21st iteration and was
-       stopped
+       stopped. Four more runs moved each blocked pin's cell and routed
+       again: new pins of schedule-table and select-generator flops kept
+       stopping the route, and the last route ran to its end with 318
+       violations, shorts to the via stacks under the spine's M7 straps
+       among them (``runs/lmx_fabric/eco.rst``)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

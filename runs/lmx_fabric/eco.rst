@@ -140,3 +140,95 @@ keeps the route's messages in a string (``utl::teeStringBegin``) and reads
 the pin from there; that version was tried only on a stand-in
 ``detailed_route`` that fails once with the same message, where it found
 the cell and routed again, and it has not run on the block.
+
+Re-placed block, session of 2026-12-22
+--------------------------------------
+
+The stage gained edits before its repairs (``flow/lmx_fabric/eco_edits.tcl``):
+a BUFx2 back on each port that meets a tile pin directly (the 8 memory
+response inputs that sign-off's electrical check named) and the removal of
+the delay cell that the re-placed block's mending had put in front of
+``u_tile_2/clk``. Setup repair now runs without buffer removal, so that it
+keeps the port buffers. Every run below started from the re-placed block's
+routed database with the same repairs, which read, on the extraction:
+
+::
+
+   eco: before
+   worst slack max -78.41
+   worst slack min -26.12
+   eco: 8 ports buffered again
+   eco: delay cell hold_delay_120030252 on u_tile_2/clk taken off
+   [INFO RSZ-0038] Inserted 18 buffers in 17 nets.
+   final |  1 | 26 | 0 | 0 | 1 | +0.0% |  5.990 | 0.0 | 0.0 | 0 | u_error_counters.stage_error\[11\]$_SDFF_PN0_/D
+   [INFO RSZ-0032] Inserted 909 hold buffers.
+   eco: 7 delay cells at tile inputs
+   eco: after repair
+   worst slack max 3.63
+   worst slack min 10.05
+   eco: 1758 cells changed, 1748 nets to route again
+
+The detailed routes of the 1,748 nets (eight threads) went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (log kept beside the stage's log)
+     - Script
+     - Route
+   * - ``6_0_eco.s9a.log``, from 01:54 UTC
+     - the retry reads the pin from the route's own messages
+     - 7,088 then 285 violations; stopped in the third pass on
+       ``u_select_generator.response_second_group[5]$_DFF_P_/SI``
+       (DRT-1231). The retry found the message but looked the cell up
+       without the escapes that the database keeps, found none, and routed
+       every net again; stopped by hand.
+   * - ``6_0_eco.s9b.log``, from 02:47 UTC
+     - cell looked up as the database names it, and moved by 8 sites
+       before its nets are routed again
+     - the same pin stopped the third pass; the cell moved 378 nm and the
+       route began again (7,455, 589, 463, 307 violations), then
+       ``u_schedule_table.gen_slot[10].gen_stage[12].middle[0]$_DFF_P_/D``
+       stopped the fifth pass; moved, the route began again (7,574, 557)
+       and ``u_schedule_table.gen_slot[10].gen_stage[13].memory[1]$_DFF_P_/SI``
+       stopped the third. Stopped by hand at 04:18 UTC for the next run.
+   * - ``6_0_eco.s9c_oom.log``, from 04:18 UTC
+     - new and resized cells placed with a free site on each side, in case
+       new neighbours took the flops' access points
+     - the first pass reached 50%; the tool was then killed for want of
+       memory (make: Error 137), since two route probes of 20 GB each ran
+       beside it
+   * - ``6_0_eco.log``, from 05:08 UTC
+     - the four cells above moved by 8 sites before the route
+       (``flow/lmx_fabric/eco_moves.txt``), fourteen threads
+     - 7,672 then 202 violations; the third pass stopped on
+       ``u_select_generator.second_group[18]$_DFF_P_/SE``; moved, the route
+       began again (7,826, 387) and the third pass stopped on
+       ``u_schedule_table.gen_slot[4].gen_stage[13].memory[1]$_DFF_P_/SI``,
+       whose cell the legaliser put back where it was; the third route
+       (7,991, 537, 410, 327, 319) then held at 318 violations from its
+       sixth pass to its 65th and last, and the stage wrote its database at
+       06:15 UTC with those 318 violations
+
+The strap trial on the unchanged re-placed block (``runs/lmx_fabric/ir_straps.rst``)
+stopped on ``response_second_group[5]`` and ``entry_memory[2]`` as well, with
+no new cell anywhere, so new neighbours are not what takes the access
+points. All six cells are ``SDFHx1`` flops of the schedule table and the
+select generator between x = 310 and 381 um, and each lies under an M7
+supply strap of the spine or within 0.19 um of one, where the grid has a via
+stack from M2 to M7 on every rail (1,641 of the spine's 4,178 ``SDFH``
+flops lie under a strap). The 318 violations that the last route kept lie
+in the same area: 166 shorts, 64 of them with VDD and 35 with VSS (for
+example ``net15138``, the D net of a moved flop, on M3 at x = 310.97 um,
+inside the VDD strap at 310.624 to 311.168 um), most of the rest
+end-of-line keep-outs and spacing on M3 and M4, in x = 280 to 400 um of the
+spine (131) and x = 380 to 440 um of the north row (45). A route from
+scratch reached those pins (the re-placed block's own route, 0 violations);
+routing some of their nets again beside the stacks did not. The stacks at
+every rail under each strap are the lead for the next build: a placement
+keep-out under the strap columns, or stacks on fewer rails, would leave
+those pins room. The grid step's second straps (commit ``e34cd42``) double
+the strap columns, so the next build has to answer this before it routes.
+
+The ECO database with its 318 violations was signed off in full to measure
+what the repairs did (``runs/lmx_fabric/signoff.rst``).
