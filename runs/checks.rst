@@ -1,6 +1,63 @@
 Project checks on the routed design
 ===================================
 
+ECO database of the re-placed block
+-----------------------------------
+
+Flat timing ran on the ECO stage's database (``runs/lmx_fabric/eco.rst``,
+318 route violations left) with the extraction of its sign-off run
+(``build/signoff/lmx_fabric``) and the rebuilt tile's, on the work tree of
+commit ``dcf3118``: ``bash scripts/flat_timing.sh --out
+build/flat_timing_eco_ss --corners SS`` beside ``bash scripts/flat_timing.sh
+--out build/flat_timing_eco_ff --corners "FF TT"`` (about 3.5 minutes a
+corner and mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (ps)
+     - Hold (ps)
+     - Slew pins
+     - Skew (ps)
+   * - SS, func
+     - -926.18 (305 endpoints)
+     - +25.50
+     - 124 (worst 2,169.4 ps at ``rebuffer19227/A``)
+     - 94.25, pass
+   * - SS, shift
+     - +7,165.95
+     - +25.50
+     - 124
+     - 94.25, pass
+   * - TT, func
+     - -654.21 (72)
+     - +15.98
+     - 86
+     - 98.62, pass
+   * - TT, shift
+     - +7,338.57
+     - +15.98
+     - 86
+     - 98.62, pass
+   * - FF, func
+     - -502.19 (50)
+     - -4.81 (35 endpoints)
+     - 76
+     - 99.05, pass
+   * - FF, shift
+     - +7,443.44
+     - -4.81 (35)
+     - 76
+     - 99.05, pass
+
+Every driver was annotated and every flop clocked. The skew now passes at
+every corner: the ECO took the delay cell off ``u_tile_2/clk`` (181.6 ps at
+SS before). Hold at FF went from -33.2 ps on 2,259 endpoints to -4.8 ps on
+35. The setup and slew misses are the ECO's hold buffers on long memory
+response valid nets (``signoff/pending``), as in the block's own sign-off
+run.
+
 Re-placed block before its ECO stage
 ------------------------------------
 

@@ -20,32 +20,34 @@ passed) on the tile rebuilt at 83.376 x 90.72 um, with every input as
 committed at `c3791d2`, and the same with `--release` (27 passed, record
 check included) on commit `b72d45b` (`runs/lmx_tile/signoff.rst`). The
 block is **not signed off**. It was placed again from synthesis on the
-routed tile's views, with the scan-stitch and port-buffer fixes, spread
-clock delay buffers and tile-input hold mending, and routed to 0
-violations (`runs/lmx_fabric/replace.rst`). A full sign-off run of that
-routed block before its ECO stage (`build/signoff/lmx_fabric_base`, a copy
-of the configuration that names the `base` database) passed structure,
-macros, LVS, routing, gatesim, mutants, power and the function checks, and
-failed setup at SS (-78.4 ps on 18 error-counter endpoints), hold at FF
-(-24.9 ps, 1,539 tile inputs) and TT (-1.8 ps, 1), slew on 4 pins, the port
-buffers of 8 memory response inputs, and IR drop (VDD 1.708%, VSS 1.692%
-against 1.6%). The ECO stage, which `make signoff` now runs, met setup
-and hold on that block's extraction, but its route stopped on a pin
-without an access point, and the full route that followed did not converge
-(open items below); on the block before it, the
-same stage brought sign-off's slack group to a pass
-(`runs/lmx_fabric/eco.rst`). CI (`make ci`) passed in a clean clone of
-commit `be323a7` (10 passed, 0 failed). RTL freeze is declared at the RTL
-of commit `7844df7` (doc/plan.rst), with the changes of commit `37ac38b`
-made under it for the review findings V3 and V4. What is open stands in
-`signoff/pending` and in the list below the table.
+routed tile's views and routed to 0 violations
+(`runs/lmx_fabric/replace.rst`); its ECO stage, which `make signoff` runs,
+then put the port buffers back, took a delay cell off a tile clock pin and
+repaired setup and hold on the extraction, but the route of the changed
+nets kept stopping on flops' pins under the spine's M7 strap columns
+(DRT-1231), and its last run ended with 318 violations
+(`runs/lmx_fabric/eco.rst`). The full sign-off run of that ECO database
+(`build/signoff/lmx_fabric`, work tree of commit `dcf3118`) passed hold at
+every corner, the port buffers, LVS, routing, power and the function
+checks, and failed setup (-892.5 ps at SS), slew and capacitance, all
+behind hold buffers that the ECO put on long memory-response valid nets,
+and IR drop (VDD 1.707%, VSS 1.690% against 1.6%); its drc result is in
+`runs/lmx_fabric/signoff.rst`. The IR fix, a second M7 strap of each net
+in each band period, takes the flow-side estimate to 1.36% and 1.43%
+(`runs/lmx_fabric/ir_straps.rst`); the grid step draws it since commit
+`e34cd42`, but no routed block has it yet. CI (`make ci`) passed on
+commit `COMMIT_CI` (see the closing lines of this page). RTL freeze is
+declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
+of commit `37ac38b` made under it for the review findings V3 and V4. What
+is open stands in `signoff/pending` and in the list below the table.
 
 ## Targets and measured results
 
 Every figure comes from the run named beside it. The tile was built from
 an empty build folder on the sources of commit `a96b280`. The block was
 placed again on the routed tile with the flow scripts of commit `b72d45b`
-(`runs/lmx_fabric/replace.rst`).
+(`runs/lmx_fabric/replace.rst`), and its ECO stage ran with those of
+commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,14 +64,14 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`) |
 | Block detailed route | no violation | 0 after 26 iterations | same |
-| Block setup at SS, sign-off | slack at least 0 | -78.4 ps (18 of 18,286 endpoints, `u_tile_7/st_parity_error[13]` to the error counters) before the ECO stage | full `signoff` run of the re-placed block before its ECO (`build/signoff/lmx_fabric_base`, `runs/lmx_fabric/signoff.rst`) |
-| Block hold at FF and TT, sign-off | slack at least 0 | -24.9 ps at FF (1,539 of 18,283 endpoints), -1.8 ps at TT (1) before the ECO stage; +11.0 ps after the ECO stage on the block before it | same; `runs/lmx_fabric/eco.rst` |
-| Block slew and capacitance, port buffers | within the limits; every port buffered | 4 pins over 320 ps at SS (worst 343.6 ps); 8 memory response inputs without a buffer | same |
+| Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
+| Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
+| Block slew and capacitance, port buffers | within the limits; every port buffered | ECO database: 100 pins over 320 ps at SS (worst 2.169 ns), 15 over their capacitance limit (80.6 fF against 23.04), every port buffered; before it 4 slew pins and 8 unbuffered inputs | same |
 | Block structure, macros, LVS, routing | clean | pass (scan outputs with one driver each, the routed tile's abstract in the database) | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
-| Block IR drop, top's share | at most 1.6% | VDD 1.708%, VSS 1.692% at port buffers under the tiles' south edge (x = 303 um); top 29.0 mW, about 379 mW in all | same |
-| Flat timing | slack at least 0 | setup -87.9 ps at SS (106 endpoints), hold -18.2 ps at SS and -33.2 ps at FF (2,259); 17 pins over the slew limit at SS | `scripts/flat_timing.sh` on the re-placed block before its ECO stage (`runs/checks.rst`) |
-| Skew across the core domain, flat | at most 100 ps | 181.6 ps at SS, 108.5 ps at FF, from a delay cell in front of `u_tile_2/clk` (75.4 to 80.0 ps on the block before) | same |
+| Block IR drop, top's share | at most 1.6% | VDD 1.707%, VSS 1.690% on the ECO database at the spine's top row under `u_tile_3` (x = 303 um); 1.36% and 1.43% in the flow-side estimate with a second M7 strap of each net per band period (not yet built) | same; `runs/lmx_fabric/ir_straps.rst` |
+| Flat timing | slack at least 0 | ECO database: setup -926.2 ps at SS (305 endpoints, same cause as the block's setup), hold +25.5 ps at SS and -4.8 ps at FF (35 endpoints, from -33.2 ps and 2,259 before the ECO), 124 slew pins at SS | `scripts/flat_timing.sh` on the ECO database with its sign-off extraction (`runs/checks.rst`) |
+| Skew across the core domain, flat | at most 100 ps | pass: 94.3 ps at SS and 99.1 ps at FF on the ECO database, since the ECO took the delay cell off `u_tile_2/clk` (181.6 ps before) | same |
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.727% (VSS of `u_tile_5`), 2.159% at 1.25 times, 379 mW | `scripts/flat_ir.py` on the sign-off runs of the re-placed block before its ECO stage and of the tile (`runs/checks.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block before its ECO stage (`runs/checks.rst`) |
@@ -79,46 +81,37 @@ placed again on the routed tile with the flow scripts of commit `b72d45b`
 
 ## Open items
 
-- Block sign-off. The re-placed block's ECO stage met setup and hold on
-  the extraction (+3.6 ps, +10.1 ps), but its route of the changed nets
-  stopped twice on a pin without an access point (DRT-1231), and its
-  fallback, a route of every net, stalled at 354 violations by its 21st
-  iteration and was stopped, so the block has no sign-off run of an ECO
-  database. The full
-  run of the routed block before its ECO failed setup, hold, slew, port
-  buffers and IR drop, and passed drc, LVS, structure, macros and the rest
-  (table above, `runs/lmx_fabric/signoff.rst`). The retry that should drop
-  the blocked pin's nets read the pin from the log, where the line had not
-  yet arrived; it now reads the route's own messages, and that version has
-  run only on a stand-in route (design review V6).
-- Block setup at SS, -78.4 ps on 18 paths from `u_tile_7`'s error flags to
-  the error counters. The tree step read +215.9 ps on the worst of them,
-  and the flow's global route -242.3 ps before its repair, which ended at
-  -149.4 ps; the ECO stage read -78.4 ps and ended its repairs at +3.6 ps,
-  before routing (`runs/lmx_fabric/eco.rst`). Why the global route lost so
-  much on these paths has not been traced.
-- Block hold at FF on tile inputs. After 7,935 delay cells at tile inputs
-  at global route, the routed block still missed by 24.9 ps on 1,539
-  endpoints, so the routed extraction still reads the tile inputs at FF
-  worse than the global route by more than the 20 ps allowed for. The ECO
-  stage repairs hold on the extraction (design review V5, V6).
-- Eight memory response inputs lost their port buffers to setup repair at
-  global route, where the far tiles leave about 9 ps of setup; the repair
-  is not yet kept from removing port buffers.
-- IR drop of the top, VDD 1.708% and VSS 1.692% against 1.6%, now at the
-  row of port buffers and tile-input delay cells under the tiles' south
-  edge. Spreading the clock delay buffers removed the last run's hot spot,
-  and the top's power rose from 21.7 to 29.0 mW with the port buffers and
-  the delay cells (design review V1).
-- The tile's timing views leave out the tile's own OCV and are written
-  with ideal pin edges, so the hierarchical run reads tile-input setup
-  about 40 ps better than flat timing on a stage request valid (design
-  review V12, `runs/lmx_fabric/flat_vs_hier.rst`). Flat timing of the
-  re-placed block before its ECO stage misses setup at SS by 87.9 ps and
-  hold at FF by 33.2 ps, and its skew reads 181.6 ps, since the flow's
-  tile-input hold mending put a delay cell in front of `u_tile_2/clk`.
-  The mending now leaves clock pins alone, and the block has not been
-  built again with that fix. Flat IR passes at every tile instance.
+- Block sign-off. The ECO stage's route of the changed nets stops on pins
+  of schedule-table and select-generator flops that it finds without an
+  access point (DRT-1231), each under or beside an M7 strap column of the
+  spine, where the grid has a via stack on every rail; moving each such
+  cell let the route go on until the next, and the last run held 318
+  violations, shorts to those stacks among them, from its sixth pass to its
+  65th (design review V6, `runs/lmx_fabric/eco.rst`). A placement keep-out
+  under the strap columns, or stacks on fewer rails, is the next thing to
+  try, and the grid step's second straps double those columns.
+- Block setup, slew and capacitance on the ECO database: the ECO's hold
+  repair times the nets it creates without parasitics, and put HB4 hold
+  buffers at the port end of long memory-response valid nets (one drives
+  80.6 fF with 1.18 ns of slew), so setup reads -892.5 ps at SS. The ECO
+  has to estimate the new nets (or repair slew and capacitance again after
+  hold) before it routes. Before the ECO the block read -78.4 ps on 18
+  error-counter paths, which the ECO's setup repair met (+5.99 ps).
+- IR drop of the top, VDD 1.707% and VSS 1.690% against 1.6%, at the
+  spine's top row under `u_tile_3`. The flow-side estimate puts the local
+  causes at 0.06 points (the row's port buffers) and 0.08 points (the
+  table's clock cluster), and a second M7 strap of each net per band
+  period at 1.36% and 1.43%. The grid step draws those straps since commit
+  `e34cd42`; the build with them (variant `r9`) stopped on a tool crash in
+  global route's hold repair after the faster tile-input mending, which
+  the flow no longer uses, and the straps could not be drawn on the routed
+  block (`runs/lmx_fabric/ir_straps.rst`, `runs/lmx_fabric/replace.rst`).
+- Flat timing on the ECO database: setup as the block's, hold -4.8 ps at
+  FF on 35 endpoints, 124 slew pins; the skew passes (94.3 ps at SS). The
+  tile's timing views leave out the tile's own OCV and are written with
+  ideal pin edges, so flat timing is the binding check on paths through
+  tile pins (design review V12, decided). Flat IR passed on the block before
+  its ECO (worst 1.727%).
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - The release (block views, `signoff run --release` on the block, tag
