@@ -343,6 +343,27 @@ the stage did not reach that figure.
      - \-
      - \-
      - \-
+   * - ``lmx_fabric`` ``r9`` (grid step's second M7 straps)
+     - ``e34cd42``
+     - global route, M7 at 4.31%; the tool crashed in hold repair
+       (signal 11)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``lmx_fabric`` ``eco`` on the re-placed block, sign-off of its
+       database
+     - ``dcf3118``
+     - changed-net route to its end; ``signoff`` SIGNOFF FAIL, 26 passed
+       (``build/signoff/lmx_fabric``)
+     - -892.5 (sign-off)
+     - -34,380 (sign-off, 140 endpoints)
+     - +1.8 (sign-off)
+     - \-
+     - 318 router violations; drc check passed on 213 of 1,065 windows
+     - \-
 
 Records:
 
@@ -370,3 +391,5 @@ Records:
   and through the tile's view.
 - ``lmx_fabric/eco.rst``: the block's ECO stage.
 - ``lmx_fabric/replace.rst``: the block placed again on the routed tile.
+- ``lmx_fabric/ir_straps.rst``: the top's hot place weighed with the
+  flow-side IR estimate, and the second M7 straps.

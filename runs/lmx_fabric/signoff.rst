@@ -1,6 +1,69 @@
 Block sign-off run
 ==================
 
+ECO database of the re-placed block
+-----------------------------------
+
+The ECO stage's database (``runs/lmx_fabric/eco.rst``: port buffers put
+back, the delay cell taken off ``u_tile_2/clk``, setup and hold repaired on
+the extraction, 318 route violations left) was signed off with the
+project's configuration: ``signoff run signoff/lmx_fabric.toml -j 14
+--record --out build/signoff/lmx_fabric``, from 06:20 UTC, on the work tree
+of commit ``dcf3118``. The groups that failed or stayed open read:
+
+::
+
+   FAIL  electrical   1 of 14 items passed, 178 s
+           fail capacitance/func/SS: 15 pins over; worst hold37020/Y 80.62 fF (at most 23.04),
+           wire37011/Y 77.3 fF (at most 23.04)
+           fail pending/port_buffers: nothing fails under the pending row
+           lmx_fabric:electrical:port_buffers: remove the row
+           fail slew/func/SS: 100 pins over; worst rebuffer19227/A 2.169 ns (at most 0.32),
+           _29880_/A1 2.111 ns (at most 0.32)
+   FAIL  slack        33 of 37 items passed, 178 s
+           fail pending/hold/*: nothing fails under the pending row lmx_fabric:slack:hold/*:
+           remove the row
+           fail setup/func/SS: -0.89248 ns (at least 0), mem_rsp_valid[20] to
+           u_tile_7/mem_rsp_valid[20]; 140 of 18286 endpoints miss, by 34.38 ns in all
+           fail setup/func/TT: -0.62953 ns ...; 60 of 18286 endpoints miss
+           fail setup/func/FF: -0.4814 ns ...; 46 of 18286 endpoints miss
+   OPEN  ir           0 of 2 items passed, 706 s
+           fail drop/VDD: 1.7073 % (at most 1.6), 12 mV at input511 (305.397, 46.17)
+           fail drop/VSS: 1.6903 % (at most 1.6), 11.8 mV at output5448 (302.481, 45.9)
+   PASS  drc          3 of 3 items passed, 1678 s
+           note: the deck ran on 213 of the die's 1065 windows; --seed draws others
+
+It ended after 59 minutes:
+
+::
+
+   SIGNOFF FAIL lmx_fabric (not signed off): 26 passed; failed: slack, electrical;
+   open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with ``hold_slack_ns=0.001784``, ``power_mw=379.84`` and the die area goal
+passing (101,250 um2); its figures were written to ``runs/signoff.csv``.
+``python3 scripts/flat_ir.py --top-run build/signoff/lmx_fabric --tile-run
+build/signoff/lmx_tile`` on it: 0 of 16 instance rails failed, worst 1.728%
+(VSS of ``u_tile_5``), 2.160% at 1.25 times the virus power.
+
+Hold passes at every corner and mode, and every port has its buffer, so
+the pending rows for both were removed. Structure, macros, LVS, routing,
+power, gatesim, mutants and the function checks pass as before. The drc
+check passed on the 213 windows that its deck drew; the detailed router
+still counted 318 violations in the stage's last route, most of them in
+the spine at x = 280 to 400 um, and whether the deck's windows covered
+them was not read.
+
+The setup miss is new and has one cause. The worst path runs from the
+memory response valid input through its port buffer and a repeater into
+``hold37020``, an ``HB4xp67`` hold buffer that the ECO's hold repair put at
+the port end of the long net to ``u_tile_7``; it drives 80.6 fF with
+1.18 ns of slew. The ECO's repairs time the source's extraction, in which
+the nets that they create have no parasitics, so the stage saw none of
+this before routing (it read +3.63 ps of setup). The slew and capacitance
+misses are the same nets. Before the ECO the block missed setup by
+78.4 ps on 18 error-counter paths, which the ECO's setup repair met.
+
 Re-placed block before its ECO stage
 ------------------------------------
 

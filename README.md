@@ -29,14 +29,16 @@ nets kept stopping on flops' pins under the spine's M7 strap columns
 (`runs/lmx_fabric/eco.rst`). The full sign-off run of that ECO database
 (`build/signoff/lmx_fabric`, work tree of commit `dcf3118`) passed hold at
 every corner, the port buffers, LVS, routing, power and the function
-checks, and failed setup (-892.5 ps at SS), slew and capacitance, all
+checks (**SIGNOFF FAIL**, 26 passed), and failed setup (-892.5 ps at SS), slew and capacitance, all
 behind hold buffers that the ECO put on long memory-response valid nets,
-and IR drop (VDD 1.707%, VSS 1.690% against 1.6%); its drc result is in
-`runs/lmx_fabric/signoff.rst`. The IR fix, a second M7 strap of each net
+and IR drop (VDD 1.707%, VSS 1.690% against 1.6%); its drc check passed
+on the 213 of 1,065 windows that the deck drew, while the router still
+counts 318 violations (`runs/lmx_fabric/signoff.rst`). The IR fix, a second M7 strap of each net
 in each band period, takes the flow-side estimate to 1.36% and 1.43%
 (`runs/lmx_fabric/ir_straps.rst`); the grid step draws it since commit
-`e34cd42`, but no routed block has it yet. CI (`make ci`) passed on
-commit `COMMIT_CI` (see the closing lines of this page). RTL freeze is
+`e34cd42`, but no routed block has it yet. CI (`make ci`) passed in a
+clean clone of commit `b84109e` (10 passed, 0 failed); the commits after it
+change records, documents and pending rows only. RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
 is open stands in `signoff/pending` and in the list below the table.
@@ -63,7 +65,7 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`) |
-| Block detailed route | no violation | 0 after 26 iterations | same |
+| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th) | same; `runs/lmx_fabric/eco.rst` |
 | Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
 | Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
 | Block slew and capacitance, port buffers | within the limits; every port buffered | ECO database: 100 pins over 320 ps at SS (worst 2.169 ns), 15 over their capacitance limit (80.6 fF against 23.04), every port buffered; before it 4 slew pins and 8 unbuffered inputs | same |
@@ -72,7 +74,7 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Block IR drop, top's share | at most 1.6% | VDD 1.707%, VSS 1.690% on the ECO database at the spine's top row under `u_tile_3` (x = 303 um); 1.36% and 1.43% in the flow-side estimate with a second M7 strap of each net per band period (not yet built) | same; `runs/lmx_fabric/ir_straps.rst` |
 | Flat timing | slack at least 0 | ECO database: setup -926.2 ps at SS (305 endpoints, same cause as the block's setup), hold +25.5 ps at SS and -4.8 ps at FF (35 endpoints, from -33.2 ps and 2,259 before the ECO), 124 slew pins at SS | `scripts/flat_timing.sh` on the ECO database with its sign-off extraction (`runs/checks.rst`) |
 | Skew across the core domain, flat | at most 100 ps | pass: 94.3 ps at SS and 99.1 ps at FF on the ECO database, since the ECO took the delay cell off `u_tile_2/clk` (181.6 ps before) | same |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.727% (VSS of `u_tile_5`), 2.159% at 1.25 times, 379 mW | `scripts/flat_ir.py` on the sign-off runs of the re-placed block before its ECO stage and of the tile (`runs/checks.rst`) |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.728% (VSS of `u_tile_5`), 2.160% at 1.25 times, 380 mW, on the ECO database | `scripts/flat_ir.py` on the sign-off runs of the ECO database and of the tile (`runs/lmx_fabric/signoff.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block before its ECO stage (`runs/checks.rst`) |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
@@ -110,8 +112,8 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   FF on 35 endpoints, 124 slew pins; the skew passes (94.3 ps at SS). The
   tile's timing views leave out the tile's own OCV and are written with
   ideal pin edges, so flat timing is the binding check on paths through
-  tile pins (design review V12, decided). Flat IR passed on the block before
-  its ECO (worst 1.727%).
+  tile pins (design review V12, decided). Flat IR passes on the ECO
+  database (worst 1.728%).
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - The release (block views, `signoff run --release` on the block, tag
