@@ -1130,35 +1130,26 @@ Known limitations and pending items
 
 These are open on the runs of record:
 
-- The re-placed block has no ECO database. The ECO stage met setup and hold
-  on the extraction (+3.63 ps and +10.05 ps before routing), but the route
-  of the 1,881 changed nets stopped on a pin without an access point
-  (``DRT-1231`` at
-  ``u_select_generator.response_second_group[5]$_DFF_P_/SI``), and the
-  route of every net that followed stalled at 354 violations by its 21st
-  iteration and was stopped (``runs/lmx_fabric/eco.rst``). On the rebuilt block the same stage routed
-  to 0 violations, and sign-off's slack group then passed with +2.6 ps of
-  setup and +11.0 ps of hold.
-- Before the ECO stage, block setup misses by 78.4 ps at SS on 18 paths from
-  ``u_tile_7``'s error flags to the error counters. The tree step read
-  +215.9 ps on the worst of them and the flow's global route -242.3 ps, and
-  why the global route lost so much has not been traced
-  (``runs/lmx_fabric/replace.rst``).
-- Before the ECO stage, block hold misses by 24.9 ps at FF on 1,539 tile
-  inputs and by 1.8 ps at TT, after 7,935 delay cells at the tile inputs at
-  global route.
-- Four pins exceed the 320 ps slew limit at SS, worst 343.6 ps.
-- Eight memory response data inputs have no port buffer. Setup repair at
-  global route removed them on the way to the far tiles, and it is not yet
-  kept from doing so.
-- The top's IR drop is 1.708% on VDD and 1.692% on VSS against its 1.6%
+- The block's ECO database (the stage that ``make signoff`` runs) is not
+  signed off: ``signoff`` gave SIGNOFF FAIL, 26 passed
+  (``runs/lmx_fabric/signoff.rst``). Its route of the changed nets ended
+  with 318 violations, after stopping on pins of schedule-table and
+  select-generator flops that it found without an access point
+  (``DRT-1231``), each under or beside an M7 strap column of the spine
+  (``runs/lmx_fabric/eco.rst``). The drc check passed on the 213 of 1,065
+  windows that its deck drew.
+- On that database, setup misses by 892.5 ps at SS (140 endpoints), and
+  100 pins exceed the slew limit and 15 the capacitance limit, all behind
+  hold buffers that the ECO put at the port end of long memory response
+  valid nets. Hold passes at every corner, and every port has its buffer.
+- The top's IR drop is 1.707% on VDD and 1.690% on VSS against its 1.6%
   share, at the spine's top row under ``u_tile_3``. Every flat instance rail
-  passes, the worst at 1.727%.
-- Flat timing misses setup by 87.9 ps at SS and hold by 33.2 ps at FF, and
-  its skew reads 181.6 ps at SS, because the flow's tile-input hold mending
-  put a delay cell in front of ``u_tile_2/clk``. The mending leaves clock
-  pins alone since commit ``1cc5f22``, and the block has not been built
-  again with it (``runs/checks.rst``).
+  passes, the worst at 1.728%. A second M7 strap of each net in each band
+  period takes the flow-side estimate to 1.36% and 1.43%
+  (``runs/lmx_fabric/ir_straps.rst``); no routed block has it yet.
+- Flat timing on the ECO database misses setup as above and hold by 4.8 ps
+  at FF on 35 endpoints; its skew passes at every corner (94.3 ps at SS,
+  99.1 ps at FF) (``runs/checks.rst``).
 - The tile's timing views leave out the tile's own 5% OCV and are written
   with ideal pin edges, so the hierarchical run reads tile-input setup about
   40 ps better than flat timing on a stage request valid. The view's hold
