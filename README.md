@@ -37,8 +37,8 @@ counts 318 violations (`runs/lmx_fabric/signoff.rst`). The IR fix, a second M7 s
 in each band period, takes the flow-side estimate to 1.36% and 1.43%
 (`runs/lmx_fabric/ir_straps.rst`); the grid step draws it since commit
 `e34cd42`, but no routed block has it yet. CI (`make ci`) passed in a
-clean clone of commit `b84109e` (10 passed, 0 failed); the commits after it
-change records, documents and pending rows only. RTL freeze is
+clean clone of commit `289d80a` (10 passed, 0 failed); the commits after it
+change documents and this page only. RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
 is open stands in `signoff/pending` and in the list below the table.
