@@ -61,12 +61,17 @@ route: grt
 finish: route
 	$(ORFS) finish
 
-# Repair the routed block on its own extraction and route again only the
-# nets that the repair touched, then report and stream it. The thread count
-# is pinned so that the run repeats, and a block that keeps 5 ps of setup
-# and 10 ps of hold on its extraction is left as routed. The one run that
-# routed every net again (commit 89a0b12) overflowed global routing by 594
-# and stalled near 390 detailed-route violations.
+# Repair the routed block on its own extraction, with the nets that the
+# repairs create or change estimated from placement, then route again, and
+# report and stream it. The thread count is pinned so that the run repeats,
+# and a block that keeps 5 ps of setup and 10 ps of hold on its extraction
+# is left as routed. Global routing is incremental: only the changed nets
+# get new guides. The one run that routed globally afresh (commit 89a0b12)
+# overflowed by 594 and stalled near 390 detailed-route violations; the
+# runs that routed in detail only the changed nets stopped on flop pins
+# under the spine's strap columns that they found without an access point
+# (DRT-1231), and the last held 318 violations (runs/lmx_fabric/eco.rst),
+# so every signal net is routed again in detail on the kept guides.
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
@@ -76,7 +81,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/lmx_fabric/eco_hold.tcl flow/lmx_fabric/eco_moves.txt \
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
-	  ECO_REROUTE=changed ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
+	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
 	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_PAD_SITES=1 ECO_MOVE_CELLS=flow/lmx_fabric/eco_moves.txt ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@

@@ -58,6 +58,16 @@ if {[info exists ::env(ECO_SPEF_FIRST)] && $::env(ECO_SPEF_FIRST)} {
   read_eco_extraction $source_dir
 }
 set_propagated_clock [all_clocks]
+# With ECO_ESTIMATE_NEW set to 1, the nets that the repairs below create or
+# change are estimated from placement, while every other net keeps the
+# extraction. Without it a new net has no parasitics at all: on the block's
+# ECO database hold repair put an HB4 hold buffer in front of 80.6 fF of
+# memory-response valid wiring, seen as a free net, and sign-off read 1.18 ns
+# of slew and -892.5 ps of setup behind it.
+set estimate_new [expr {[info exists ::env(ECO_ESTIMATE_NEW)] && $::env(ECO_ESTIMATE_NEW)}]
+if {$estimate_new} {
+  est::set_parasitics_src placement
+}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 puts "eco: before"
 report_worst_slack -max
@@ -97,6 +107,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # The level's own hold edits after the repair, on the same extraction
 if {[info exists ::env(ECO_HOLD_EDITS)]} {
   source $::env(ECO_HOLD_EDITS)
+}
+# Repair slew and capacitance again on the estimates of the new nets, in
+# case hold repair left a buffer that drives more than it can
+if {$estimate_new} {
+  repair_design -slew_margin 5 -cap_margin 5
 }
 puts "eco: after repair"
 report_worst_slack -max
@@ -233,7 +248,7 @@ if {![llength $changed] && ![dict size $dirty]} {
     }
     close $list
   }
-  set failed [::eco_detailed_route [expr {$changed_only ? 4 : 0}]]
+  set failed [::eco_detailed_route 4]
   if {$failed} {
     if {!$changed_only} {
       error $::route_error
