@@ -14,10 +14,12 @@ repair_design_helper
 # the flow's own extraction and sign-off both read -18.5 ps on the same
 # memory response inputs (2,104 endpoints), each with 108 ps or more of
 # setup at SS. Each input under 35 ps here that keeps 40 ps of setup gets a
-# delay cell a round, so that about 15 ps remain once routed.
+# delay cell a round, so that about 15 ps remain once routed. The cells go
+# in by database edits and are routed once a round: one insert_buffer at a
+# time took 67 minutes for 7,935 cells on the re-placed block.
 source flow/scripts/reference_register.tcl
 source flow/lmx_fabric/tile_input_hold.tcl
-mend_tile_input_hold post_global_route 35 40 4 "" 6000
+mend_tile_input_hold post_global_route 35 40 4 "" 6000 odb
 detailed_placement
 global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing

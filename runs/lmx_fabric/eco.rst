@@ -232,3 +232,58 @@ the strap columns, so the next build has to answer this before it routes.
 
 The ECO database with its 318 violations was signed off in full to measure
 what the repairs did (``runs/lmx_fabric/signoff.rst``).
+
+Estimates for the nets that the repairs make (commit ``5c528da``)
+-----------------------------------------------------------------
+
+The ECO database's sign-off run read -892.5 ps of setup behind HB4 hold
+buffers that hold repair had put in front of long memory-response valid
+nets: the stage read the extraction (SPEF) and a net that the repair
+created had no parasitics at all, so it looked free. With
+``ECO_ESTIMATE_NEW=1`` the stage sets the parasitics source to placement
+after reading the extraction, so that every net the repairs create or
+change gets a placement estimate while the others keep the extracted
+values, and it repairs slew and capacitance again after hold. A probe on
+the re-placed block (``build/ptest``, now lost with the build folder) showed the extraction
+kept on the unchanged nets: the worst setup slack stayed at -78.41 ps, as
+sign-off read it. The route after the repairs now routes every signal and
+clock net again in detail on the incremental global route's guides (a
+route from scratch reached the pins that the routes of changed nets alone
+could not, ``DRT-1231`` above).
+
+The stage ran once with these settings on the re-placed block, fourteen
+threads, from about 08:05 UTC on 2026-12-22. Its repair part printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - port buffers
+     - 8 put back
+   * - tile clock pins
+     - the delay cell in front of ``u_tile_2/clk`` taken off
+   * - slew and capacitance
+     - 18 buffers on 17 nets
+   * - setup repair
+     - 16 cells resized; worst slack -78.4 to +5.99 ps
+   * - hold repair
+     - 64 buffers (909 in the run without estimates); total negative hold
+       slack -14,764 to -13.45 ps, worst -11.08 ps left at
+       ``u_tile_4/mem_rsp_valid[31]``
+   * - tile-input mending
+     - 4 delay cells
+   * - slew and capacitance again
+     - one net
+   * - after repair
+     - setup +0.71 ps, hold +10.05 ps, no slew or capacitance violator;
+       1,732 cells new or resized; detailed placement placed every cell
+       (largest move 7 um); 58,338 nets to route
+
+The machine that ran it was shut down during its detailed route, which had
+just begun, and the build folder went with it: the figures above are as the
+stage printed them in its log, which is lost, and the route, the
+database and a sign-off run of it do not exist. The count of 1,732 new or
+resized cells against 16 + 18 + 64 + 4 + 8 + 1 inserted or resized was not
+explained before the log was lost. The stage runs again on the next block
+built from an empty build folder (``runs/lmx_fabric/straps_build.rst``).
