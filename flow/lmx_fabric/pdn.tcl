@@ -24,16 +24,23 @@ set vss_offset [expr {$vdd_offset + 2 * $third}]
 add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_offset
 add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_offset
 
-# A second strap of each net in the other net's third, 0.712 um beside the
-# other net's strap, so that each net has a strap and a via stack down to the
-# rails every 5.4 um or less, where one came every band period (9.984 um).
+# A second strap of each net in the other net's third, beside the other
+# net's strap, so that each net has a strap and a via stack down to the
+# rails every 5.6 um or less, where one came every band period (9.984 um).
 # The top's cells reach the nearest stack along the 18 nm M1 and M2 rails.
 # On the re-placed block's routed database, with each cell drawing its power
 # of that block's sign-off run, the static drop of the top went from 1.71% to
 # 1.36% on VDD and from 1.69% to 1.43% on VSS with these straps over the
 # spine (the analysis on the flow side, runs/lmx_fabric/ir_straps.rst).
+# The offsets place the straps' centre lines. The VDD strap stands 0.512 um
+# before the VSS strap, so that it keeps 0.08 um from the reserved band
+# (3.312 to 6.64 um of the period): at 0.712 um it reached 0.12 um into the
+# band's obstruction, and the grid generator dropped all 71 VDD straps
+# without a message (the grid step drew 213 M7 straps in the spine, where
+# 284 were meant; variant trial of 2026-12-22).
 set second_gap 0.712
-set vdd_second [expr {2 * $third + $third / 2 - $m7_width / 2 - $second_gap - $m7_width}]
+set vdd_second_gap 0.512
+set vdd_second [expr {$vss_offset - $m7_width - $vdd_second_gap}]
 set vss_second [expr {$vdd_offset + $m7_width + $second_gap}]
 add_pdn_stripe -grid block -layer M7 -nets VDD -width $m7_width -pitch $::lmx_band_period -offset $vdd_second
 add_pdn_stripe -grid block -layer M7 -nets VSS -width $m7_width -pitch $::lmx_band_period -offset $vss_second

@@ -143,3 +143,20 @@ and 1.44%:
 
 Neither gave a block to sign off. The straps need the grid step, before
 routing; the block is not built with them yet.
+
+Correction (2026-12-22): the VDD straps were not drawn
+------------------------------------------------------
+
+The grid step's offsets place a strap's centre line, not its west edge, so
+the second VDD strap of each period spanned 6.52 to 7.064 um and reached
+0.12 um into the reserved band's M7 obstruction (3.312 to 6.64 um of the
+period). The grid generator left all 71 of them out without a message:
+the grid step of variant ``trial`` (2026-12-22) drew 213 M7 straps in the
+spine, and ``flow/lmx_fabric/grid_check.tcl`` on its grid database read
+71 VDD and 142 VSS straps of the block's own grid (78 and 144 with the
+straps over the tiles), against 142 each. Variant ``r9`` was built with the
+same offsets, so it too had the second VSS straps only. The VDD strap now
+stands 0.512 um before the VSS strap (6.72 to 7.264 um, 0.08 um from the
+band), 5.6 um from its own net's first strap where the probe above put it
+at 5.4 um, and the grid step stops unless each net has two M7 straps in
+every band period.
