@@ -12,10 +12,25 @@ failed=0
 failures=()
 started=$SECONDS
 
+# With FROM set to a step's name, the steps before it are taken as done
+# (their databases are in the build folder) and are not run again, nor
+# counted; the tile's sign-off runs only if FROM names a step before it.
+from=${FROM:-}
+skipping() {
+  if [ -n "${from}" ] && [ "$1" = "${from}" ]; then
+    from=""
+  fi
+  [ -n "${from}" ]
+}
+
 # Run one named step, its output in its own log, and count it
 step() {
   local name=$1
   shift
+  if skipping "${name}"; then
+    echo "=== ${name}: taken as done (FROM=${FROM})"
+    return 0
+  fi
   echo "=== ${name}: $* ($(date -u +%H:%M:%S))"
   local start=$SECONDS
   "$@" >"${logs}/${name}.log" 2>&1
@@ -76,10 +91,13 @@ if [ "${tile_status}" -eq 0 ]; then
   step tile_views make --no-print-directory -f flow/lmx_fabric/Makefile tile-views
   tile_status=$?
 fi
-if [ "${tile_status}" -eq 0 ]; then
+if [ "${tile_status}" -eq 0 ] && ! skipping tile_signoff; then
   signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile >"${logs}/tile_signoff.log" 2>&1 &
   tile_signoff_pid=$!
-  step block_place block_place && step block_route block_orfs do-cts do-route do-finish do-gds \
+fi
+if [ "${tile_status}" -eq 0 ]; then
+  step block_place block_place && step block_cts block_orfs do-cts \
+    && step block_route block_orfs do-route do-finish do-gds \
     && step block_eco make --no-print-directory -f flow/lmx_fabric/Makefile eco
 fi
 if [ -n "${tile_signoff_pid}" ]; then
