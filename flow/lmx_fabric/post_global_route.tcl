@@ -28,6 +28,9 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Say which incremental routes of the step ended with overflow: the router
 # writes a congestion report only then (flow/lmx_fabric/pre_global_route.tcl)
+if {![info exists ::lmx_incremental_routes]} {
+  error "post_global_route: the incremental routes were not counted (flow/lmx_fabric/pre_global_route.tcl not sourced)"
+}
 for {set route 1} {$route <= $::lmx_incremental_routes} {incr route} {
   set report $::env(REPORTS_DIR)/congestion_incremental_$route.rpt
   if {[file exists $report] && [file size $report] > 0} {
