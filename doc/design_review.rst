@@ -270,7 +270,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        straps since commit ``e34cd42``; the block built with them stopped in
        global routing on a tool crash, and drawing them on the routed block
        failed (``runs/lmx_fabric/ir_straps.rst``), so no sign-off run has
-       them yet
+       them yet. As first written the grid step drew the VSS straps only:
+       the VDD strap reached 0.12 um into the reserved band and the grid
+       generator left all 71 out without a message. Commit ``26fec3e`` draws
+       them and makes the grid step count two straps of each net per band
+       period (it failed on the grid that lacked them); the block built so
+       is recorded in ``runs/lmx_fabric/straps_build.rst``
      - open
    * - V2
      - The outline was 4.41:1 against about 5:1, with the tile drawn 76 um
@@ -365,7 +370,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        again: new pins of schedule-table and select-generator flops kept
        stopping the route, and the last route ran to its end with 318
        violations, shorts to the via stacks under the spine's M7 straps
-       among them (``runs/lmx_fabric/eco.rst``)
+       among them (``runs/lmx_fabric/eco.rst``). With placement estimates
+       for the nets that its repairs create (commit ``5c528da``), hold
+       repair put in 64 buffers where it had put 909, and setup and hold
+       were met before the route (+0.71 ps, +10.05 ps); that run's route and
+       database were lost with the machine. The stage now routes every
+       signal net again in detail on the kept guides
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

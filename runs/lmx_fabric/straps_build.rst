@@ -1,0 +1,134 @@
+Block built with the second M7 straps, from an empty build folder
+=================================================================
+
+The build folder was lost twice on 2026-12-22 with the machine that held
+it: once during the ECO stage's route of commit ``5c528da``
+(``runs/lmx_fabric/eco.rst``), and once during a ``make signoff`` begun at
+09:39 UTC, of which nothing was kept. This record is of the build that
+followed on a new machine, from an empty build folder, on commit
+``26fec3e``. It differs from the re-placed block (``runs/lmx_fabric/replace.rst``)
+in three ways:
+
+- the grid step draws a second M7 strap of each net in every band period
+  over the whole block (``runs/lmx_fabric/ir_straps.rst``). As first
+  written (commit ``e34cd42``) it drew the VSS straps only: the VDD strap's
+  centre line lay 0.12 um too close to the reserved band, and the grid
+  generator left all 71 out without a message. Commit ``26fec3e`` moves it
+  and makes the grid step count the straps (``flow/lmx_fabric/grid_check.tcl``),
+  which failed on the grid of the first trial below (71 VDD straps against
+  142) and passed on the second (142 and 142; 284 in the spine with the
+  straps over the tiles, where the first drew 213);
+- the tile-input mending after global route inserts its delay cells by
+  database edits and routes them once a round (commit ``2c1a89f``), where
+  one ``insert_buffer`` at a time took 67 of the re-placed block's 139
+  minutes of global route;
+- the ECO stage estimates the nets that its repairs create (commit
+  ``5c528da``).
+
+Tile
+----
+
+``make tile-finish`` from 13:24 UTC, eight threads, then ``make signoff``
+(``scripts/signoff_all.sh``) from 14:19:58 UTC, which found the tile routed
+and ran its ECO, views and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to global route
+     - 9 min
+     - 25,865 cells synthesised, as before
+   * - Detailed route
+     - 44 min (eight threads)
+     - 11,167 violations after the first pass, 0 after the ninth
+   * - ECO stage
+     - 2 min 29 s with the tile's finish
+     - extraction: setup +25.73 ps, hold +6.89 ps; no cell changed, the
+       routing stays
+   * - Views
+     - 48 s
+     - one corner to a session
+   * - ``signoff run signoff/lmx_tile.toml -j 4`` (``build/signoff/lmx_tile``)
+     - 16 min
+     - **SIGNOFF PASS lmx_tile**, 27 passed: setup +25.8 ps at SS, hold
+       +6.9 ps at FF, port register skew 23.6 ps, IR 0.683% (4.78 mV) at
+       43.75 mW, 197,493 um of wire; the record check passed (20 of 20)
+
+The tile's figures are those of its sign-off run on commit ``c3791d2``
+(``runs/lmx_tile/signoff.rst``) to the tenth of a picosecond, except the
+port register skew, which reads 23.6 ps where that run read 21.3 ps. The
+wire length is the same to the micron (197,493 um), and the figures that
+the record check compares passed, so the layout repeats; this run used
+``signoff`` 1.6d, and the cause of the 2.3 ps was not traced.
+
+Block trial on the tile's global-route views
+--------------------------------------------
+
+While the tile routed, variant ``trial`` built the block up to global
+route on views written from the tile's global-route database
+(``make -f flow/lmx_fabric/Makefile FLOW_VARIANT=trial TILE_STAGE=5_1_grt
+... CORES=6 grt``), to try the new global route step before the block
+proper reached it. It is not a sign-off build: its tile views are not the
+routed tile's. Its first start showed the missing VDD straps (above) and was
+stopped in the tree step; the second, from 13:46 UTC on commit
+``26fec3e``, ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the global route step
+     - Time
+     - Result
+   * - First route
+     - 14 min
+     - 0 overflow after 30 extra iterations; M7 at 5.92% of its capacity
+       (4.31% in variant ``r9`` with half the second straps)
+   * - Slew and capacitance repair
+     - 15 min
+     - 797 buffers on 469 nets
+   * - Setup repair
+     - 4 min
+     - -335.9 ps to -85.5 ps at SS, 171 endpoints to 8 (worst
+       ``u_tile_0/rsp_egress_enable[9]``)
+   * - Mending before hold repair (one ``insert_buffer`` at a time)
+     - 
+     - 316 delay cells in six rounds
+   * - Hold repair
+     - 19 min
+     - 1,653 hold buffers on 2,812 endpoints, worst +8.4 ps of its 20 ps
+       margin left
+   * - Mending after the step (database edits, commit ``2c1a89f``)
+     - about 6 min
+     - 8,349 delay cells in four rounds (4,478, 3,434, 361 and 76 inputs
+       under 35 ps); legalised with at most 2.8 um of movement; the
+       incremental route after it ran without a crash
+   * - End of the step
+     - 72 min in all
+     - stopped by an error of the step's own reporting: the hook that
+       counts the incremental routes was edited while the step ran, and its
+       first half had been read before the edit; no database was written
+
+The mending by database edits took about 6 minutes for 8,349 cells where
+one ``insert_buffer`` at a time took 67 minutes for 7,935, and the step
+took 72 minutes where the re-placed block's took 139.
+
+Block
+-----
+
+``make signoff`` placed the block in 7 min 21 s (14:23 to 14:30 UTC) and
+built its tree. The global route step then stopped after 36 minutes (tree
+and route together): its first route ended with no overflow, slew repair
+put in 621 buffers on 384 nets, and the incremental route after it
+ended with GRT-0116 (congestion, the tool proposing a layer adjustment of
+22% for the 25% set). The flow's own incremental routes pass no
+``-allow_congestion``, where the first route does. The trial, on views
+that differ from these only in timing, had passed the same point with 797
+buffers. Commit ``dfa0cc4`` lets every incremental route of the step end
+with overflow and write a congestion report, and the step's hook says which
+routes ended with overflow; ``make signoff`` gained ``FROM=step`` to resume
+at a step and ran again from the block's global route at 15:18:47 UTC
+(``FROM=block_route make signoff``). The tile's sign-off of the first
+start stands; the second start does not run it again.

@@ -15,30 +15,27 @@ is the ASAP7 kit.
 *Routed `lmx_fabric`, 708.864 x 142.83 um: the eight tiles in one row, the
 spine below them, the M7 straps over the tiles (the re-placed block before its ECO stage).*
 
-The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (26
-passed) on the tile rebuilt at 83.376 x 90.72 um, with every input as
-committed at `c3791d2`, and the same with `--release` (27 passed, record
-check included) on commit `b72d45b` (`runs/lmx_tile/signoff.rst`). The
-block is **not signed off**. It was placed again from synthesis on the
-routed tile's views and routed to 0 violations
-(`runs/lmx_fabric/replace.rst`); its ECO stage, which `make signoff` runs,
-then put the port buffers back, took a delay cell off a tile clock pin and
-repaired setup and hold on the extraction, but the route of the changed
-nets kept stopping on flops' pins under the spine's M7 strap columns
-(DRT-1231), and its last run ended with 318 violations
-(`runs/lmx_fabric/eco.rst`). The full sign-off run of that ECO database
-(`build/signoff/lmx_fabric`, work tree of commit `dcf3118`) passed hold at
-every corner, the port buffers, LVS, routing, power and the function
-checks (**SIGNOFF FAIL**, 26 passed), and failed setup (-892.5 ps at SS), slew and capacitance, all
-behind hold buffers that the ECO put on long memory-response valid nets,
-and IR drop (VDD 1.707%, VSS 1.690% against 1.6%); its drc check passed
-on the 213 of 1,065 windows that the deck drew, while the router still
-counts 318 violations (`runs/lmx_fabric/signoff.rst`). The IR fix, a second M7 strap of each net
-in each band period, takes the flow-side estimate to 1.36% and 1.43%
-(`runs/lmx_fabric/ir_straps.rst`); the grid step draws it since commit
-`e34cd42`, but no routed block has it yet. CI (`make ci`) passed in a
-clean clone of commit `289d80a` (10 passed, 0 failed); the commits after it
-change documents and this page only. RTL freeze is
+The tile is signed off: `signoff` gave **SIGNOFF PASS lmx_tile** (27
+passed) on the tile built from an empty build folder by `make signoff` on
+commit `26fec3e`, with the figures of its earlier sign-off on `c3791d2`
+(26 passed) to the tenth of a picosecond, and with `--release` (27 passed)
+on commit `b72d45b` (`runs/lmx_fabric/straps_build.rst`,
+`runs/lmx_tile/signoff.rst`). The block is **not signed off**. Its last
+full sign-off run is of the ECO database of the re-placed block
+(`build/signoff/lmx_fabric` of 2026-12-22, work tree of commit `dcf3118`,
+now lost with that machine): **SIGNOFF FAIL**, 26 passed; hold, the port
+buffers, LVS, routing, power and the function checks passed, and setup
+(-892.5 ps at SS), slew and capacitance failed behind hold buffers that
+the ECO put on long memory-response valid nets, with IR drop at VDD
+1.707% and VSS 1.690% against 1.6% (`runs/lmx_fabric/signoff.rst`). The
+ECO now estimates the nets that its repairs create (commit `5c528da`), and
+the grid step draws a second M7 strap of each net in every band period,
+for which the flow-side estimate read 1.36% and 1.43%
+(`runs/lmx_fabric/ir_straps.rst`); as first written it drew the VSS straps
+only, which commit `26fec3e` corrected and now checks. The block built with
+both is recorded, as far as it got, in `runs/lmx_fabric/straps_build.rst`.
+CI (`make ci`) passed in a clean clone of commit `05a6361` (10 passed, 0
+failed). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
 is open stands in `signoff/pending` and in the list below the table.
@@ -56,12 +53,12 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Lookups per cycle | 16 | 16.00 | `signoff` bench, tile run on `c3791d2` |
 | Request latency | at most 5 cycles | 5 | same |
 | Result latency | at most 5 cycles plus the programmed delay | 5 | same |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff run signoff/lmx_tile.toml -j 4 --record` on `c3791d2` (`runs/lmx_tile/signoff.rst`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (26 on `c3791d2`) | `make signoff`'s tile run on `26fec3e`, from an empty build folder (`build/signoff/lmx_tile`, `runs/lmx_fabric/straps_build.rst`); before it `signoff run signoff/lmx_tile.toml -j 4 --record` on `c3791d2` (`runs/lmx_tile/signoff.rst`) |
 | Tile setup at SS, 941 ps | slack at least 0 | +25.8 ps | same |
 | Tile hold at FF | slack at least 0 | +6.9 ps | same |
-| Tile port register skew | at most 47.05 ps | 21.3 ps at SS | same |
+| Tile port register skew | at most 47.05 ps | 23.6 ps at SS (21.3 ps on `c3791d2`, same wire length; not traced) | same |
 | Tile DRC, LVS, routing | clean | 0 DRC, LVS passed, 0 router violations | same |
-| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | VDD 0.64%, VSS 0.68% at 43.75 mW | same |
+| Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | 0.683% worst rail at 43.75 mW (VDD 0.64%, VSS 0.68% on `c3791d2`) | same |
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`) |
@@ -83,31 +80,33 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 
 ## Open items
 
-- Block sign-off. The ECO stage's route of the changed nets stops on pins
-  of schedule-table and select-generator flops that it finds without an
-  access point (DRT-1231), each under or beside an M7 strap column of the
-  spine, where the grid has a via stack on every rail; moving each such
-  cell let the route go on until the next, and the last run held 318
-  violations, shorts to those stacks among them, from its sixth pass to its
-  65th (design review V6, `runs/lmx_fabric/eco.rst`). A placement keep-out
-  under the strap columns, or stacks on fewer rails, is the next thing to
-  try, and the grid step's second straps double those columns.
+- Block sign-off. The ECO stage's route of the changed nets stopped on
+  pins of schedule-table and select-generator flops that it found without
+  an access point (DRT-1231), each under or beside an M7 strap column of
+  the spine, where the grid has a via stack on every rail, and its last
+  run held 318 violations (design review V6, `runs/lmx_fabric/eco.rst`).
+  The stage now routes every signal net again in detail on the kept guides
+  (commit `5c528da`), as the block's own route from scratch reached those
+  pins; this has not run to its end, and the grid's second straps double
+  the strap columns. A placement keep-out under the columns, or stacks on
+  fewer rails, stays the fallback.
 - Block setup, slew and capacitance on the ECO database: the ECO's hold
-  repair times the nets it creates without parasitics, and put HB4 hold
+  repair timed the nets it created without parasitics, and put HB4 hold
   buffers at the port end of long memory-response valid nets (one drives
-  80.6 fF with 1.18 ns of slew), so setup reads -892.5 ps at SS. The ECO
-  has to estimate the new nets (or repair slew and capacitance again after
-  hold) before it routes. Before the ECO the block read -78.4 ps on 18
-  error-counter paths, which the ECO's setup repair met (+5.99 ps).
+  80.6 fF with 1.18 ns of slew), so setup read -892.5 ps at SS. With
+  placement estimates for new nets (commit `5c528da`) the repairs put in
+  64 hold buffers where they had put 909 and met setup (+0.71 ps) and hold
+  (+10.05 ps) before the route; that run's route was lost with its machine,
+  so the fix is not yet measured after routing.
 - IR drop of the top, VDD 1.707% and VSS 1.690% against 1.6%, at the
   spine's top row under `u_tile_3`. The flow-side estimate puts the local
   causes at 0.06 points (the row's port buffers) and 0.08 points (the
   table's clock cluster), and a second M7 strap of each net per band
-  period at 1.36% and 1.43%. The grid step draws those straps since commit
-  `e34cd42`; the build with them (variant `r9`) stopped on a tool crash in
-  global route's hold repair after the faster tile-input mending, which
-  the flow no longer uses, and the straps could not be drawn on the routed
-  block (`runs/lmx_fabric/ir_straps.rst`, `runs/lmx_fabric/replace.rst`).
+  period at 1.36% and 1.43%. The grid step has drawn the VSS straps since
+  commit `e34cd42` and the VDD straps since `26fec3e` (the first offsets
+  put them in the reserved band, and the grid generator left them out
+  silently); no sign-off run of a block with both exists yet
+  (`runs/lmx_fabric/ir_straps.rst`, `runs/lmx_fabric/straps_build.rst`).
 - Flat timing on the ECO database: setup as the block's, hold -4.8 ps at
   FF on 35 endpoints, 124 slew pins; the skew passes (94.3 ps at SS). The
   tile's timing views leave out the tile's own OCV and are written with
@@ -117,10 +116,13 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 - The request ranks 4 and 5 reach 40% toggle share on their own, since only
   16 of their 32 lanes can be enabled in a cycle (design review T7, V11).
 - The release (block views, `signoff run --release` on the block, tag
-  `v1.0`) waits for the block's sign-off. `make signoff` has not been run
-  end to end from a clean checkout; its stages ran one at a time, in its
-  order, in the builds of `runs/lmx_fabric/rebuild.rst` and
-  `runs/lmx_fabric/replace.rst`.
+  `v1.0`) waits for the block's sign-off. `make signoff` ran from an empty
+  build folder on 2026-12-22 (commit `26fec3e`): the tile through its
+  sign-off in 58 minutes of flow and 16 of sign-off, the block through
+  placement and its tree, and then its global route step stopped on
+  congestion in an incremental route (GRT-0116); it was resumed at that
+  step (`FROM=block_route`) on commit `dfa0cc4`. Its end-to-end time is
+  therefore not measured (`runs/lmx_fabric/straps_build.rst`).
 
 ## Building and testing
 
