@@ -81,6 +81,7 @@ export SETUP_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = flow/lmx_fabric/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/lmx_fabric/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+export FASTROUTE_TCL = flow/lmx_fabric/fastroute.tcl
 
 # Put the nets with the least slack on the layers of least resistance. On
 # the tree step's database of run f748879 the flow's worst slack at global

@@ -26,19 +26,3 @@ estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 report_check_types -max_slew -max_capacitance -violators
 
-# Say which incremental routes of the step ended with overflow: the router
-# writes a congestion report only then (flow/lmx_fabric/pre_global_route.tcl)
-if {![info exists ::lmx_incremental_routes]} {
-  error "post_global_route: the incremental routes were not counted (flow/lmx_fabric/pre_global_route.tcl not sourced)"
-}
-for {set route 1} {$route <= $::lmx_incremental_routes} {incr route} {
-  set report $::env(REPORTS_DIR)/congestion_incremental_$route.rpt
-  if {[file exists $report] && [file size $report] > 0} {
-    set handle [open $report]
-    set lines [llength [split [string trim [read $handle]] "\n"]]
-    close $handle
-    puts "post_global_route: incremental route $route of $::lmx_incremental_routes ended with overflow ($lines report lines, $report)"
-  } else {
-    puts "post_global_route: incremental route $route of $::lmx_incremental_routes ended without overflow"
-  }
-}

@@ -1,5 +1,9 @@
 # Block global route hook
 
+# The step's layer adjustment (flow/lmx_fabric/fastroute.tcl), set here as
+# well, since the database keeps the floorplan step's
+source $::env(FASTROUTE_TCL)
+
 # Take the tree's non-default rules off the clock nets. With them, the router
 # answered the table's congestion by dropping one net's rule at a time and
 # running its extra iterations again for each.
@@ -66,28 +70,3 @@ proc ::repair_timing_helper {args} {
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -max_iterations 1000 -verbose
 }
 
-# Let the step's incremental routes end with overflow, as its first route
-# may (GLOBAL_ROUTE_ARGS), and write where it is. The flow's own incremental
-# routes pass no -allow_congestion, and on commit 26fec3e the route after
-# slew repair (621 buffers) stopped the step with GRT-0116, after a first
-# route without overflow, where the tool proposed a layer adjustment of 22%
-# for the 25% set. Overflow left at the step's end is counted by
-# flow/lmx_fabric/post_global_route.tcl.
-if {[info commands ::lmx_global_route] eq ""} {
-  rename ::global_route ::lmx_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args} {
-      if {"-allow_congestion" ni $args} {
-        lappend args -allow_congestion
-      }
-      if {"-congestion_report_file" ni $args} {
-        incr ::lmx_incremental_routes
-        lappend args -congestion_report_file \
-          $::env(REPORTS_DIR)/congestion_incremental_$::lmx_incremental_routes.rpt
-      }
-    }
-    uplevel 1 [list ::lmx_global_route {*}$args]
-  }
-  set ::lmx_incremental_routes 0
-  file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion_incremental_*.rpt]
-}

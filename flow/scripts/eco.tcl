@@ -34,7 +34,7 @@ foreach net [[ord::get_db_block] getNets] {
 # for guides on the clock nets and stopped (GRT-0703). On the block, the
 # incremental route after 7,540 changed cells had not ended in 25 minutes.
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 if {!$full_route} {
   global_route -start_incremental
 }

@@ -132,3 +132,50 @@ routes ended with overflow; ``make signoff`` gained ``FROM=step`` to resume
 at a step and ran again from the block's global route at 15:18:47 UTC
 (``FROM=block_route make signoff``). The tile's sign-off of the first
 start stands; the second start does not run it again.
+
+The resumed global route step ran 129 minutes and stopped again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the step
+     - Time
+     - Result
+   * - First route
+     - 7.6 min
+     - 0 overflow (M7 5.18%)
+   * - Slew and capacitance repair
+     - 16 min
+     - 621 buffers on 384 nets; the incremental route after it ended with
+       overflow (GRT-0115, the tool proposing 22% for the 25% layer
+       adjustment), which the step now lets through
+   * - Setup repair
+     - 5.4 min
+     - 98 endpoints to 7, worst -194.8 ps at
+       ``u_error_counters.memory_error[24]`` (the trial: -85.5 ps)
+   * - Mending before hold repair
+     - 
+     - 204 delay cells
+   * - Hold repair
+     - 84 min
+     - 2,117 endpoints under the 20 ps margin, worst +5.6 ps at
+       ``u_tile_3/st_req_valid[14]`` from the first ten iterations on;
+       over 2,117 iterations its buffer count rose to about 230 and fell
+       back to a few, again and again (moves undone), and it ended with 31
+       hold buffers, where the trial's hold repair, on a route without
+       overflow, put in 1,653 in 19 minutes
+   * - Incremental routes after it
+     - 
+     - overflow again (GRT-0115) after hold repair and after power
+       recovery
+   * - End
+     - 
+     - ``estimate_parasitics -global_routing`` after the flow's antenna
+       step stopped the tool with EST-0005 (no global route), and no
+       database was written
+
+Letting the incremental routes end with overflow therefore does not carry
+the step through: with overflow left, hold repair undoes its own moves and
+the routes are gone by the step's end. The overflow itself has to go.
+``make signoff`` had gone on to the block's sign-off on no database and
+was stopped.
