@@ -179,3 +179,46 @@ the step through: with overflow left, hold repair undoes its own moves and
 the routes are gone by the step's end. The overflow itself has to go.
 ``make signoff`` had gone on to the block's sign-off on no database and
 was stopped.
+
+Where the overflow was
+----------------------
+
+Two diagnosis runs (``build/diag/diag.tcl``, run by the flow's ``run``
+target on copies of the block's tree-step database, seven threads each,
+from 17:31 UTC) took the global route step up to the incremental route
+after slew repair and wrote the databases of both routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer adjustment
+     - First route
+     - Slew repair
+     - Incremental route after it
+   * - ``diag_a``
+     - 25% (the platform's)
+     - 0 overflow after 13 extra iterations, as in the block's step
+     - 621 buffers on 384 nets
+     - overflow (GRT-0115): three horizontal gcells one track over their
+       capacity of 16 to 23, at (286.1, 25.7), (305.0, 21.1) and
+       (303.8, 20.5) um, in the schedule table, on the table's entry
+       write enables and gated entry clocks with select nets
+   * - ``diag_b``
+     - 22% (the tool's proposal)
+     - 0 overflow after 10 extra iterations; M2 to M7 at 20.9 to 32.9%
+     - 550 buffers on 345 nets
+     - no overflow
+
+The block's flow now routes at 22% (``flow/lmx_fabric/fastroute.tcl``,
+commit ``9aca952``), read at the floorplan, by the global route step's
+hook, since the database keeps the floorplan's setting, and by the ECO; the
+wrapper that let the incremental routes end with overflow is gone again,
+so a step with overflow stops at once. Whether detailed routing takes the
+three points' lower reserve as well is for the route to show. The
+diagnosis database also holds 198 markers of a ``PDN``/``Via`` category,
+which were not read further.
+
+The block's global route step was started a third time from the same tree
+step's database at 18:14:18 UTC (``FROM=block_route make signoff``, commit
+``9aca952``).
