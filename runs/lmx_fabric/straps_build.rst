@@ -183,7 +183,7 @@ was stopped.
 Where the overflow was
 ----------------------
 
-Two diagnosis runs (``build/diag/diag.tcl``, run by the flow's ``run``
+Two diagnosis runs (``flow/lmx_fabric/grt_probe.tcl``, run by the flow's ``run``
 target on copies of the block's tree-step database, seven threads each,
 from 17:31 UTC) took the global route step up to the incremental route
 after slew repair and wrote the databases of both routes:
