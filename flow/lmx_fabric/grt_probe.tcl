@@ -8,7 +8,8 @@
 #     FLOW_VARIANT=diag_a NUM_CORES=7 RUN_SCRIPT=flow/lmx_fabric/grt_probe.tcl \
 #     RUN_LOG_NAME_STEM=diag run
 # The runs diag_a and diag_b of runs/lmx_fabric/straps_build.rst read the
-# hook as it was at commit dfa0cc4, before the flow's own adjustment.
+# hook as it was at commit 05a6361, before it set the flow's adjustment; it
+# now sets 22% itself, which DIAG_ADJ overrides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/lmx_fabric/pre_global_route.tcl
