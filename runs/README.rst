@@ -364,6 +364,36 @@ the stage did not reach that figure.
      - \-
      - 318 router violations; drc check passed on 213 of 1,065 windows
      - \-
+   * - ``lmx_tile`` from an empty build folder, ``make signoff``
+     - ``26fec3e``
+     - ECO (no cell changed); ``signoff`` SIGNOFF PASS lmx_tile, 27 passed
+       (``build/signoff/lmx_tile``)
+     - +25.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 router violations, drc passed
+     - \-
+   * - ``lmx_fabric`` ``trial`` on the tile's global-route views
+     - ``26fec3e``
+     - global route step, all 284 M7 straps; no database (the step's own
+       reporting stopped it at its end)
+     - -85.5 (global route, after setup repair)
+     - -331.1
+     - +8.4 (global route, 20 ps margin)
+     - 0
+     - \-
+     - \-
+   * - ``lmx_fabric`` ``base``, ``make signoff``
+     - ``26fec3e``, ``dfa0cc4``
+     - global route step, twice: stopped on GRT-0116 after slew repair, then
+       with overflow let through, on EST-0005 at its end
+     - -194.8 (global route, second start)
+     - -469.1
+     - +5.6 (global route)
+     - 3 gcells of 1 in the incremental routes
+     - \-
+     - \-
 
 Records:
 
@@ -393,3 +423,5 @@ Records:
 - ``lmx_fabric/replace.rst``: the block placed again on the routed tile.
 - ``lmx_fabric/ir_straps.rst``: the top's hot place weighed with the
   flow-side IR estimate, and the second M7 straps.
+- ``lmx_fabric/straps_build.rst``: the build from an empty build folder
+  with both second M7 straps, its global route stops and their diagnosis.
