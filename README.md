@@ -119,10 +119,15 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   `v1.0`) waits for the block's sign-off. `make signoff` ran from an empty
   build folder on 2026-12-22 (commit `26fec3e`): the tile through its
   sign-off in 58 minutes of flow and 16 of sign-off, the block through
-  placement and its tree, and then its global route step stopped on
-  congestion in an incremental route (GRT-0116); it was resumed at that
-  step (`FROM=block_route`) on commit `dfa0cc4`. Its end-to-end time is
-  therefore not measured (`runs/lmx_fabric/straps_build.rst`).
+  placement and its tree; its global route step then stopped on three
+  gcells of the schedule table one track over in the incremental route
+  after slew repair (GRT-0116), and, with overflow let through, on EST-0005
+  after hold repair had undone its own moves for 84 minutes. The block now
+  routes globally at a 22% layer adjustment, at which the same database
+  routed without overflow (commit `9aca952`), and the step was started
+  again from the tree step's database (`FROM=block_route make signoff`).
+  The end-to-end time is therefore not measured; from the stages' times it
+  is about 6.5 hours on this machine (`runs/lmx_fabric/straps_build.rst`).
 
 ## Building and testing
 
