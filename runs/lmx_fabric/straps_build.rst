@@ -222,3 +222,40 @@ which were not read further.
 The block's global route step was started a third time from the same tree
 step's database at 18:14:18 UTC (``FROM=block_route make signoff``, commit
 ``9aca952``).
+
+The third start of the global route step ran 54.5 minutes and wrote its
+database (``5_1_grt.odb``, 19:11 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the step
+     - Time
+     - Result
+   * - First route
+     - 6.5 min
+     - 0 overflow
+   * - Slew and capacitance repair
+     - about 12 min
+     - 550 buffers on 345 nets; the incremental route after it without
+       overflow, as in ``diag_b``
+   * - Setup repair
+     - 43 s
+     - worst -58.3 ps at SS on 3 endpoints
+       (``u_error_counters.memory_error[15]``)
+   * - Mending before hold repair
+     - 
+     - 190 delay cells
+   * - Hold repair
+     - 19 min
+     - 2,103 endpoints under the 20 ps margin; 345 hold buffers, worst
+       +10.45 ps left (``u_tile_3/mem_rsp_valid[11]``)
+   * - Hook after the step
+     - 8 min
+     - 33 buffers on 21 nets, 6,433 delay cells at tile inputs by database
+       edits in four rounds (3,767, 2,363, 246 and 57 inputs)
+   * - Overflow
+     - 
+     - none in any route of the step (no GRT-0115 or GRT-0116)
+
+Detailed routing (eight threads) began at 19:11 UTC.
