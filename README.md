@@ -61,7 +61,7 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | 0.683% worst rail at 43.75 mW (VDD 0.64%, VSS 0.68% on `c3791d2`) | same |
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
-| Block global route | no overflow | 0 | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`) |
+| Block global route | no overflow | 0; 0 with both second M7 straps at a 22% layer adjustment | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`); `make signoff` on `9aca952` (`runs/lmx_fabric/straps_build.rst`) |
 | Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th) | same; `runs/lmx_fabric/eco.rst` |
 | Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
 | Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
@@ -125,7 +125,10 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   after hold repair had undone its own moves for 84 minutes. The block now
   routes globally at a 22% layer adjustment, at which the same database
   routed without overflow (commit `9aca952`), and the step was started
-  again from the tree step's database (`FROM=block_route make signoff`).
+  again from the tree step's database (`FROM=block_route make signoff`),
+  which then ended without overflow in 54.5 minutes (setup -58.3 ps at SS
+  on 3 error-counter endpoints before the ECO, hold +10.45 ps); its
+  detailed route began at 19:11 UTC.
   The end-to-end time is therefore not measured; from the stages' times it
   is about 6.5 hours on this machine (`runs/lmx_fabric/straps_build.rst`).
 
