@@ -259,3 +259,11 @@ database (``5_1_grt.odb``, 19:11 UTC):
      - none in any route of the step (no GRT-0115 or GRT-0116)
 
 Detailed routing (eight threads) began at 19:11 UTC.
+
+Its violations after each pass, as read from the running log at 20:15 UTC
+(the pass before the first counts the guides' conflicts): 40,418, then
+14,534 after the first pass (19 minutes; the re-placed block had 29,412),
+12,590, 3,218 and 1,967 after the fourth pass, with no pin found without an
+access point (no DRT-1231). The route was still running when this was
+written; the ECO stage and the block's sign-off of this build could not run
+within the session.
