@@ -267,3 +267,8 @@ Its violations after each pass, as read from the running log at 20:15 UTC
 access point (no DRT-1231). The route was still running when this was
 written; the ECO stage and the block's sign-off of this build could not run
 within the session.
+
+At 20:52 UTC the later passes had left 1,029, 872, 673, 534, 450 and 395
+violations (the tenth pass), still with no DRT-1231, falling by about 15%
+a pass at about six minutes a pass; at that rate the route would not end
+before the session, and its end was not seen.
