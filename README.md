@@ -128,7 +128,8 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   again from the tree step's database (`FROM=block_route make signoff`),
   which then ended without overflow in 54.5 minutes (setup -58.3 ps at SS
   on 3 error-counter endpoints before the ECO, hold +10.45 ps); its
-  detailed route began at 19:11 UTC.
+  detailed route began at 19:11 UTC and had 395 violations left after its
+  tenth pass (no pin without an access point), when the session ended.
   The end-to-end time is therefore not measured; from the stages' times it
   is about 6.5 hours on this machine (`runs/lmx_fabric/straps_build.rst`).
 
