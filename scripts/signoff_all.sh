@@ -63,9 +63,14 @@ collect() {
   return "${status}"
 }
 
+# Block flow steps at a pinned thread count: seven beside the tile's
+# sign-off and up to global route, fourteen for the detailed route, which
+# runs alone (the block of runs/lmx_fabric/stacks.rst was built so)
 block_orfs() {
+  local cores=$1
+  shift
   make --no-print-directory -f "${FLOW_HOME}/Makefile" DESIGN_CONFIG=flow/lmx_fabric/config.mk \
-    FLOW_VARIANT=base NUM_CORES=8 TILE_VIEWS=build/lmx_fabric/tile "$@"
+    FLOW_VARIANT=base NUM_CORES="${cores}" TILE_VIEWS=build/lmx_fabric/tile "$@"
 }
 
 # Tile route and ECO, eight threads, then five
@@ -78,7 +83,7 @@ tile_route() {
 # sign-off's macros check then found 10 differences from the routed tile's
 # (obstructions on LVTN, LVTP and M1 to M6; the rebuild's sign-off run).
 block_place() {
-  make --no-print-directory -f flow/lmx_fabric/Makefile place CORES=8
+  make --no-print-directory -f flow/lmx_fabric/Makefile place CORES=7
 }
 
 # Tile placement and route
@@ -96,8 +101,9 @@ if [ "${tile_status}" -eq 0 ] && ! skipping tile_signoff; then
   tile_signoff_pid=$!
 fi
 if [ "${tile_status}" -eq 0 ]; then
-  step block_place block_place && step block_cts block_orfs do-cts \
-    && step block_route block_orfs do-route do-finish do-gds \
+  step block_place block_place && step block_cts block_orfs 7 do-cts \
+    && step block_grt block_orfs 7 do-5_1_grt \
+    && step block_route block_orfs 14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
     && step block_eco make --no-print-directory -f flow/lmx_fabric/Makefile eco
 fi
 if [ -n "${tile_signoff_pid}" ]; then

@@ -75,9 +75,18 @@ for {set strip 0} {$strip < $fill_count} {incr strip} {
 }
 
 # Via stacks. The cut pitches above M6 keep the kit's via spacing rules
-# (V6 cuts 34 nm apart by default, where 45 are needed).
+# (V6 cuts 34 nm apart by default, where 45 are needed). The stacks from
+# the M2 rails to the M7 straps hold two cuts 80 nm apart on each level (one
+# on V5, as before), centred under the strap: at a cut pitch of 0.34 um
+# their M3, M4 and M6 pads were 0.36 to 0.39 um wide at every rail of the
+# strap's net, which closed about four M3 tracks under each strap, and 420
+# of the 450 detailed-route violations left after the tenth pass of the
+# block with both second straps lay within 0.3 um of a strap (the schedule
+# table, x = 280 to 320 um; runs/lmx_fabric/stacks.rst). The pads are now
+# 0.10 to 0.13 um wide and keep the kit's minimum areas; the cuts per level,
+# and so the stack's resistance, are unchanged.
 add_pdn_connect -grid block -layers {M1 M2}
-add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid block -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
