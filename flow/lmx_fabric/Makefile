@@ -70,8 +70,14 @@ finish: route
 # overflowed by 594 and stalled near 390 detailed-route violations; the
 # runs that routed in detail only the changed nets stopped on flop pins
 # under the spine's strap columns that they found without an access point
-# (DRT-1231), and the last held 318 violations (runs/lmx_fabric/eco.rst),
-# so every signal net is routed again in detail on the kept guides.
+# (DRT-1231), and the last held 318 violations (runs/lmx_fabric/eco.rst).
+# Those strap columns had via stacks with pads 0.37 to 0.39 um wide at every
+# rail; since the grid step draws them 0.11 to 0.13 um wide
+# (runs/lmx_fabric/stacks.rst), only the nets that the repairs changed or
+# moved, and those that the block's route left in a violation, are routed
+# again (ECO_REROUTE=changed); should that route stop on a pin without an
+# access point four times, every signal net is routed again on the kept
+# guides.
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
@@ -82,7 +88,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/sc
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_PAD_SITES=1 ECO_MOVE_CELLS=flow/lmx_fabric/eco_moves.txt ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_MOVE_CELLS=flow/lmx_fabric/eco_moves.txt ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
