@@ -374,8 +374,14 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        for the nets that its repairs create (commit ``5c528da``), hold
        repair put in 64 buffers where it had put 909, and setup and hold
        were met before the route (+0.71 ps, +10.05 ps); that run's route and
-       database were lost with the machine. The stage now routes every
-       signal net again in detail on the kept guides
+       database were lost with the machine. The wide pads of the via
+       stacks under the straps were then found to be the common cause of
+       the stopped and stalled routes: 420 of the 450 violations after
+       the tenth pass of the block with both second straps lay within
+       0.3 um of a strap. Since commit ``739bd73`` the stacks' pads are
+       0.11 to 0.13 um wide (0.37 to 0.39 before, same cuts), and the
+       stage again routes only the changed nets and those that the
+       block's route left in a violation (``runs/lmx_fabric/stacks.rst``)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the
