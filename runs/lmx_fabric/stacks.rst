@@ -99,3 +99,66 @@ The detailed route of variant ``stacks`` started at 22:43 UTC on fourteen
 threads, the block's route step running alone; ``make signoff`` now builds
 the block at seven threads up to global route and routes it in detail at
 fourteen (``scripts/signoff_all.sh``).
+
+Detailed route
+--------------
+
+Violations after each pass, against the block of variant ``base`` with
+the wide stacks (same netlist and placement script; eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 10
+     - 11
+   * - ``base``
+     - 40,418
+     - 14,534
+     - 12,590
+     - 3,218
+     - 1,386
+     - 450
+     - 395 (stopped)
+   * - ``stacks``
+     - 28,761
+     - 9,884
+     - 8,252
+     - 1,317
+     - 399
+     - 140
+     - 101
+
+``stacks`` went on: 42 after pass 16, 8 after pass 24, held at 8 to pass
+32, and 4 after pass 34, one place then left (below). The passes after
+the tenth ran almost on one thread: the few violations lie in one of the
+router's work boxes, and passes took from seconds to eight minutes.
+
+The 140 violations after pass 10 (``5_route_drc.rpt-10.rpt``) lay, 134 of
+them, in x = 286 to 298 um, y = 37 to 40 um, and 129 within 0.3 um of a
+strap; their signal nets are the select generator's decode, sums of
+products (``AND3x1``, ``AO32x1``, ``AO22x1``) of nine to seventeen pins a
+net that feed ``u_select_generator.rsp_ingress_select``, whose ``AO32x1``
+cells stand in columns between the VDD and VSS straps of a pair (x = 296.3
+and 297.3 um). From pass 34 on the route kept one place: four end-of-line
+markers on M2 at x = 297.0 um, y = 38.5 um, between the access stubs of
+pins A3 and A2 of one ``AO32x1`` (``_21171_``, nets ``_05668_`` and
+``_18777_``), 54 nm apart. The ECO stage moves that cell by eight sites
+before it routes (``flow/lmx_fabric/eco_moves.txt``), and routes again
+the nets that the block's route left in a violation.
+
+The clock gating of the schedule table, read in the same database: the
+256 gates (``ICGx3``) and the 256 entry clock buffers stand in a column
+about 24 um wide at x = 288 to 316 um, each buffer at the centre of its
+entry's seven flops (``flow/lmx_fabric/cts.tcl``), which spread over 60 to
+90 um; with the hold buffers of the tree step, the densest windows of
+4 x 4 um there hold 82 to 94% of their area in cells after the tree step
+and up to 96% after global route, where no window held over 48% after
+placement. That column routed
+without a violation, but it is the place that the IR records name as the
+table's clock cluster.

@@ -33,9 +33,16 @@ the grid step draws a second M7 strap of each net in every band period,
 for which the flow-side estimate read 1.36% and 1.43%
 (`runs/lmx_fabric/ir_straps.rst`); as first written it drew the VSS straps
 only, which commit `26fec3e` corrected and now checks. The block built with
-both is recorded, as far as it got, in `runs/lmx_fabric/straps_build.rst`.
-CI (`make ci`) passed in a clean clone of commit `05a6361` (10 passed, 0
-failed). RTL freeze is
+both routed globally without overflow, but its detailed route fell only to
+395 violations in eleven passes (`runs/lmx_fabric/straps_build.rst`): 420
+of the 450 after its tenth pass lay within 0.3 um of an M7 strap, where
+the via stacks from the M2 rails had pads 0.37 to 0.39 um wide at every
+rail. The grid step draws those pads 0.11 to 0.13 um wide since commit
+`739bd73`, with the same cuts, and the block so built (variant `stacks`)
+gained 4.9% of routing capacity, met setup at global route (+1.7 ps in the
+flow's estimate, -58.3 before) and routed in detail to 4 violations by its
+34th pass (`runs/lmx_fabric/stacks.rst`). CI (`make ci`) passed in a clean
+clone of commit `6d88441` (10 passed, 0 failed). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
 is open stands in `signoff/pending` and in the list below the table.
@@ -61,8 +68,8 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Tile IR drop at virus power | at most 0.8% (its share of 2.4%) | 0.683% worst rail at 43.75 mW (VDD 0.64%, VSS 0.68% on `c3791d2`) | same |
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
-| Block global route | no overflow | 0; 0 with both second M7 straps at a 22% layer adjustment | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`); `make signoff` on `9aca952` (`runs/lmx_fabric/straps_build.rst`) |
-| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th) | same; `runs/lmx_fabric/eco.rst` |
+| Block global route | no overflow | 0; 0 with both second M7 straps at a 22% layer adjustment; 0 with the narrow via stacks | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`); `make signoff` on `9aca952` (`runs/lmx_fabric/straps_build.rst`); variant `stacks` on `739bd73` (`runs/lmx_fabric/stacks.rst`) |
+| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th); with both second straps 395 after 11 passes (stopped); with the narrow stacks 4 after 34 passes, at one cell's two pins | same; `runs/lmx_fabric/eco.rst`; `runs/lmx_fabric/straps_build.rst`; `runs/lmx_fabric/stacks.rst` |
 | Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
 | Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
 | Block slew and capacitance, port buffers | within the limits; every port buffered | ECO database: 100 pins over 320 ps at SS (worst 2.169 ns), 15 over their capacitance limit (80.6 fF against 23.04), every port buffered; before it 4 slew pins and 8 unbuffered inputs | same |
@@ -80,16 +87,15 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 
 ## Open items
 
-- Block sign-off. The ECO stage's route of the changed nets stopped on
-  pins of schedule-table and select-generator flops that it found without
-  an access point (DRT-1231), each under or beside an M7 strap column of
-  the spine, where the grid has a via stack on every rail, and its last
-  run held 318 violations (design review V6, `runs/lmx_fabric/eco.rst`).
-  The stage now routes every signal net again in detail on the kept guides
-  (commit `5c528da`), as the block's own route from scratch reached those
-  pins; this has not run to its end, and the grid's second straps double
-  the strap columns. A placement keep-out under the columns, or stacks on
-  fewer rails, stays the fallback.
+- Block sign-off. The ECO stage's route of the changed nets had stopped
+  on flop pins under the spine's M7 strap columns (DRT-1231) and held 318
+  violations (design review V6, `runs/lmx_fabric/eco.rst`); the block
+  with both second straps stalled in its own detailed route at the same
+  stacks. The stacks' pads are narrow since commit `739bd73`, the ECO
+  routes only the changed nets and those left in a violation again
+  (`6d88441`), and moves the one cell whose pins kept the narrow-stack
+  block's last violation (`f35a0e1`). No block with the narrow stacks has
+  been through the ECO and sign-off yet (`runs/lmx_fabric/stacks.rst`).
 - Block setup, slew and capacitance on the ECO database: the ECO's hold
   repair timed the nets it created without parasitics, and put HB4 hold
   buffers at the port end of long memory-response valid nets (one drives
@@ -130,8 +136,12 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   on 3 error-counter endpoints before the ECO, hold +10.45 ps); its
   detailed route began at 19:11 UTC and had 395 violations left after its
   tenth pass (no pin without an access point), when the session ended.
-  The end-to-end time is therefore not measured; from the stages' times it
-  is about 6.5 hours on this machine (`runs/lmx_fabric/straps_build.rst`).
+  The end-to-end time is therefore not measured. With the narrow stacks
+  the block's global route step took 60 minutes and its detailed route
+  over 2.5 hours, most of it in passes after the tenth that ran on one
+  thread around a few violations (`runs/lmx_fabric/stacks.rst`), so the
+  whole `make signoff` is longer than the release's six-hour target on
+  this machine until the route's tail is shortened.
 
 ## Building and testing
 
