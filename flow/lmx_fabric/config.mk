@@ -83,6 +83,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/lmx_fabric/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export FASTROUTE_TCL = flow/lmx_fabric/fastroute.tcl
 
+# End the detailed route after 35 passes. The block with narrow via stacks
+# reached 4 violations, at one cell's two pins, by its 34th pass and kept
+# them through pass 48, the later passes taking up to half an hour each on about
+# one thread (runs/lmx_fabric/stacks.rst). The ECO stage moves the cells
+# listed in flow/lmx_fabric/eco_moves.txt and routes again every net that
+# this route leaves in a violation.
+export DETAILED_ROUTE_END_ITERATION = 35
+
 # Put the nets with the least slack on the layers of least resistance. On
 # the tree step's database of run f748879 the flow's worst slack at global
 # route went from -112.8 to -54.4 ps (run ra).

@@ -135,9 +135,13 @@ the wide stacks (same netlist and placement script; eight threads):
      - 101
 
 ``stacks`` went on: 42 after pass 16, 8 after pass 24, held at 8 to pass
-32, and 4 after pass 34, one place then left (below). The passes after
-the tenth ran almost on one thread: the few violations lie in one of the
-router's work boxes, and passes took from seconds to eight minutes.
+32, and 4 after pass 34, one place then left (below), still 4 after pass
+48 at 01:55 UTC. The passes after the tenth ran almost on one thread: the
+few violations lie in one of the router's work boxes, and passes took from
+seconds to eight minutes, and pass 49 over 27 minutes. The block's route
+therefore now ends after 35 passes (``DETAILED_ROUTE_END_ITERATION`` in
+``flow/lmx_fabric/config.mk``) and leaves what is left to the ECO stage;
+that setting has not yet run.
 
 The 140 violations after pass 10 (``5_route_drc.rpt-10.rpt``) lay, 134 of
 them, in x = 286 to 298 um, y = 37 to 40 um, and 129 within 0.3 um of a
