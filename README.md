@@ -69,7 +69,7 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0; 0 with both second M7 straps at a 22% layer adjustment; 0 with the narrow via stacks | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`); `make signoff` on `9aca952` (`runs/lmx_fabric/straps_build.rst`); variant `stacks` on `739bd73` (`runs/lmx_fabric/stacks.rst`) |
-| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th); with both second straps 395 after 11 passes (stopped); with the narrow stacks 4 after 34 passes, at one cell's two pins | same; `runs/lmx_fabric/eco.rst`; `runs/lmx_fabric/straps_build.rst`; `runs/lmx_fabric/stacks.rst` |
+| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th); with both second straps 395 after 11 passes (stopped); with the narrow stacks 4 after 34 passes, at one cell's two pins, still 4 after 48 | same; `runs/lmx_fabric/eco.rst`; `runs/lmx_fabric/straps_build.rst`; `runs/lmx_fabric/stacks.rst` |
 | Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
 | Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
 | Block slew and capacitance, port buffers | within the limits; every port buffered | ECO database: 100 pins over 320 ps at SS (worst 2.169 ns), 15 over their capacitance limit (80.6 fF against 23.04), every port buffered; before it 4 slew pins and 8 unbuffered inputs | same |
@@ -139,9 +139,11 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   The end-to-end time is therefore not measured. With the narrow stacks
   the block's global route step took 60 minutes and its detailed route
   over 2.5 hours, most of it in passes after the tenth that ran on one
-  thread around a few violations (`runs/lmx_fabric/stacks.rst`), so the
-  whole `make signoff` is longer than the release's six-hour target on
-  this machine until the route's tail is shortened.
+  thread around a few violations (`runs/lmx_fabric/stacks.rst`): 4 from
+  pass 34 to pass 48, pass 49 alone over 27 minutes. The block's route now
+  ends after 35 passes and leaves the rest to the ECO stage (commit
+  `fbcb9b6`, not yet run); the whole `make signoff` time stays unmeasured
+  against the release's six-hour target.
 
 ## Building and testing
 
