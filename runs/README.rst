@@ -394,6 +394,16 @@ the stage did not reach that figure.
      - 3 gcells of 1 in the incremental routes
      - \-
      - \-
+   * - ``lmx_fabric`` ``stacks`` (narrow via stacks)
+     - ``739bd73``
+     - global route step ended; detailed route at 4 violations after pass
+       48, not ended at landing
+     - +1.7 (global route, after setup repair)
+     - 0.0
+     - +3.44 (global route, 20 ps margin)
+     - 0
+     - \-
+     - \-
 
 Records:
 
@@ -425,3 +435,6 @@ Records:
   flow-side IR estimate, and the second M7 straps.
 - ``lmx_fabric/straps_build.rst``: the build from an empty build folder
   with both second M7 straps, its global route stops and their diagnosis.
+- ``lmx_fabric/stacks.rst``: the stalled detailed route at the wide via
+  stacks under the M7 straps, the narrow stacks and the block built with
+  them.
