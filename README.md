@@ -42,7 +42,7 @@ rail. The grid step draws those pads 0.11 to 0.13 um wide since commit
 gained 4.9% of routing capacity, met setup at global route (+1.7 ps in the
 flow's estimate, -58.3 before) and routed in detail to 4 violations by its
 34th pass (`runs/lmx_fabric/stacks.rst`). CI (`make ci`) passed in a clean
-clone of commit `6d88441` (10 passed, 0 failed). RTL freeze is
+clone of commit `b2a6403` (10 passed, 0 failed; later commits change records only). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
 is open stands in `signoff/pending` and in the list below the table.
