@@ -85,7 +85,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/lmx_fabric/eco_hold.tcl flow/lmx_fabric/eco_moves.txt \
-  flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/lmx_fabric.sdc
+  flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/tile_clock_balance.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
 	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_MOVE_CELLS=flow/lmx_fabric/eco_moves.txt ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \

@@ -64,3 +64,15 @@ if {[llength $clock_buffers]} {
   remove_buffers [get_cells $clock_buffers]
 }
 puts "eco: [llength $clock_buffers] delay cells on tile clock pins taken off"
+
+# Balance the tiles again on the extraction, before any repair. On the
+# narrow-stack block the tiles' clock pins read 20.5 to 56.2 ps later at FF
+# (30 to 68 ps at SS) in the extraction than in the global-route estimate
+# that sized their clock delay chains, the top's registers 6.4 ps later,
+# and hold repair then put 2,916 hold buffers at the memory-response
+# inputs, whose route stalled (runs/lmx_fabric/stacks.rst). A chain may now
+# lose stages as well as gain them.
+source flow/lmx_fabric/tile_clock_balance.tcl
+balance_tile_clocks eco 1
+report_worst_slack -max
+report_worst_slack -min

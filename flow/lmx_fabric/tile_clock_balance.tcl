@@ -26,7 +26,11 @@ proc ::tile_tree_paths {lib} {
 # from the top's earliest and latest register and the view's shortest and
 # longest clock tree path, and the count with the least skew at the worse
 # corner is taken.
-proc ::balance_tile_clocks {stage} {
+# With remove set to 1 a chain may also lose stages, from its pin end: the
+# ECO stage balances the tiles again on the extraction, where the tiles' long
+# clock nets read 20 to 56 ps later at FF than the global-route estimate on
+# which the chains were sized (runs/lmx_fabric/stacks.rst).
+proc ::balance_tile_clocks {stage {remove 0}} {
   set corners [list [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) end]]
   set fast_view [lsearch -inline -glob $::env(FAST_LIB_FILES) *lmx_tile_*.lib]
   if {$fast_view eq ""} {
@@ -79,10 +83,15 @@ proc ::balance_tile_clocks {stage} {
     lassign $tile inst pin
     set name [$inst getName]
     set clock_pin [$inst findITerm clk]
+    set first 0
+    while {[$block findInst "tile_clock_delay_${name}_$first"] ne "NULL"} {
+      incr first
+    }
+    set floor [expr {$remove ? -$first : 0}]
     set stages 0
     set best 1e9
     set best_off 1e9
-    for {set count 0} {$count <= 12} {incr count} {
+    for {set count $floor} {$count <= 12} {incr count} {
       set worst 0.0
       set off 0.0
       foreach corner $corners {
@@ -100,9 +109,20 @@ proc ::balance_tile_clocks {stage} {
         set stages $count
       }
     }
-    set first 0
-    while {[$block findInst "tile_clock_delay_${name}_$first"] ne "NULL"} {
-      incr first
+    # Take stages off from the pin end: the last stage's loads go to its
+    # input net, and the stage and its output net are removed
+    for {set index [expr {$first - 1}]} {$index >= $first + $stages} {incr index -1} {
+      set buffer [$block findInst "tile_clock_delay_${name}_$index"]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
     }
     set net [$clock_pin getNet]
     set box [lindex [[lindex [[$clock_pin getMTerm] getMPins] 0] getGeometry] 0]
@@ -118,7 +138,7 @@ proc ::balance_tile_clocks {stage} {
       $buffer setPlacementStatus PLACED
     }
     $clock_pin connect $net
-    puts [format "%s: %s clock pin at %.1f ps (%s) and %.1f ps (%s), %d stages added to %d, skew %.1f ps at the worse corner" \
+    puts [format "%s: %s clock pin at %.1f ps (%s) and %.1f ps (%s), %+d stages to %d, skew %.1f ps at the worse corner" \
       $stage $name [dict get $pin [lindex $corners 0]] [lindex $corners 0] [dict get $pin [lindex $corners 1]] \
       [lindex $corners 1] $stages $first $best]
   }

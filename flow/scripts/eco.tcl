@@ -213,6 +213,22 @@ if {![llength $changed] && ![dict size $dirty]} {
   }
   puts "eco: [llength $changed] cells changed, $nets nets to route again"
 
+  # With ECO_STOP_BEFORE_ROUTE set to 1 (a probe, not the stage), write the
+  # database and the changed cells (name, master, master before or "new")
+  # before the route, and stop
+  if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+    write_db $::env(RESULTS_DIR)/eco_before_route.odb
+    set listing [open $::env(RESULTS_DIR)/eco_changed.txt w]
+    foreach inst $changed {
+      set name [$inst getName]
+      set old [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+      puts $listing "$name [[$inst getMaster] getName] $old"
+    }
+    close $listing
+    puts "eco: stopped before the route, wrote $::env(RESULTS_DIR)/eco_before_route.odb"
+    exit
+  }
+
   # Route again
   if {$full_route} {
     if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

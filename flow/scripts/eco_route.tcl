@@ -13,9 +13,17 @@ proc ::route_capturing {} {
   set ::route_messages [utl::teeStringEnd]
   return $failed
 }
-proc ::pin_without_access {} {
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
-  return [lindex $found end]
+# Every pin that the route's messages name, once each. On the narrow-stack
+# block one route named two pins of untouched error-counter flops in the
+# same pass; taking only the last cost a whole further route for the other.
+proc ::pins_without_access {} {
+  set pins {}
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 # The cell of such a pin is moved by 8 sites and legalised with every other
 # cell held, and its nets are routed again. On the re-placed block the same
@@ -43,29 +51,31 @@ proc ::move_cell {inst} {
 proc ::eco_detailed_route {tries} {
   set attempts 0
   set failed [::route_capturing]
-  while {$failed && $attempts < $tries && [set pin_name [::pin_without_access]] ne ""} {
+  while {$failed && $attempts < $tries && [llength [set pin_names [::pins_without_access]]]} {
     incr attempts
-    # The database keeps the escapes of the message's name
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {"\\" ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      puts "eco: no cell $inst_name in the database"
-      break
-    }
-    ::move_cell $inst
-    set dropped 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
+    foreach pin_name $pin_names {
+      # The database keeps the escapes of the message's name
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {"\\" ""} $inst_name]]
       }
+      if {$inst eq "NULL"} {
+        puts "eco: no cell $inst_name in the database"
+        return $failed
+      }
+      ::move_cell $inst
+      set dropped 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      puts "eco: no access point at $pin_name, $dropped nets of [$inst getName] to route again"
     }
-    puts "eco: no access point at $pin_name, $dropped nets of [$inst getName] to route again"
     set failed [::route_capturing]
   }
   return $failed
