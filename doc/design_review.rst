@@ -275,7 +275,13 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        generator left all 71 out without a message. Commit ``26fec3e`` draws
        them and makes the grid step count two straps of each net per band
        period (it failed on the grid that lacked them); the block built so
-       is recorded in ``runs/lmx_fabric/straps_build.rst``
+       is recorded in ``runs/lmx_fabric/straps_build.rst``. Built with
+       both straps and the narrow via stacks and routed, before its ECO,
+       the block read VDD 1.178% and VSS 1.022% in a run of the power and
+       ir checks alone (SIGNOFF PARTIAL), flat IR 1.394% at worst, and no
+       place within 0.3 points of the limit (``runs/lmx_fabric/stacks.rst``,
+       ``runs/ir_hotspots.rst``); no full sign-off run of a finished block
+       has it yet
      - open
    * - V2
      - The outline was 4.41:1 against about 5:1, with the tile drawn 76 um
@@ -381,7 +387,17 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        0.3 um of a strap. Since commit ``739bd73`` the stacks' pads are
        0.11 to 0.13 um wide (0.37 to 0.39 before, same cuts), and the
        stage again routes only the changed nets and those that the
-       block's route left in a violation (``runs/lmx_fabric/stacks.rst``)
+       block's route left in a violation (``runs/lmx_fabric/stacks.rst``).
+       On the narrow-stack block the stage's hold repair put in 2,916 hold
+       buffers, 2,304 of them in the north row at the memory-response
+       inputs, and its route of the changed nets stalled at about 41,500
+       violations (stopped); a route of only the block's six nets in
+       violation, with no edit, left 119 after its first pass. The hold
+       misses come from the tiles' clock pins, which the extraction reads
+       20 to 56 ps later at FF than the global-route estimate on which the
+       tiles were balanced (long M6 clock nets to the tiles; same record).
+       The stage now takes every pin that a route names without an access
+       point, not only the last
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

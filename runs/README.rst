@@ -396,13 +396,17 @@ the stage did not reach that figure.
      - \-
    * - ``lmx_fabric`` ``stacks`` (narrow via stacks)
      - ``739bd73``
-     - global route step ended; detailed route at 4 violations after pass
-       48, not ended at landing
-     - +1.7 (global route, after setup repair)
+     - detailed route ended after pass 33 at 6 violations (35-pass end,
+       commit ``fbcb9b6``); power and ir alone: VDD 1.178%, VSS 1.022%,
+       flat IR 1.394%; ECO stage stopped, its route stalled at 41,515
+       after 2,916 hold buffers at the tile inputs
+     - +1.7 (global route, after setup repair); -62.29 on the flow's
+       extraction before the ECO
      - 0.0
-     - +3.44 (global route, 20 ps margin)
+     - +3.44 (global route, 20 ps margin); -30.79 on the flow's
+       extraction, tiles' clock pins 20 to 56 ps late at FF
      - 0
-     - \-
+     - 6 router violations after the route; drc not run
      - \-
 
 Records:
@@ -437,4 +441,5 @@ Records:
   with both second M7 straps, its global route stops and their diagnosis.
 - ``lmx_fabric/stacks.rst``: the stalled detailed route at the wide via
   stacks under the M7 straps, the narrow stacks and the block built with
-  them.
+  them, its IR drop, and its ECO stage's hold buffers
+  from the tiles' clock nets read late after routing.

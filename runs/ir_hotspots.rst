@@ -637,6 +637,59 @@ Every instance rail passes 2.4% at the virus power, which is 3% at 1.25
 times. The worst is VSS of ``u_tile_5``, 1.727% and 2.159%. The top's
 failure lies at its own spine cells, not at the tile pins.
 
+Narrow-stack block, routed, before its ECO
+------------------------------------------
+
+The block with both second M7 straps of each net per band period and the
+narrow via stacks (``runs/lmx_fabric/stacks.rst``), routed and before its
+ECO stage, ran the power and ir checks alone (``signoff run`` with
+``--only power,ir`` on a copy of the block's configuration with ``odb``
+and ``gds`` set to variant ``stacks``, out
+``build/signoff/lmx_fabric_stacks_pir``, work tree of commit ``84a1aa0``;
+SIGNOFF PARTIAL, so no sign-off). The figures, on one thread each:
+
+::
+
+   openroad -python -threads 1 scripts/power_classes.py --run build/signoff/lmx_fabric_stacks_pir \
+     --tile-run build/signoff/lmx_tile --cells-out build/h_ir14/lmx_fabric_stacks.cells.tsv
+   python3 scripts/ir_hotspots.py --run build/signoff/lmx_fabric_stacks_pir --out build/h_ir14 \
+     --cells build/h_ir14/lmx_fabric_stacks.cells.tsv \
+     --floorplan build/lmx_fabric/floorplan_stacks/floorplan.json --name lmx_fabric_stacks
+   python3 scripts/flat_ir.py --top-run build/signoff/lmx_fabric_stacks_pir \
+     --bumps build/lmx_fabric/results/asap7/lmx_fabric/stacks/bumps.txt [--power-scale 1.25 --limit-pct 3.0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Re-placed block (``lmx_fabric_base``, above)
+     - Narrow-stack block (``lmx_fabric_stacks_pir``)
+   * - Virus power, flat
+     - 379.0 mW
+     - 378.8 mW (clock tree and gates 145.0 mW, 38.3%; top 28.8 mW)
+   * - Top's worst drop, VDD
+     - 1.708% at ``input511`` (305.40, 46.17) um
+     - 1.178%, 8.24 mV at ``clkbuf_leaf_29_clk`` (532.06, 47.25) um
+   * - Top's worst drop, VSS
+     - 1.692% at ``output5448`` (302.48, 45.90) um
+     - 1.022%, 7.15 mV at ``clkbuf_3_7_0_clk`` (300.56, 35.1) um
+   * - Places within 0.3 points of 1.6%
+     - listed under Block
+     - none on either rail
+   * - Flat, worst instance and rail
+     - 1.727% (VSS ``u_tile_5``)
+     - 1.394% (VSS ``u_tile_0``), 1.743% at 1.25 times against 3%
+
+.. image:: ir_hotspots/lmx_fabric_stacks_VDD.png
+   :width: 800
+
+.. image:: ir_hotspots/lmx_fabric_stacks_VSS.png
+   :width: 800
+
+The second straps halved the distance from a cell's rail to a via stack of
+its net. No local fix was needed on this run; the ECO stage adds and moves
+cells, and only a full sign-off run of the finished block signs off.
+
 What was not checked
 --------------------
 

@@ -166,3 +166,191 @@ and up to 96% after global route, where no window held over 48% after
 placement. That column routed
 without a violation, but it is the place that the IR records name as the
 table's clock cluster.
+
+Detailed route with the 35-pass end (session of 2026-12-23)
+-----------------------------------------------------------
+
+The build folder survived again; the narrow-stack block's detailed route of
+the night before had been stopped by the session's end in its 53rd pass,
+with no routed database. The route was started again from the same global
+route database (variant ``stacks``) on fourteen threads, with
+``DETAILED_ROUTE_END_ITERATION = 35`` (commit ``fbcb9b6``), at 03:15 UTC,
+followed by fill, finish and GDS (``build/logs/chain_s14.sh``, not
+committed). It repeated the earlier run pass for pass (28,761, 9,884,
+8,252, ... 140 after pass 10, 42 after pass 16, 8 after pass 32) and
+ended after pass 33, the 34th pass, with 6 violations: ``-droute_end_iter
+35`` stops one pass before the earlier run's 34th pass had reached 4. The
+route itself took 8,042 s (2 h 14 min, ``5_2_route.log``), and the whole
+step to GDS ended at 05:35 UTC, 2 h 20 min. The 6 lay at the same place,
+x = 297.0 to 297.2 um, y = 36.8 to 38.4 um: shorts on M2 (nets
+``_01494_`` and ``_18777_``) and M3 (``_18728_``, ``_18809_``) and one
+end-of-line conflict on M2 (``_05660_``, ``_05762_``).
+
+IR drop of the routed block (a check run alone, not a sign-off)
+---------------------------------------------------------------
+
+``signoff run`` with ``--only power,ir`` on this routed database (before
+any ECO; the block's configuration with ``odb`` and ``gds`` set to variant
+``stacks``, ``build/cfg/lmx_fabric_stacks.toml``, out
+``build/signoff/lmx_fabric_stacks_pir``, two threads, 12 minutes) gave,
+as SIGNOFF PARTIAL (two checks run, so no sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO database of the re-placed block (sign-off run, 2026-12-22)
+     - Narrow-stack block, routed, before its ECO
+   * - Virus power
+     - 379.0 mW
+     - 378.8 mW
+   * - VDD drop (limit 1.6%)
+     - 1.7073%
+     - 1.1777%, 8.24 mV at ``clkbuf_leaf_29_clk`` (532.06, 47.25) um
+   * - VSS drop (limit 1.6%)
+     - 1.6903%
+     - 1.022%, 7.15 mV at ``clkbuf_3_7_0_clk`` (300.56, 35.1) um
+   * - Flat IR, worst instance and rail (``scripts/flat_ir.py --top-run
+       build/signoff/lmx_fabric_stacks_pir``; limit 2.4%)
+     - 1.728%
+     - 1.394% (VSS ``u_tile_0``: top 0.711% + tile 0.683%); 1.743% at 1.25
+       times the virus power, against 3%
+
+The second M7 strap of each net in every band period took the drop to
+about what the flow-side estimate had put it at for straps over the whole
+spine (1.36% and 1.43%, ``runs/lmx_fabric/ir_straps.rst``), and below it.
+The IR maps of this run are ``runs/ir_hotspots/lmx_fabric_stacks_VDD.png``
+and ``..._VSS.png`` (``scripts/ir_hotspots.py``, ``runs/ir_hotspots.rst``):
+no node lies within 0.3 points of the limit. This is not the signed-off
+figure: the ECO changes the cells, and only a full ``signoff run`` signs
+off.
+
+The ECO stage on it: hold at the tile inputs, and a route that stalls
+---------------------------------------------------------------------
+
+``make -f flow/lmx_fabric/Makefile eco FLOW_VARIANT=stacks`` (fourteen
+threads, from 05:37 UTC):
+
+::
+
+   eco: before
+   worst slack max -62.29
+   worst slack min -30.79
+   [INFO RSZ-0038] Inserted 28 buffers in 35 nets.
+   [INFO RSZ-0051] Resized 28 instances: 8 up, 0 up match, 0 down, 20 VT
+   [INFO RSZ-0046] Found 2930 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   eco: 6 delay cells at tile inputs
+   eco: after repair
+   worst slack max 5.05
+   worst slack min 10.03
+   (three pins over the slew limit left, worst place16535/A at 377.3 ps)
+   eco: 2990 new or resized cells
+   eco: 2990 cells changed, 3010 nets to route again
+
+The changed-net route stopped twice in its first pass on pins of two
+untouched error-counter flops found without an access point (DRT-1231,
+``count[4]`` SE and ``count[1]`` SI); the stage moved one cell a try. The
+third route ran: 63,358 violations after pass 0, then 44,164, 42,911,
+41,958 and 41,515 after pass 4 (shorts, end-of-line keep-outs and cut
+spacing on every layer from M2 to M7). It was not converging and was
+stopped at 07:05 UTC; no ECO database, block sign-off or flat timing of
+this block exists.
+
+Three probes (``flow/lmx_fabric/route_probe/``, not flow steps) found why:
+
+- What changed. The stage stopped before its route
+  (``ECO_STOP_BEFORE_ROUTE=1``, six threads, same inputs) and listed its
+  2,990 changed cells: 2,971 new, 2,916 of them ``HB4xp67`` hold buffers
+  (hold repair's ``RSZ-0032`` line counts only its last pass), and 19
+  resized. ``route_probe/hold_cells.py`` put 2,304 of the 2,916 in the
+  north row (y of 140 um and more) and 324 at the south edge, driving the
+  memory-response data inputs' port buffers (1,526), other hold buffers
+  (747) and the tiles' input delay cells (521).
+- Why hold failed there. ``route_probe/run.sh clock route stacks`` and
+  ``clock grt stacks`` read, on the routed extraction and on the global
+  route estimate of the same block, the clock arrival at each tile's clock
+  pin and the mean of the top's registers:
+
+  ::
+
+     route, FF: top registers 399.2 ps; tile clk pins 299.5 283.4 284.5 303.1 326.2 308.1 307.9 320.4
+     grt,   FF: top registers 392.8 ps; tile clk pins 263.2 262.9 262.9 262.4 270.0 272.4 272.5 269.6
+     route, SS: top registers 634.8 ps; tile clk pins 446.5 441.3 442.4 451.0 466.7 458.5 458.1 459.4
+     grt,   SS: top registers 624.7 ps; tile clk pins 401.1 411.6 411.7 400.2 398.8 412.5 412.6 398.4
+
+  The tiles' clock pins come 20.5 to 56.2 ps later at FF (30 to 68 ps at
+  SS) in the extraction than in the estimate that the global route step
+  balanced them on, while the top's registers move 6.4 ps (10.1 at SS).
+  Hold at FF on the tiles' memory-response data pins went from +14.5 ps
+  (worst, estimate) to -30.8 ps (extraction), total -12,462.5 ps. The
+  worst path (``u_tile_4/mem_rsp_data[384]``) shows where: the net from
+  ``clkbuf_3_7_0_clk`` to ``wire18425`` took 38.5 ps and 115.9 ps of
+  slew (22.1 ps in the estimate), and ``clkbuf_leaf_29_clk`` to the tile's
+  clock delay chain 40.8 ps with 124.8 ps of slew. ``route_probe/clock_wires.py``
+  read those nets as routed: ``clknet_leaf_29_clk`` (tiles 4 and 7) and
+  ``clknet_leaf_15_clk`` (tiles 0 and 3) run 261 and 264 um on M6 for a
+  half-perimeter of 267 um, and ``clknet_3_7_0_clk`` 123 um on M6: no
+  detour and the layer that the estimate assumes, so the difference is in
+  the resistance and capacitance that the estimate gives such long M6
+  runs, against the extraction. Tiles 1, 2, 5 and 6, fed by 90 um nets,
+  moved least.
+- Whether the route stalls without the edits. ``route_probe/run.sh
+  reroute stacks`` with the route's six nets in violation dropped and no
+  other edit (eight threads): pass 0 ended at 119 violations and stopped
+  on the same two error-counter pins (DRT-1231). The 63,358 therefore come
+  from the 2,916 hold buffers, packed into the north row's few rows at
+  the memory-side pins; the pins without access points come with any new
+  route session on this database.
+
+Changes from this (commit ``21e882a``): the ECO's route takes every pin
+that one route names without an access point, not only the last
+(``flow/scripts/eco_route.tcl``), and the two error-counter flops are in
+``flow/lmx_fabric/eco_moves.txt``. For the hold buffers, the ECO edits now
+balance the tiles again on the extraction before any repair
+(``flow/lmx_fabric/eco_edits.tcl``): ``balance_tile_clocks`` may take
+stages off a tile's clock delay chain from its pin end, and chooses, as at
+the tree and global route steps, the count with the least estimated skew
+at the worse corner. Two probes of the stage stopped before its route
+(``ECO_STOP_BEFORE_ROUTE=1``, fourteen threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Stages taken off, tiles 0 to 7
+     - Before repair (setup, hold)
+     - After repair
+   * - least skew (kept)
+     - 1, 1, 1, 2, 3, 2, 2, 2
+     - -102.49 ps, +9.25 ps
+     - setup -23.3 ps on 5 endpoints (``u_tile_7/mem_rsp_valid[30]``
+       worst), 214 cells resized, 9 setup buffers; 3 hold buffers, hold
+       +10.1 ps
+   * - least skew, but no more stages off than the tile's inputs' worst
+       setup slack less 5 ps allows (tried, not kept)
+     - 0, 0, 1, 2, 3, 0, 0, 0
+     - -58.63 ps, -16.97 ps
+     - not run on: the estimated skew of tiles 5 to 7 with the top stayed
+       90 to 96 ps at the worse corner, against 100 for the whole domain
+
+Most tiles' inputs already missed setup before repair (-19.6 to -54.1 ps
+on tiles 0, 1, 6 and 7), which the repair then mends (+5.05 ps on the
+unbalanced block), so the setup slack is no bound on the chain. With the
+kept rule the memory response valid inputs of ``u_tile_7`` keep a setup
+miss after repair: the valid window of design review V4 is narrow at the
+far tiles. The ECO stage with this change runs next below.
+
+Spreading the table's clock cells (a trial, not kept)
+-----------------------------------------------------
+
+Padding the schedule table's 256 clock gates and 256 entry clock buffers
+by 8 sites a side before the tree step's legalisation (a copy of
+``flow/lmx_fabric/cts.tcl`` in the build folder, variant ``spread`` from
+the placement of ``stacks``, one thread, 30 minutes) took the densest 4 x
+4 um window there from 93% to 85% (``route_probe/density.py``), and the
+cells still stood at x = 288 to 316 um, since the table's flops fill the
+same windows. The flow-side estimate had bounded the whole clock cluster's
+share of the drop at 0.08 points (``runs/lmx_fabric/ir_straps.rst``), and
+with the second straps the drop there is 1.02% (VSS, above); the trial was
+not carried on.

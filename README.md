@@ -41,7 +41,15 @@ rail. The grid step draws those pads 0.11 to 0.13 um wide since commit
 `739bd73`, with the same cuts, and the block so built (variant `stacks`)
 gained 4.9% of routing capacity, met setup at global route (+1.7 ps in the
 flow's estimate, -58.3 before) and routed in detail to 4 violations by its
-34th pass (`runs/lmx_fabric/stacks.rst`). CI (`make ci`) passed in a clean
+34th pass (`runs/lmx_fabric/stacks.rst`). Routed again with the 35-pass
+end, it left 6 violations at that place after 2 h 14 min of detailed
+route, and a run of the power and ir checks alone on it (not a sign-off)
+read VDD 1.178% and VSS 1.022%, and flat IR 1.394% at worst. Its ECO stage
+did not finish: the tiles' clock pins arrive 20 to 56 ps later at FF in
+the routed extraction than in the global-route estimate that balanced
+them, hold repair put 2,916 hold buffers at the memory-response inputs,
+2,304 of them in the north row, and the route of the changed nets stalled
+at about 41,500 violations (same record). CI (`make ci`) passed in a clean
 clone of commit `b2a6403` (10 passed, 0 failed; later commits change records only). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
@@ -69,16 +77,16 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` of the rebuild (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0; 0 with both second M7 straps at a 22% layer adjustment; 0 with the narrow via stacks | re-placed block, flow scripts of `b72d45b` (`runs/lmx_fabric/replace.rst`); `make signoff` on `9aca952` (`runs/lmx_fabric/straps_build.rst`); variant `stacks` on `739bd73` (`runs/lmx_fabric/stacks.rst`) |
-| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th); with both second straps 395 after 11 passes (stopped); with the narrow stacks 4 after 34 passes, at one cell's two pins, still 4 after 48 | same; `runs/lmx_fabric/eco.rst`; `runs/lmx_fabric/straps_build.rst`; `runs/lmx_fabric/stacks.rst` |
+| Block detailed route | no violation | 0 after 26 iterations on the re-placed block; 318 after the ECO stage's route of its changed nets (65 passes, held from the 6th); with both second straps 395 after 11 passes (stopped); with the narrow stacks 4 after 34 passes, at one cell's two pins, still 4 after 48; with the 35-pass end 6 after 34 passes (0 to 33) in 2 h 14 min on 14 threads; its ECO route (2,916 new hold buffers, 2,304 in the north row) 41,515 after 5 passes, stopped | same; `runs/lmx_fabric/eco.rst`; `runs/lmx_fabric/straps_build.rst`; `runs/lmx_fabric/stacks.rst` |
 | Block setup at SS, sign-off | slack at least 0 | -892.5 ps on the ECO database (140 of 18,286 endpoints, memory response valid inputs to `u_tile_7` behind an ECO hold buffer driving 80.6 fF); -78.4 ps (18 endpoints) on the routed block before it | full `signoff` run of the ECO database (`build/signoff/lmx_fabric`, `runs/lmx_fabric/signoff.rst`); before it `build/signoff/lmx_fabric_base` |
 | Block hold at FF and TT, sign-off | slack at least 0 | pass at every corner and mode on the ECO database; -24.9 ps at FF (1,539 endpoints) before it | same |
 | Block slew and capacitance, port buffers | within the limits; every port buffered | ECO database: 100 pins over 320 ps at SS (worst 2.169 ns), 15 over their capacitance limit (80.6 fF against 23.04), every port buffered; before it 4 slew pins and 8 unbuffered inputs | same |
 | Block structure, macros, LVS, routing | clean | pass (scan outputs with one driver each, the routed tile's abstract in the database) | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat (262 of 276,028 logic cells) | `flow/scripts/check_block.py` on the rebuilt block, 14 passed, 0 failed (`runs/checks.rst`) |
-| Block IR drop, top's share | at most 1.6% | VDD 1.707%, VSS 1.690% on the ECO database at the spine's top row under `u_tile_3` (x = 303 um); 1.36% and 1.43% in the flow-side estimate with a second M7 strap of each net per band period (not yet built) | same; `runs/lmx_fabric/ir_straps.rst` |
+| Block IR drop, top's share | at most 1.6% | VDD 1.707%, VSS 1.690% on the ECO database at the spine's top row under `u_tile_3` (x = 303 um); with both second M7 straps and the narrow stacks, routed and before its ECO, VDD 1.178% and VSS 1.022% in a run of the power and ir checks alone (SIGNOFF PARTIAL, not a sign-off) | same; `signoff run --only power,ir` on variant `stacks` (`build/signoff/lmx_fabric_stacks_pir`, `runs/lmx_fabric/stacks.rst`) |
 | Flat timing | slack at least 0 | ECO database: setup -926.2 ps at SS (305 endpoints, same cause as the block's setup), hold +25.5 ps at SS and -4.8 ps at FF (35 endpoints, from -33.2 ps and 2,259 before the ECO), 124 slew pins at SS | `scripts/flat_timing.sh` on the ECO database with its sign-off extraction (`runs/checks.rst`) |
 | Skew across the core domain, flat | at most 100 ps | pass: 94.3 ps at SS and 99.1 ps at FF on the ECO database, since the ECO took the delay cell off `u_tile_2/clk` (181.6 ps before) | same |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.728% (VSS of `u_tile_5`), 2.160% at 1.25 times, 380 mW, on the ECO database | `scripts/flat_ir.py` on the sign-off runs of the ECO database and of the tile (`runs/lmx_fabric/signoff.rst`) |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | pass: worst 1.728% (VSS of `u_tile_5`), 2.160% at 1.25 times, 380 mW, on the ECO database; 1.394% (VSS of `u_tile_0`), 1.743% at 1.25 times, 378.8 mW, on the narrow-stack block before its ECO | `scripts/flat_ir.py` on the sign-off runs of the ECO database and of the tile (`runs/lmx_fabric/signoff.rst`); on the power and ir run of variant `stacks` (`runs/lmx_fabric/stacks.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block before its ECO stage (`runs/checks.rst`) |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` on the bench of this commit (`runs/toggle_share.rst`) |
@@ -87,7 +95,16 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
 
 ## Open items
 
-- Block sign-off. The ECO stage's route of the changed nets had stopped
+- Block sign-off, cause now found: on the narrow-stack block the tiles'
+  long clock nets (260 um of M6 from one leaf buffer to two tiles' clock
+  delay chains) read 20 to 56 ps slower at FF in the extraction than in
+  the global route step's estimate, on which the tiles were balanced; hold
+  at FF on the tiles' memory-response data pins fell from +14.5 to
+  -30.8 ps, the ECO stage's hold repair put in 2,916 hold buffers, mostly
+  in the north row, and its route stalled near 41,500 violations
+  (`runs/lmx_fabric/stacks.rst`). The fix (short clock nets to the tiles,
+  or balancing the tiles again on the extraction before hold repair) is
+  not yet made. Before it: the ECO stage's route of the changed nets had stopped
   on flop pins under the spine's M7 strap columns (DRT-1231) and held 318
   violations (design review V6, `runs/lmx_fabric/eco.rst`); the block
   with both second straps stalled in its own detailed route at the same
@@ -104,8 +121,12 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   64 hold buffers where they had put 909 and met setup (+0.71 ps) and hold
   (+10.05 ps) before the route; that run's route was lost with its machine,
   so the fix is not yet measured after routing.
-- IR drop of the top, VDD 1.707% and VSS 1.690% against 1.6%, at the
-  spine's top row under `u_tile_3`. The flow-side estimate puts the local
+- IR drop of the top, VDD 1.707% and VSS 1.690% against 1.6% in the last
+  sign-off run, at the spine's top row under `u_tile_3`. The block with
+  both second straps and the narrow stacks, routed and before its ECO,
+  read VDD 1.178% and VSS 1.022% in a run of the power and ir checks alone
+  (SIGNOFF PARTIAL, `runs/lmx_fabric/stacks.rst`); it stays open until a
+  full sign-off run of a finished block reads it. The flow-side estimate puts the local
   causes at 0.06 points (the row's port buffers) and 0.08 points (the
   table's clock cluster), and a second M7 strap of each net per band
   period at 1.36% and 1.43%. The grid step has drawn the VSS straps since
@@ -142,8 +163,9 @@ commit `dcf3118` (`runs/lmx_fabric/eco.rst`).
   thread around a few violations (`runs/lmx_fabric/stacks.rst`): 4 from
   pass 34 to pass 48, pass 49 alone over 27 minutes. The block's route now
   ends after 35 passes and leaves the rest to the ECO stage (commit
-  `fbcb9b6`, not yet run); the whole `make signoff` time stays unmeasured
-  against the release's six-hour target.
+  `fbcb9b6`): run so, the detailed route to GDS took 2 h 20 min on 14
+  threads and left 6 violations to the ECO stage. The whole `make signoff`
+  time stays unmeasured against the release's six-hour target.
 
 ## Building and testing
 
