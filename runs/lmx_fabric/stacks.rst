@@ -354,3 +354,44 @@ same windows. The flow-side estimate had bounded the whole clock cluster's
 share of the drop at 0.08 points (``runs/lmx_fabric/ir_straps.rst``), and
 with the second straps the drop there is 1.02% (VSS, above); the trial was
 not carried on.
+
+The ECO stage with the tiles balanced again
+-------------------------------------------
+
+``make -f flow/lmx_fabric/Makefile eco FLOW_VARIANT=stacks`` on commit
+``21e882a`` (fourteen threads, 07:35 to 08:14 UTC, 38.5 minutes): stages
+taken off as in the table above; after repair setup -19.71 ps and hold
++10.12 ps in the flow's view of the extraction; 157 new or resized cells,
+244 nets routed again, no pin without an access point (the seven listed
+cells moved first); the changed-net route went 5,632, 282, 205, 57, 50,
+50, 18, 18, 9, 4, 4 and 0 violations after passes 0 to 11.
+
+``signoff run signoff/lmx_fabric.toml --only
+parasitics,slack,clocks,electrical,power,ir,routing -j 12`` on that
+database (SIGNOFF PARTIAL, not a sign-off; ``build/signoff/lmx_fabric``,
+08:14 to 08:57 UTC):
+
+- slack: 35 of 36 items pass. Hold passes at every corner and mode.
+  Setup at SS in func fails: -133.9 ps on 63 of 18,286 endpoints (2.01 ns
+  in all), worst ``u_registers.port_delay[15]`` to
+  ``u_tile_7/port_delay[15]``, through four BUFx2 placement buffers
+  (``place17062`` drives 49 fF at 243 ps of slew) to the tile whose clock
+  lost two stages.
+- electrical: capacitance passes (its pending row removed, as the check
+  asked); slew fails on 23 pins at SS and 20 at TT and FF, worst
+  ``place15409/A`` at 695.8 ps, placement buffers on long nets that the
+  ECO's slew repair left.
+- ir: passes, VDD 1.16% (8.13 mV) and VSS 1.02% (7.13 mV) in the solver's
+  logs; the check then asked for its pending row to be removed, which
+  this commit does.
+- power, parasitics and routing pass.
+
+Flat timing on it (``scripts/flat_timing.sh --out build/flat_timing_s14_ss
+--corners SS`` beside ``--out build/flat_timing_s14_ff --corners "FF
+TT"``): hold passes at every corner (+25.5 ps SS, +16.5 TT, +6.25 FF, from
+-4.8 ps at FF on the last ECO database), skew passes (70.9 ps SS, 61.4
+FF), setup fails in func at SS (-194.2 ps, 232 endpoints) and TT
+(-17.25 ps, 1), 30 slew pins at SS; shift mode passes setup and hold.
+Flat IR was not run on this database (the partial run's report came at
+landing). Next: the setup paths into the far tiles after the chain
+stages came off, and the long-net placement buffers behind the slew pins.
