@@ -384,6 +384,12 @@ database (SIGNOFF PARTIAL, not a sign-off; ``build/signoff/lmx_fabric``,
 - ir: passes, VDD 1.16% (8.13 mV) and VSS 1.02% (7.13 mV) in the solver's
   logs; the check then asked for its pending row to be removed, which
   this commit does.
+- clocks: 14 of 16 items pass; clock slew at TT fails in both modes,
+  66.25 ps against 60 on 3 of 4,182 pins (schedule table flops, worst
+  ``u_schedule_table.gen_slot[8].gen_stage[4].memory[1]``), not yet traced.
+  The run's verdict: SIGNOFF FAIL (not signed off; ir, clocks and
+  electrical failed, slack open, the other groups not run), hold slack
+  +10.3 ps, setup -133.9 ps, 378.62 mW.
 - power, parasitics and routing pass.
 
 Flat timing on it (``scripts/flat_timing.sh --out build/flat_timing_s14_ss

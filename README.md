@@ -55,9 +55,10 @@ hold buffers and routed to 0 violations in 38.5 minutes; a run of the
 sign-off's parasitics, slack, clocks, electrical, power, ir and routing
 checks on it (SIGNOFF PARTIAL, not a sign-off) passed hold at every
 corner, IR (VDD 1.16%, VSS 1.02%), capacitance and routing, and failed
-setup at SS (-133.9 ps, 63 endpoints into `u_tile_7` and the far tiles)
-and slew (23 pins); flat timing passed hold (+6.25 ps at FF) and skew and
-failed setup (-194.2 ps at SS). CI (`make ci`) passed in a clean
+setup at SS (-133.9 ps, 63 endpoints into `u_tile_7` and the far tiles),
+slew (23 pins) and clock slew at TT (3 pins at 66.25 ps against 60); flat timing passed hold (+6.25 ps at FF) and skew and
+failed setup (-194.2 ps at SS). CI passed in a clean clone of `0126adf`
+(10 passed, 0 failed). Earlier, CI (`make ci`) passed in a clean
 clone of commit `b2a6403` (10 passed, 0 failed; later commits change records only). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
 of commit `37ac38b` made under it for the review findings V3 and V4. What
