@@ -35,6 +35,12 @@ foreach net [[ord::get_db_block] getNets] {
 # incremental route after 7,540 changed cells had not ended in 25 minutes.
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 source $::env(FASTROUTE_TCL)
+# ECO_GRT_ADJUSTMENT sets the layer adjustment of the incremental route in
+# place of the flow's (a probe setting; the stage keeps the flow's 22%).
+if {[info exists ::env(ECO_GRT_ADJUSTMENT)] && !$full_route} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ECO_GRT_ADJUSTMENT)
+  puts "eco: incremental global route with a layer adjustment of $::env(ECO_GRT_ADJUSTMENT)"
+}
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -118,12 +124,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Place new and resized cells, leave the rest where it is
+# Place new and resized cells, leave the rest where it is. With
+# ECO_VT_IN_PLACE set to 1, a cell whose master changed only in threshold
+# voltage keeps its place and its wires:
+# the kit's L, R and SL masters of a cell differ only in their implant
+# layers, with the same outline and pin shapes. On the narrow-stack block's
+# ECO such a swap (place17061, to BUFx2_ASAP7_75t_SL) was legalised one row
+# down, and its input net routed again at twice its length.
+proc ::vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set vt_in_place [expr {[info exists ::env(ECO_VT_IN_PLACE)] && $::env(ECO_VT_IN_PLACE)}]
 set fixed {}
 set changed {}
+set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && ([dict get $before $name] eq $master
+      || ($vt_in_place && [::vt_base [dict get $before $name]] eq [::vt_base $master]))} {
+    if {[dict get $before $name] ne $master} {
+      incr swapped
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
@@ -132,6 +155,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend changed $inst
   }
 }
+puts "eco: $swapped cells swapped in threshold voltage in place"
 puts "eco: [llength $changed] new or resized cells"
 # ECO_PAD_SITES keeps that many free sites on each side of every new or
 # resized cell, so that no unchanged cell gets a new neighbour. On the
@@ -237,7 +261,27 @@ if {![llength $changed] && ![dict size $dirty]} {
     set resistance_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}]
     global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
   } else {
-    global_route -end_incremental
+    # ECO_GRT_ARGS adds options to the incremental route, such as
+    # -resistance_aware. Without it the incremental route of the narrow-stack
+    # block's ECO sent its new long nets round the congested spine on M2 and
+    # M3: net17061 (111 um between its pins) got guides down to the die's
+    # south edge and back and was routed 269 um long, 166 um of it on M2 and
+    # M3 (133 um before the ECO); 20 of the 23 slew pins and the worst setup
+    # path of its sign-off run lay on such nets. Probes of the same repair
+    # stopped after this route (ECO_STOP_AFTER_GRT): guides of the 294 nets
+    # 25,102 um, 13,276 um of them on M2 and M3, with the flow's 22% layer
+    # adjustment alone; 22,451 and 3,095 um with -resistance_aware; 22,488
+    # and 22,251 um with it and 10% or 0% (runs/lmx_fabric/stacks.rst).
+    set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
+    global_route -end_incremental {*}$grt_args
+  }
+  # With ECO_STOP_AFTER_GRT set to 1 (a probe, not the stage), list the
+  # guides of the nets routed again against their pins' half-perimeter, and
+  # stop
+  if {[info exists ::env(ECO_STOP_AFTER_GRT)] && $::env(ECO_STOP_AFTER_GRT)} {
+    source flow/scripts/eco_guides.tcl
+    ::report_guides $touched $::env(RESULTS_DIR)/eco_guides.txt
+    exit
   }
   # Route, moving the cell of any pin found without an access point. The
   # cells listed in ECO_MOVE_CELLS, whose pins stopped earlier routes in
@@ -278,6 +322,25 @@ if {![llength $changed] && ![dict size $dirty]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
 }
+# With ECO_VT_PASS set to 1, extract the routed database and swap cells in
+# threshold voltage where the routed nets miss setup or slew
+# (flow/scripts/eco_vt.tcl): ECO_VT_SETUP_MARGIN, ECO_VT_CLOCK_SLEW and
+# ECO_VT_HOLD_FLOOR in ps. The setup rounds read the port budgets from the
+# slow corner's reference register, the hold check from the fast corner's.
+if {[info exists ::env(ECO_VT_PASS)] && $::env(ECO_VT_PASS)} {
+  write_db $::env(RESULTS_DIR)/eco_routed.odb
+  source flow/scripts/eco_vt.tcl
+  ::eco_extract $::env(RESULTS_DIR)/eco_route.spef
+  if {$corner_reference} {
+    constraints_for_corner [lindex $::env(CORNERS) 0] $::env(ECO_SDC)
+  }
+  set swaps [::eco_vt_setup $::env(ECO_VT_SETUP_MARGIN) 4 $::env(ECO_VT_CLOCK_SLEW)]
+  if {$corner_reference} {
+    constraints_for_corner [lindex $::env(CORNERS) end] $::env(ECO_SDC)
+  }
+  ::eco_vt_undo_hold $swaps $::env(ECO_VT_HOLD_FLOOR)
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
