@@ -76,3 +76,31 @@ source flow/lmx_fabric/tile_clock_balance.tcl
 balance_tile_clocks eco 1
 report_worst_slack -max
 report_worst_slack -min
+
+# Give a stronger driver to each clock net whose register or clock-gate pins
+# read over ECO_CLOCK_UPSIZE_SLEW ps at the slow corner on the extraction.
+# Sign-off reads its clock slew limit of 60 ps at TT, where the schedule
+# table's worst entry clock net (entry_clock_234_18659, eight flops over
+# 85 um, a BUFx12f) read 66.25 ps, 75.0 at SS; the post-route swap of that
+# BUFx12f to SL took it to 64.61 ps only (runs/lmx_fabric/stacks.rst).
+if {[info exists ::env(ECO_CLOCK_UPSIZE_SLEW)]} {
+  set strong [lindex [get_lib_cells BUFx24_ASAP7_75t_L] 0]
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_UPSIZE_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {$name ni $drivers && [regexp {^BUFx(12f|16f|10|8|6f|5|4f|4|3|2)_ASAP7_75t_} [get_property $inst ref_name]]} {
+        lappend drivers $name
+      }
+    }
+  }
+  foreach name $drivers {
+    puts "eco: clock driver $name ([get_property [get_cells $name] ref_name]) to BUFx24_ASAP7_75t_L"
+    replace_cell [get_cells $name] $strong
+  }
+  puts "eco: [llength $drivers] clock drivers sized up"
+}

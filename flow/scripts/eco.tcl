@@ -330,7 +330,7 @@ if {![llength $changed] && ![dict size $dirty]} {
 if {[info exists ::env(ECO_VT_PASS)] && $::env(ECO_VT_PASS)} {
   write_db $::env(RESULTS_DIR)/eco_routed.odb
   source flow/scripts/eco_vt.tcl
-  ::eco_extract $::env(RESULTS_DIR)/eco_route.spef
+  ::eco_extract $::env(RESULTS_DIR)/eco_routed.odb $::env(RESULTS_DIR)/eco_route.spef
   if {$corner_reference} {
     constraints_for_corner [lindex $::env(CORNERS) 0] $::env(ECO_SDC)
   }

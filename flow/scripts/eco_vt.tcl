@@ -26,11 +26,21 @@ proc ::eco_vt_faster {inst} {
   return $db_master
 }
 
-# Extract the routed database and read the extraction at every corner
-proc ::eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Extract the routed database, as written to ODB, in a session of its own,
+# and read the extraction at every corner. Extraction drops the detailed
+# router's patches from the wires: run in the ECO's own session, it left
+# the block's routed database with 31,629 V1 enclosure and about 14,900
+# corner-spacing markers in sign-off's drc and routing checks (commit
+# 28bb987, runs/lmx_fabric/stacks.rst).
+proc ::eco_extract {odb spef} {
+  set script [file rootname $spef].tcl
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec [info nameofexecutable] -no_init -threads 4 -exit $script >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
