@@ -397,7 +397,15 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        20 to 56 ps later at FF than the global-route estimate on which the
        tiles were balanced (long M6 clock nets to the tiles; same record).
        The stage now takes every pin that a route names without an access
-       point, not only the last
+       point, not only the last. With the tiles balanced again on the
+       extraction the stage routed 244 changed nets to 0 violations in
+       38.5 minutes; with the incremental route resistance-aware and
+       threshold-voltage swaps kept in place (commit ``28bb987``), 121 nets
+       in 17 passes, but its post-route extraction dropped the router's
+       patches and sign-off failed drc, routing and lvs on them; the run of
+       commit ``3febb49`` (extraction apart, five clock drivers sized up)
+       stalled at 861 violations and was stopped
+       (``runs/lmx_fabric/stacks.rst``)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

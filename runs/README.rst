@@ -442,4 +442,8 @@ Records:
 - ``lmx_fabric/stacks.rst``: the stalled detailed route at the wide via
   stacks under the M7 straps, the narrow stacks and the block built with
   them, its IR drop, and its ECO stage's hold buffers
-  from the tiles' clock nets read late after routing.
+  from the tiles' clock nets read late after routing; the ECO's detoured
+  incremental route, its resistance-aware route and post-route Vt pass,
+  the full sign-off run whose drc, routing and lvs failed on lost router
+  patches, the stopped ECO of commit 3febb49, and the tile's SIGNOFF PASS
+  on that commit's work tree.

@@ -401,3 +401,161 @@ FF), setup fails in func at SS (-194.2 ps, 232 endpoints) and TT
 Flat IR was not run on this database (the partial run's report came at
 landing). Next: the setup paths into the far tiles after the chain
 stages came off, and the long-net placement buffers behind the slew pins.
+
+Why the ECO's routed nets missed setup and slew
+-----------------------------------------------
+
+The partial sign-off run above read its setup and slew misses on the ECO
+database's extraction, which is the same as the flow's own (the flow's
+``6_final.spef`` and sign-off's ``parasitics/SS.spef`` of that database
+have the same size to the byte, and the four nets compared carry the
+same resistance in both). The
+repair before the route had read -19.71 ps on placement estimates of the
+nets it changed; the routed nets were the difference. An odb probe
+(``/tmp`` scripts, not kept) compared every net's wiring on the ECO
+database with the same net on the routed block before it: 532 nets
+differed, and the long new ones were routed at about twice their pins'
+half-perimeter, half of it on M2 and M3. ``net17061`` (``place17062`` to
+``place17061``, 111 um between its pins) ran 133 um before the ECO and
+269 um after, 166 um of it on M2 and M3, behind the worst setup path; its
+global-route guides ran down to the die's south edge and back. 20 of the
+23 slew pins lay on such nets, most of them behind the 28 repeaters that
+the ECO's slew repair had put in (``wire29270`` to ``wire29296``); the
+other three (``place15295``, ``place16535``, ``place16782``) had been
+over the limit before the ECO too. ``place17061`` itself had only been
+swapped from ``BUFx2_ASAP7_75t_L`` to ``_SL``, and was legalised one row
+down, so that its input net was routed again.
+
+Four probes of the ECO stage stopped after its incremental global route
+(``ECO_STOP_AFTER_GRT=1``, ``flow/scripts/eco_guides.tcl``; three threads
+each, the repair of the run above, 294 nets routed again) measured the
+guides of the nets routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Incremental route
+     - Guides, um
+     - On M2 and M3, um
+     - Over the half-perimeter, nets of 50 um and more, um
+     - ``net17061``, um
+   * - the flow's 22% adjustment (as routed)
+     - 25,102
+     - 13,276
+     - 5,765
+     - 268.5
+   * - 22% and ``-resistance_aware``
+     - 22,451
+     - 3,095
+     - 3,176
+     - 124.8
+   * - 10% and ``-resistance_aware``
+     - 22,488
+     - 3,083
+     - 3,230
+     - not listed
+   * - 0% and ``-resistance_aware``
+     - 22,251
+     - 3,091
+     - 2,995
+     - 126.0
+
+The flow's own global route has used ``-resistance_aware`` since run ra;
+the ECO's incremental route had not been given it. The adjustment changes
+little, and stays at the flow's 22%.
+
+Changes (commit ``28bb987``): the block's ECO passes ``-resistance_aware``
+to its incremental route (``ECO_GRT_ARGS``); a cell whose master changed
+only in threshold voltage keeps its place and its wires
+(``ECO_VT_IN_PLACE``, since the kit's L, R and SL masters share outline
+and pin shapes: 68 of the 157 changed cells, so 121 nets are routed again
+in place of 244); and after the route the stage extracts the database
+and swaps L cells to SL, in place, on the data paths under 5 ps of setup
+at SS, at the drivers of nets over the slew limit and of clock nets whose
+pins read over 62 ps at SS, undoing any swap behind a hold path under
+8 ps at FF (``flow/scripts/eco_vt.tcl``, ``ECO_VT_PASS``). The tile's ECO
+keeps its former behaviour: every option is off by default.
+
+The ECO so changed, and a lost patch
+------------------------------------
+
+``make -f flow/lmx_fabric/Makefile eco FLOW_VARIANT=stacks`` on commit
+``28bb987`` (fourteen threads, 10:16 to 11:03 UTC): the same repair
+(-19.71 ps setup and +10.12 ps hold in its estimate); 68 cells swapped in
+place, 89 new or resized, 121 nets routed again; the changed-net route
+went 5,700, 720, 532, 156, 130, 103, 92, 89, 89, 28, 28, 15, 15, 2, 2, 2
+and 0 violations after passes 0 to 16. On the routed extraction the
+stage read setup -48.63 ps and hold +4.79 ps; its pass swapped 5 clock
+drivers, 256 cells on 54 setup endpoints and 5 slew drivers, undid none,
+and left -44.52 ps on 2 endpoints.
+
+``signoff run signoff/lmx_fabric.toml -j 8`` on that database (full run,
+11:46 to 12:25 UTC, ``build/signoff/lmx_fabric``): **SIGNOFF FAIL**, 23
+passed; failed routing, drc, lvs and record; open slack, clocks and
+electrical.
+
+- slack: hold passes at every corner and mode (+4.79 ps). Setup at SS in
+  func -39.9 ps on 2 of 18,286 endpoints (53.1 ps in all), both from the
+  input ``st_req_valid[8]`` to ``u_tile_7`` and ``u_tile_6``, through a
+  tile-input hold delay cell (``hold_delay_7522``) at the far end of a
+  45 fF net (from -133.9 ps on 63).
+- electrical: slew 5 pins at SS (worst ``place15264/A``, 385.4 ps) and 3
+  at TT and FF (from 23 and 20); capacitance passes.
+- clocks: clock slew at TT 64.61 ps on the same 3 table pins (from 66.25).
+- ir and power pass (378.64 mW); the bench, gate simulation, mutants,
+  sdc, exceptions and constraints pass.
+- drc, routing and lvs failed on the wiring: 31,629 ``V1.M2.EN.2``, 3,691
+  ``M3.S.6``, 740 ``M2.S.6`` and a few spacing markers in drc, about
+  14,900 corner-spacing markers on M2 to M7 in routing, and two M2 shapes
+  of the database missing from the GDS. The routing check's note named
+  the cause: no wire had a patch, since ``extract_parasitics`` drops
+  them. The DEF of that database holds 3 ``RECT`` shapes in its nets
+  against 120,085 on the ECO database before it: the pass had extracted
+  in the ECO's own session, before the database was written.
+- record: cell area, setup slack and wire length differ from the
+  recorded figures of the re-placed block's run, as they should for this
+  database; not recorded, since the block is not signed off.
+
+Changes (commit ``3febb49``): the pass extracts the written database in a
+session of its own and reads its SPEF; and before the repairs the block's
+ECO edits give a ``BUFx24`` to each clock net whose pins read over 62 ps
+at SS on the extraction (``ECO_CLOCK_UPSIZE_SLEW``), since the swap to SL
+of the table entry's ``BUFx12f`` took its pins from 66.25 to 64.61 ps only.
+
+The ECO on commit ``3febb49`` (stopped)
+---------------------------------------
+
+``make -f flow/lmx_fabric/Makefile eco FLOW_VARIANT=stacks`` on commit
+``3febb49`` (fourteen threads, from 12:36 UTC): the five table entry clock
+drivers over 62 ps at SS (``entry_clock_buffer_30``, ``_126``, ``_222``,
+``_225``, ``_234``) became ``BUFx24_ASAP7_75t_L``; the repair then read
+-25.74 ps of setup and +10.12 ps of hold in its estimate (-19.71 without
+the five), with 70 cells swapped in place, 94 new or resized and 131 nets
+routed again. The changed-net route stopped in its first pass on
+``u_select_generator.rsp_middle_select[36]`` (SE without an access point,
+DRT-1231); the stage moved that flop and routed again: 950, 6,907, 1,780,
+1,478 ... 870 and 861 violations after passes 1 to 29, the last four
+passes at 861. It was not converging and was stopped at 14:23 UTC; no
+database of it exists, and where the 861 lie was not read (the router
+writes its report at the end). The five upsized clock drivers in the
+schedule table, whose windows are the block's densest (93% in a 4 x 4 um
+window, above), are the only change in kind against the run of
+``28bb987``, which routed to 0 in 17 passes; that they caused it is not
+shown.
+
+The tile on commit ``3febb49``
+------------------------------
+
+``signoff run signoff/lmx_tile.toml -j 3 --out build/signoff/lmx_tile`` on
+the routed tile in the build folder, work tree of commit ``3febb49``
+(12:39 to about 13:05 UTC): **SIGNOFF PASS lmx_tile**, 27 passed; setup
++25.8 ps, hold +6.9 ps, 43.753 mW, the figures of its recorded run.
+
+State at the end of this session: the block's last routed database is
+the ECO of ``28bb987`` with its patches lost
+(``build/lmx_fabric/results/asap7/lmx_fabric/eco_patchloss``, not a
+hand-off database); the block is not signed off. Next: the ECO of
+``3febb49`` without the clock upsizing (or with the upsized drivers
+padded), which should route as ``28bb987`` did, and then its sign-off;
+the two setup endpoints on ``st_req_valid[8]`` into ``u_tile_6`` and
+``u_tile_7`` and the five slew pins stay to be fixed.

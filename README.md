@@ -57,7 +57,22 @@ checks on it (SIGNOFF PARTIAL, not a sign-off) passed hold at every
 corner, IR (VDD 1.16%, VSS 1.02%), capacitance and routing, and failed
 setup at SS (-133.9 ps, 63 endpoints into `u_tile_7` and the far tiles),
 slew (23 pins) and clock slew at TT (3 pins at 66.25 ps against 60); flat timing passed hold (+6.25 ps at FF) and skew and
-failed setup (-194.2 ps at SS). CI passed in a clean clone of `0126adf`
+failed setup (-194.2 ps at SS). The ECO's incremental route then sent its
+new long nets round the spine on M2 and M3 (net17061: 269 um routed for
+111 um between its pins); commit `28bb987` gives that route
+`-resistance_aware` (guides of the 294 nets from 13,276 to 3,095 um on M2
+and M3 in probes), keeps threshold-voltage swaps in place, and adds a
+post-route Vt pass on the routed extraction. A full sign-off run of that
+ECO's database (2026-12-23, **SIGNOFF FAIL**, 23 passed) read setup
+-39.9 ps on 2 endpoints (from -133.9 on 63), slew on 5 pins (from 23), clock
+slew 64.61 ps at TT on 3 pins, hold +4.79 ps, IR and power passing, but
+failed drc, routing and lvs: the pass had extracted in the stage's own
+session, which drops the router's patches. Commit `3febb49` extracts in a
+session of its own and sizes up five table entry clock drivers; its ECO
+run did not converge (861 violations after 29 passes) and was stopped, so
+no valid routed database of the block exists at the end of that session.
+On the work tree of `3febb49` the tile gave **SIGNOFF PASS lmx_tile** (27
+passed) again (`runs/lmx_fabric/stacks.rst`). CI passed in a clean clone of `0126adf`
 (10 passed, 0 failed). Earlier, CI (`make ci`) passed in a clean
 clone of commit `b2a6403` (10 passed, 0 failed; later commits change records only). RTL freeze is
 declared at the RTL of commit `7844df7` (doc/plan.rst), with the changes
