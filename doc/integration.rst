@@ -231,8 +231,9 @@ Both resets are active low. Each is asserted asynchronously and released
 through a two-flop synchroniser in its own domain (``u_core_reset_sync`` on
 ``clk``, ``u_ring_reset_sync`` on ``ring_clk``). At power-up, hold both
 asserted for at least three cycles of each clock with the clocks running.
-After that you can assert either one alone at any time, and the interface
-specification (section Resets) says what it does. While the core is in
+After that you can assert either one alone at any time, for at least one
+cycle of its own clock, and the interface specification (section Resets)
+says what it does. While the core is in
 reset the block drives every valid output low and accepts nothing, and the
 ring node answers every access with ``CORE_RESET``. You need no sequencing
 between the two domains.
@@ -1098,7 +1099,9 @@ name (``NAME`` below).
    * - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
      - one corner to a session, from the constraints without their port
-       driving cells
+       driving cells. The arcs leave out the 5% OCV of the block and of the
+       tiles and take ideal edges at the pins, so add the margins of section
+       `Known limitations and pending items`_
    * - Netlist without and with physical cells
      - ``NAME.v``, ``NAME_physical.v``
      - the second holds taps, fill, decaps and the supply connections
@@ -1150,14 +1153,19 @@ These are open on the runs of record:
 - Flat timing on the ECO database misses setup as above and hold by 4.8 ps
   at FF on 35 endpoints; its skew passes at every corner (94.3 ps at SS,
   99.1 ps at FF) (``runs/checks.rst``).
-- The tile's timing views leave out the tile's own 5% OCV and are written
-  with ideal pin edges, so the hierarchical run reads tile-input setup about
-  40 ps better than flat timing on a stage request valid. The view's hold
-  arcs lack the OCV as well (design review V12,
-  ``runs/lmx_fabric/flat_vs_hier.rst``). Flat timing is therefore the
-  binding check on every path through a tile pin; an integrator who times
-  the block with the tile views alone should add the tile's OCV share at
-  the tile pins.
+- The Liberty views of both levels leave out the 5% OCV and take ideal
+  edges at the pins. The block's views are written on top of the tile's, so
+  their arcs lack the OCV of the block and of the tiles alike. On the one
+  path measured, the tile's view read setup 39.8 ps optimistic at
+  ``st_req_valid[8]`` (design review V12,
+  ``runs/lmx_fabric/flat_vs_hier.rst``). When you time the block's pins
+  with its Liberty views, add at least 40 ps of setup margin to every arc.
+  The block's own OCV share on its port paths was not measured and comes on
+  top of that. No hold margin was measured at either level, and the hold
+  arcs lack the OCV too, so time hold at the block's pins flat, with the
+  netlists and FF parasitics of both levels (``lmx_fabric.v``,
+  ``lmx_tile.v`` and their ``_FF.spef``), rather than with the FF Liberty
+  view. Flat timing is the binding check on every path through a tile pin.
 - The bump pads are not drawn, and the 8 feed points of each bump stand for
   its pad in the IR analysis.
 - Dynamic IR drop was not run. Every drop figure is static.

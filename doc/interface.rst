@@ -36,9 +36,9 @@ Clocks and resets
        two-flop synchroniser on ``ring_clk``.
 
 The core is *in reset* from the assertion of ``rst_n`` until two ``clk``
-edges after its release. The ring is in reset likewise on ``ring_clk``. At
-power-up, hold both resets asserted for at least three cycles of each clock
-with the clocks running.
+edges after its release. The ring is in reset likewise on ``ring_clk``. Hold
+a reset asserted for at least one cycle of its own clock, and at power-up hold
+both asserted for at least three cycles of each clock with the clocks running.
 Section `Resets`_ says what a reset of one domain alone does.
 
 Stage ports
@@ -207,8 +207,10 @@ stage port ``i`` samples in cycle ``t`` of slot ``s`` is *accepted* when entry
 ``t + 5`` with ``mem_req_valid`` high and its data and parity unchanged.
 
 A request with ``st_req_valid[i]`` high whose entry is not valid is dropped and
-counted in ``UNSCHEDULED_REQUESTS[i]``. Requests are never accepted or counted
-while the fabric is stopped or the core is in reset.
+counted in ``UNSCHEDULED_REQUESTS[i]``. Requests are accepted and counted only
+while the fabric is running, from the first slot-0 request of a start to the
+last accepted cycle after a stop, and never while it is stopped or checking or
+the core is in reset.
 
 A memory port whose slot has no accepted request presents ``mem_req_valid`` low.
 Only one accepted request can reach a memory in one cycle, because rule 1 holds.
@@ -292,11 +294,13 @@ breaks a rule, the start is refused: the fabric returns to stopped,
 ``STATUS.CONFLICT`` is set, and ``CONFLICT_SLOT`` and ``CONFLICT_RULE`` give the
 lowest failing slot and the lowest rule that it breaks. Otherwise the fabric
 enters running. The first request accepted after a start is a slot-0 request,
-sampled between 20 and 48 cycles after the write executes. ``STATUS.CHECKING``
+sampled between 20 and 48 cycles after the write executes. A refused start
+sets ``CONFLICT`` and returns to stopped at most 20 cycles after the write
+executes. ``STATUS.CHECKING``
 is set from the write until the start is refused or ``STATUS.RUNNING`` is set,
 and ``STATUS.RUNNING`` is set from the cycle of that first slot-0 request on.
 ``CONFLICT_SLOT`` and ``CONFLICT_RULE`` keep their values until the next
-refused start, also when ``CONFLICT`` is cleared. ``CONFLICT_RULE`` holds the
+refused start or core reset, also when ``CONFLICT`` is cleared. ``CONFLICT_RULE`` holds the
 rule number (1 to 3). A refused start does not set ``WRITE_REFUSED``, because
 the write itself was taken.
 
@@ -314,7 +318,8 @@ accepted. Requests already accepted continue to their memory ports, and their
 results are delivered as described above.
 
 The schedule table, ``PORT_DELAY`` and ``RESPONSE_LAG`` are locked from the
-write that starts the check until ``STATUS.DRAINED`` is set after a stop. A
+write that starts the check until the start is refused, or until
+``STATUS.DRAINED`` is set after a stop. A
 write to them while locked is refused. Reads are allowed at any time. This keeps the result path on the table
 that routed its requests.
 
@@ -373,8 +378,10 @@ Split accesses
 
 A register access takes several ring cycles to cross into the core and back,
 longer than a node's one-cycle delay. A read or a write therefore only opens
-the access, and you collect its result with a later collect frame. A node holds
-at most one open access.
+the access, and you collect its result with a later collect frame. A collect
+finds the final status at most 12 ring cycles after word 2 of the access has
+passed, with a ``clk`` period below one third of the ``ring_clk`` period
+(section `Register crossing`_). A node holds at most one open access.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +453,10 @@ Resets
 
 A core reset alone:
 
-- clears the state, ``CONTROL``, ``STATUS`` flags, ``PORT_DELAY``,
-  ``RESPONSE_LAG``, the counters, the VALID bit of every schedule entry and the
-  slot counter. MEMORY and MIDDLE keep their values.
+- returns ``CONTROL``, ``STATUS`` (with ``CONFLICT_SLOT`` and
+  ``CONFLICT_RULE``), ``RESPONSE_LAG``, ``PORT_DELAY`` and the counters to their
+  reset values, and clears the state, the VALID bit of every schedule entry and
+  the slot counter. MEMORY and MIDDLE keep their values.
 - drives every valid output low from the second ``clk`` edge after ``rst_n``
   falls until the core leaves reset. No request or result is sampled in that
   time.
@@ -462,7 +470,8 @@ A core reset alone:
   then, so an access is never executed twice. An access that the core executed
   before the reset may still end DONE or REFUSED, when the ring took the
   acknowledge first, or CORE_RESET otherwise. Its effect is in any case undone
-  by the reset. An access whose request level reaches the core only after the
+  by the reset, except that a ``SCHEDULE`` write that the core executed leaves
+  MEMORY and MIDDLE as written. An access whose request level reaches the core only after the
   reset has ended, which a reset shorter than about one ring cycle around the
   access's third word allows, is executed normally and ends DONE or REFUSED.
 
