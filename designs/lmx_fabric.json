@@ -71,6 +71,7 @@
       "+test=start_stop +core_period_ns=4.0",
       "+test=conflict",
       "+test=reset",
+      "+test=reset_release",
       "+test=power_virus"
     ]
   },

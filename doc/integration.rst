@@ -229,8 +229,11 @@ node, which lies beside its pin.
 
 Both resets are active low. Each is asserted asynchronously and released
 through a two-flop synchroniser in its own domain (``u_core_reset_sync`` on
-``clk``, ``u_ring_reset_sync`` on ``ring_clk``). At power-up, hold both
-asserted for at least three cycles of each clock with the clocks running.
+``clk``, ``u_ring_reset_sync`` on ``ring_clk``). The core reset then passes
+one register in each level, so the core is in reset from the second ``clk``
+edge after ``rst_n`` falls until the third edge after it rises. At power-up,
+hold both asserted for at least three cycles of each clock with the clocks
+running.
 After that you can assert either one alone at any time, for at least one
 cycle of its own clock, and the interface specification (section Resets)
 says what it does. While the core is in

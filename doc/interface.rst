@@ -25,8 +25,8 @@ Clocks and resets
      - Core clock, 941 ps. Every stage and memory port is timed to it.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released through a
-       two-flop synchroniser on ``clk``.
+     - Core reset, active low, asserted asynchronously, taken through a
+       two-flop synchroniser and one register stage on ``clk``.
    * - ``ring_clk``
      - in
      - Ring clock, 4.0 ns, asynchronous to ``clk``.
@@ -35,10 +35,14 @@ Clocks and resets
      - Ring reset, active low, asserted asynchronously, released through a
        two-flop synchroniser on ``ring_clk``.
 
-The core is *in reset* from the assertion of ``rst_n`` until two ``clk``
-edges after its release. The ring is in reset likewise on ``ring_clk``. Hold
-a reset asserted for at least one cycle of its own clock, and at power-up hold
-both asserted for at least three cycles of each clock with the clocks running.
+The core is *in reset* from the second ``clk`` edge after ``rst_n`` falls
+until the third ``clk`` edge after it rises. At each of those edges, and at
+every edge between them, the core's registers load their reset values, so the
+cycle after the third edge is the first out of reset. The ring is in reset
+from the assertion of ``ring_rst_n`` until two ``ring_clk`` edges after its
+release. Hold a reset asserted for at least one cycle of its own clock, and at
+power-up hold both asserted for at least three cycles of each clock with the
+clocks running.
 Section `Resets`_ says what a reset of one domain alone does.
 
 Stage ports

@@ -26,6 +26,12 @@ neither moves a port latency:
   on registered enables, so every valid pin reaches flop D pins only (section
   `Slicing`_).
 
+A third change moves the core reset's timing at the ports. The tiles left
+reset one ``clk`` edge after the top's own logic, so a memory result sampled
+in the first cycle out of reset was neither delivered nor parity-checked (a
+failing testbench case). The top's logic now takes the synchronised reset
+through a register of its own, as each tile does (section `Core reset`_).
+
 Parameters
 ----------
 
@@ -151,8 +157,9 @@ port. Vectors are indexed as below, with ``M`` and ``MB`` as above.
    * - ``rst_n``
      - 1
      - in
-     - the top's synchronised core reset, registered once in the tile and
-       then used synchronously
+     - the top's synchronised core reset, registered once in the tile, as
+       the top registers it once for its own logic, and then used
+       synchronously
    * - ``scan_enable``
      - 1
      - in
@@ -957,6 +964,18 @@ its fresh global route overflowed and detailed routing stalled, so the block
 of record is still the one without it.
 ``ring_clk`` enters on the west edge and reaches only the ring node, which
 lies beside it.
+
+Core reset
+~~~~~~~~~~
+
+The core reset passes the two-flop synchroniser ``u_core_reset_sync`` at the
+west edge and then exactly one register in each level, ``top_rst_n`` for the
+top's own logic and ``lane_rst_n`` in each tile, which gives its fan-out a
+whole cycle. Every unit of the core therefore enters reset on the second
+``clk`` edge after ``rst_n`` falls and leaves it on the third edge after
+``rst_n`` rises, as the interface specification gives. A unit fed straight
+from the synchroniser would leave reset one edge before the tiles, and a
+memory result sampled in that cycle would be neither delivered nor checked.
 
 Scan at the top
 ~~~~~~~~~~~~~~~

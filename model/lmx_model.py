@@ -226,8 +226,9 @@ class Fabric:
     in that cycle. It returns the registered outputs of the same cycle, so a
     request passed in cycle t comes back on a memory port from the call for
     cycle t+5. Register accesses execute in the current cycle, before the
-    next step(). in_reset marks a cycle in which the core is in reset, after
-    its synchroniser.
+    next step(). in_reset marks a cycle that ends on a clk edge at which the
+    core is in reset: from the second edge after rst_n falls to the third
+    edge after it rises.
 
     Data outputs are None until the first transfer on the port. start_delay
     and counter_lag pick one timing out of the allowed ranges. The first

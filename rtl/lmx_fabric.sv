@@ -34,6 +34,7 @@ module lmx_fabric
 
   // Resets
   logic core_rst_n;
+  logic top_rst_n;
   logic ring_sync_rst_n;
 
   // Tile slices
@@ -145,6 +146,13 @@ module lmx_fabric
     .reset_in_n(rst_n),
     .reset_out_n(core_rst_n)
   );
+
+  // Register the synchronised core reset once for the top's own logic, as
+  // each tile registers it once for its lanes. Every unit of the core thus
+  // enters and leaves reset on the same clk edge.
+  always_ff @(posedge clk) begin
+    top_rst_n <= core_rst_n;
+  end
 
   lmx_reset_sync u_ring_reset_sync (
     .clk(ring_clk),
@@ -456,7 +464,7 @@ module lmx_fabric
 
   lmx_ring_target u_ring_target (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .ring_request(ring_request),
     .ring_write(ring_write),
     .ring_address(ring_address),
@@ -476,7 +484,7 @@ module lmx_fabric
   // Configuration registers
   lmx_registers u_registers (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
@@ -515,7 +523,7 @@ module lmx_fabric
   // Run control and slot counter
   lmx_control u_control (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .control_write(control_write),
     .control_run(control_run),
     .conflict_clear(conflict_clear),
@@ -546,7 +554,7 @@ module lmx_fabric
 
   lmx_start_check u_start_check (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .start(check_start),
     .checking(checking),
     .checking_next(checking_next),
@@ -566,7 +574,7 @@ module lmx_fabric
   // Schedule table and selects
   lmx_schedule_table u_schedule_table (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .scan_enable(scan_enable),
     .register_index(table_index),
     .write_enable(table_write),
@@ -588,7 +596,7 @@ module lmx_fabric
 
   lmx_select_generator u_select_generator (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .running(running),
     .run_next(run_next),
     .response_lag(response_lag),
@@ -616,7 +624,7 @@ module lmx_fabric
   // Error counters
   lmx_error_counters u_error_counters (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(top_rst_n),
     .tile_stage_error(tile_stage_error),
     .tile_memory_error(tile_memory_error),
     .st_req_valid(st_req_valid),

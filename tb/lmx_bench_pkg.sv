@@ -38,6 +38,10 @@ package lmx_bench_pkg;
   localparam logic [2:0] ANSWER_CORE_RESET = 3'd6;
   localparam logic [2:0] ANSWER_INVALID = 3'd7;
 
+  // Core reset edges, counted from the fall and from the rise of rst_n
+  localparam int RESET_FIRST_EDGE = 2;
+  localparam int RESET_LAST_EDGE = 3;
+
   // Counters in bench order: stage parity, memory parity, unscheduled
   localparam int COUNTER_COUNT = 2 * STAGE_COUNT + MEMORY_COUNT;
   localparam int MEMORY_COUNTER_FIRST = STAGE_COUNT;

@@ -866,6 +866,20 @@ module lmx_fabric_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Drive rst_n, moved 1 ps off a clk edge, where the edge count after it is undefined
+  task automatic set_core_reset(logic level);
+    longint now_ps;
+    longint edge_ps;
+    longint period_ps;
+    now_ps = longint'($realtime * 1000.0);
+    edge_ps = longint'(u_scoreboard.edge_time * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    if (now_ps == edge_ps || now_ps == edge_ps + period_ps) begin
+      #1ps;
+    end
+    rst_n = level;
+  endtask
+
   task automatic quiet();
     u_stages.set_traffic(0, 0, 0);
     u_memories.set_noise(0, 0);
@@ -1523,9 +1537,9 @@ module lmx_fabric_tb;
       check(last_answer.status == ANSWER_ACCEPTED,
             $sformatf("delay write opened with %s", answer_name(last_answer.status)));
       #(6.0 + 2.0 * offset);
-      rst_n = 1'b0;
+      set_core_reset(1'b0);
       #1.5;
-      rst_n = 1'b1;
+      set_core_reset(1'b1);
       model_core_reset();
 
       collect_until_final();
@@ -1563,9 +1577,9 @@ module lmx_fabric_tb;
         begin
           #(15.0 + 0.75 * offset);
           reset_cycle = cycle;
-          rst_n = 1'b0;
+          set_core_reset(1'b0);
           #1.5;
-          rst_n = 1'b1;
+          set_core_reset(1'b1);
         end
       join
       model_core_reset();
@@ -1709,8 +1723,7 @@ module lmx_fabric_tb;
     end
     #0.3;
     rst_n = 1'b1;
-    @(posedge clk);
-    @(posedge clk);
+    repeat (RESET_LAST_EDGE) @(posedge clk);
 
     // Access in the first cycle after the reset ends
     tries = 0;
@@ -1748,6 +1761,115 @@ module lmx_fabric_tb;
     run_cycles(20);
     stop_and_drain();
     check_counters(UNSCHEDULED_COUNTER_FIRST + 4, 2);
+  endtask
+
+  // One result with a parity error on memory j, sampled in the last cycle of a core reset, the
+  // first cycle out of it or the second, for reset lengths from 5 ps to seven cycles and rises at
+  // several points between clk edges. Resets shorter than a cycle are below the minimum that
+  // the interface asks for, so their counts are printed but not judged.
+  task automatic test_reset_release();
+    int period_ps;
+    int lengths_ps [6];
+    int phases_ps [5];
+    int length_total;
+    int phase_total;
+    int case_number;
+
+    period_ps = int'(period_ns * 1000.0);
+    lengths_ps = '{5, 400, period_ps, period_ps * 8 / 5, 3 * period_ps, 7 * period_ps};
+    phases_ps = '{3, period_ps * 3 / 10, period_ps / 2, period_ps * 7 / 10, period_ps - 3};
+    length_total = 6;
+    phase_total = 5;
+    quiet();
+    u_host.foreign_percent = 0;
+    check_counters(MEMORY_COUNTER_FIRST, 2);
+
+    case_number = 0;
+    for (int length = 0; length < length_total; length++) begin
+      for (int phase = 0; phase < phase_total; phase++) begin
+        for (int target = 0; target < 3; target++) begin
+          release_sample(lengths_ps[length], phases_ps[phase], target, (7 * case_number + 3) % 32);
+          case_number++;
+        end
+      end
+    end
+    progress($sformatf("%0d results sampled around the end of a core reset", case_number));
+  endtask
+
+  task automatic release_sample(int length_ps, int phase_ps, int target, int memory);
+    int period_ps;
+    int lead_ps;
+    int bad_bit;
+    int index;
+    int tries;
+    longint rise_cycle;
+    longint sample_cycle;
+    logic [127:0] data;
+    logic [7:0] expected;
+    logic judged;
+    string when;
+
+    index = MEMORY_COUNTER_FIRST + memory;
+    period_ps = int'(period_ns * 1000.0);
+    case (target)
+      0: when = "in the last cycle in reset";
+      1: when = "in the first cycle out of reset";
+      default: when = "in the second cycle out of reset";
+    endcase
+    expected = (target == 0) ? 8'd0 : 8'd1;
+    judged = length_ps >= period_ps;
+
+    // Place the rise phase_ps after a clk edge and the fall length_ps before the rise
+    @(posedge clk);
+    lead_ps = (length_ps / period_ps + 2) * period_ps + phase_ps - length_ps;
+    if (lead_ps % period_ps == 0) begin
+      fail($sformatf("bench: a %0d ps reset rising %0d ps after an edge falls on an edge", length_ps, phase_ps));
+    end
+    #(lead_ps * 1ps);
+    rst_n = 1'b0;
+    #(length_ps * 1ps);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    model_core_reset();
+
+    // Present one result with one wrong parity bit, for one cycle. The cycle that ends on the
+    // last reset edge after the rise is the last in reset.
+    sample_cycle = rise_cycle + RESET_LAST_EDGE - 1 + target;
+    data = {$urandom(), $urandom(), $urandom(), $urandom()};
+    bad_bit = int'($urandom_range(15, 0));
+    u_memories.force_result(memory, sample_cycle, data, result_parity(data) ^ (16'h0001 << bad_bit));
+    while (cycle <= sample_cycle + 16) begin
+      @(posedge clk);
+    end
+
+    // Confirm the bench's own timing of the case
+    check(u_scoreboard.reset_left_cycle == rise_cycle + RESET_LAST_EDGE,
+          $sformatf("bench: core left reset in cycle %0d, expected %0d", u_scoreboard.reset_left_cycle,
+                    rise_cycle + RESET_LAST_EDGE));
+    check(u_scoreboard.result_valid_history[u_scoreboard.at(sample_cycle)] == (32'h1 << memory)
+          && u_scoreboard.result_valid_history[u_scoreboard.at(sample_cycle - 1)] == '0
+          && u_scoreboard.result_valid_history[u_scoreboard.at(sample_cycle + 1)] == '0,
+          $sformatf("bench: memory %0d result not presented in cycle %0d alone", memory, sample_cycle));
+
+    // Read the counter once the ring node sees the core out of reset
+    tries = 0;
+    do begin
+      access(OP_READ, counter_address(index), 16'($urandom()));
+      tries++;
+    end while (last_result.status == ANSWER_CORE_RESET && tries < 6);
+    progress($sformatf("%0d ps reset, rise %0d ps after an edge, memory %0d error %s: count %0d, %s %0d, st_slot %0d",
+                       length_ps, phase_ps, memory, when, last_result.data,
+                       judged ? "expected" : "not judged, edge count gives", expected,
+                       u_scoreboard.slot_after_reset));
+    if (!judged) begin
+      return;
+    end
+    check(last_result.status == ANSWER_DONE && last_result.data == 16'(expected),
+          $sformatf("MEMORY_PARITY_ERRORS[%0d] after a parity error %s (%0d ps reset, rise %0d ps after an edge): %s %0d, expected DONE %0d",
+                    memory, when, length_ps, phase_ps, answer_name(last_result.status), last_result.data, expected));
+    check(u_scoreboard.counter_value[index] == expected,
+          $sformatf("bench: scoreboard counts %0d for memory %0d, expected %0d", u_scoreboard.counter_value[index],
+                    memory, expected));
   endtask
 
   task automatic test_power_virus();
@@ -1838,6 +1960,7 @@ module lmx_fabric_tb;
       "start_stop": test_start_stop();
       "conflict": test_conflict();
       "reset": test_reset();
+      "reset_release": test_reset_release();
       "power_virus": test_power_virus();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

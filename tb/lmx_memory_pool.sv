@@ -25,6 +25,12 @@ module lmx_memory_pool
   logic [MEMORY_COUNT-1:0] error_ports = '1;
   logic virus = 1'b0;
 
+  // One result forced onto one port in one cycle
+  int forced_memory = -1;
+  longint forced_cycle = -1;
+  logic [127:0] forced_data = '0;
+  logic [15:0] forced_parity = '0;
+
   // Answers waiting for their cycle, indexed by cycle modulo QUEUE_DEPTH
   logic due_valid [MEMORY_COUNT][QUEUE_DEPTH];
   logic [127:0] due_data [MEMORY_COUNT][QUEUE_DEPTH];
@@ -55,6 +61,14 @@ module lmx_memory_pool
 
   task automatic set_virus(logic enable);
     virus = enable;
+  endtask
+
+  // Present one result on the given port for exactly the given cycle
+  task automatic force_result(int memory, longint at_cycle, logic [127:0] data, logic [15:0] parity);
+    forced_memory = memory;
+    forced_cycle = at_cycle;
+    forced_data = data;
+    forced_parity = parity;
   endtask
 
   function automatic logic chance(int percent);
@@ -121,6 +135,18 @@ module lmx_memory_pool
         data[128*j +: 128] = {$urandom(), $urandom(), $urandom(), $urandom()};
         parity[16*j +: 16] = 16'($urandom());
       end
+    end
+
+    // Replace the port's output with the forced result
+    if (forced_memory >= 0 && cycle + 1 == forced_cycle) begin
+      valid[forced_memory] = 1'b1;
+      data[128*forced_memory +: 128] = forced_data;
+      parity[16*forced_memory +: 16] = forced_parity;
+      answers_sent++;
+      if (result_parity(forced_data) != forced_parity) begin
+        errors_sent++;
+      end
+      forced_memory = -1;
     end
 
     mem_rsp_valid <= valid;

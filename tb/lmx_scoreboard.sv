@@ -51,9 +51,13 @@ module lmx_scoreboard
   logic reset_history [DEPTH];
   cycle_state_t state_history [DEPTH];
 
-  // Core reset tracking
-  logic reset_fall_seen = 1'b0;
-  int release_edges = 0;
+  // Core reset tracking, one entry for each rst_n pulse that can still reset the core. The
+  // power-up reset starts low without a fall, so it enters as a pulse already in effect.
+  int pulse_fall_edges [$] = '{RESET_FIRST_EDGE};
+  int pulse_rise_edges [$] = '{-1};
+  logic reset_previous = 1'b1;
+  realtime edge_time = -1.0;
+  realtime reset_change_time = -1.0;
   logic judging = 1'b0;
   longint judging_from = 0;
   longint reset_left_cycle = 0;
@@ -153,13 +157,9 @@ module lmx_scoreboard
     return 1'b0;
   endfunction
 
-  // Valid outputs are low from the third sample after the fall until the core leaves reset
+  // Valid outputs loaded at a reset edge are low in the cycle after it
   function automatic logic outputs_forced_low(longint c);
-    return reset_at(c - 1) && reset_at(c - 2);
-  endfunction
-
-  function automatic logic outputs_free(longint c);
-    return !outputs_forced_low(c) && (reset_at(c) || reset_at(c - 1));
+    return reset_at(c - 1);
   endfunction
 
   function automatic int slot_of(longint t);
@@ -459,7 +459,7 @@ module lmx_scoreboard
       end
       return;
     end
-    if (outputs_free(n) || t < judging_from) begin
+    if (t < judging_from) begin
       return;
     end
     if (reset_within(t, n - 1)) begin
@@ -610,9 +610,6 @@ module lmx_scoreboard
       end
       return;
     end
-    if (outputs_free(c)) begin
-      return;
-    end
 
     // Find the request cycle whose results leave now
     expected = '0;
@@ -756,30 +753,72 @@ module lmx_scoreboard
     end
   endfunction
 
+  // Record each rst_n change for the edge count below
   always @(negedge rst_n) begin
-    reset_fall_seen = 1'b1;
+    pulse_fall_edges.push_back(0);
+    pulse_rise_edges.push_back(-1);
+    note_reset_change();
   end
+
+  always @(posedge rst_n) begin
+    if (pulse_rise_edges.size() > 0) begin
+      pulse_rise_edges[pulse_rise_edges.size() - 1] = 0;
+    end
+    note_reset_change();
+  end
+
+  // A change of rst_n at the time of a clk edge has no defined edge count
+  function automatic void note_reset_change();
+    reset_change_time = $realtime;
+    if (reset_change_time == edge_time) begin
+      fail("bench: rst_n changed at a clk edge");
+    end
+  endfunction
+
+  // Count the edges after each fall and rise. The core's registers reset at every edge from
+  // the second after a fall to the third after the following rise, and the core is in reset
+  // between the first and the last of those edges.
+  function automatic void count_reset_edges(output logic reset_edge, output logic reset_level);
+    reset_edge = 1'b0;
+    reset_level = 1'b0;
+    for (int p = 0; p < pulse_fall_edges.size(); p++) begin
+      logic started;
+      pulse_fall_edges[p]++;
+      if (pulse_rise_edges[p] >= 0) begin
+        pulse_rise_edges[p]++;
+      end
+      started = pulse_fall_edges[p] >= RESET_FIRST_EDGE;
+      if (started && (pulse_rise_edges[p] < 0 || pulse_rise_edges[p] <= RESET_LAST_EDGE)) begin
+        reset_edge = 1'b1;
+      end
+      if (started && (pulse_rise_edges[p] < 0 || pulse_rise_edges[p] < RESET_LAST_EDGE)) begin
+        reset_level = 1'b1;
+      end
+    end
+
+    // Drop pulses whose last reset edge has passed
+    while (pulse_rise_edges.size() > 0 && pulse_rise_edges[0] > RESET_LAST_EDGE) begin
+      void'(pulse_fall_edges.pop_front());
+      void'(pulse_rise_edges.pop_front());
+    end
+  endfunction
 
   always @(posedge clk) begin
     longint n;
     logic in_reset;
+    logic level;
     int index;
 
     n = cycle;
     index = at(n);
 
     // Track the core reset
-    if (!rst_n || reset_fall_seen) begin
-      release_edges = 0;
-      in_reset = 1'b1;
-    end else if (release_edges < 2) begin
-      release_edges++;
-      in_reset = 1'b1;
-    end else begin
-      in_reset = 1'b0;
+    edge_time = $realtime;
+    if (edge_time == reset_change_time) begin
+      fail("bench: rst_n changed at a clk edge");
     end
-    reset_fall_seen = 1'b0;
-    if (in_reset && !core_in_reset) begin
+    count_reset_edges(in_reset, level);
+    if (in_reset && !reset_previous) begin
       clear_all_counters(n);
       fabric_state = FABRIC_STOPPED;
       drained_earliest = 0;
@@ -790,14 +829,15 @@ module lmx_scoreboard
         end
       end
     end
-    if (!in_reset && core_in_reset) begin
+    if (!in_reset && reset_previous) begin
       reset_left_cycle = n;
       if (!judging) begin
         judging = 1'b1;
         judging_from = n + 8;
       end
     end
-    core_in_reset = in_reset;
+    reset_previous = in_reset;
+    core_in_reset = level;
 
     // Record this cycle
     request_valid_history[index] = st_req_valid;
@@ -830,8 +870,8 @@ module lmx_scoreboard
     end
 
     if (judging) begin
-      // Check the slot numbering
-      if (!reset_within(n - 3, n)) begin
+      // Check the slot numbering, which restarts at 0 in the first cycle out of reset
+      if (!reset_at(n - 1)) begin
         check_count++;
         if (st_slot != slot_output_history[at(n - 1)] + 4'd1) begin
           fail($sformatf("st_slot went from %0d to %0d in cycle %0d", slot_output_history[at(n - 1)], st_slot, n));
@@ -839,6 +879,7 @@ module lmx_scoreboard
       end
       if (n == reset_left_cycle) begin
         slot_after_reset = int'(st_slot);
+        check(st_slot == 4'd0, $sformatf("st_slot shows %0d in the first cycle out of reset, cycle %0d", st_slot, n));
       end
 
       check_requests(n);
