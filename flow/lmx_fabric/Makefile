@@ -88,11 +88,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=$(ECO_CORES)
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_vt.tcl flow/lmx_fabric/eco_hold.tcl flow/lmx_fabric/eco_moves.txt \
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_vt.tcl flow/lmx_fabric/eco_hold.tcl \
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/tile_clock_balance.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_MOVE_CELLS=flow/lmx_fabric/eco_moves.txt ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 ECO_CLOCK_UPSIZE_SLEW=62 $(ECO_GRT) \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@

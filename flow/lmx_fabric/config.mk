@@ -86,9 +86,8 @@ export FASTROUTE_TCL = flow/lmx_fabric/fastroute.tcl
 # End the detailed route after 35 passes. The block with narrow via stacks
 # reached 4 violations, at one cell's two pins, by its 34th pass and kept
 # them through pass 48, the later passes taking up to half an hour each on about
-# one thread (runs/lmx_fabric/stacks.rst). The ECO stage moves the cells
-# listed in flow/lmx_fabric/eco_moves.txt and routes again every net that
-# this route leaves in a violation.
+# one thread (runs/lmx_fabric/stacks.rst). The ECO stage routes again every
+# net that this route leaves in a violation.
 export DETAILED_ROUTE_END_ITERATION = 35
 
 # Put the nets with the least slack on the layers of least resistance. On
