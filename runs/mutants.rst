@@ -57,3 +57,7 @@ about 18,000 core cycles.
 The short core-reset test added later to the reset run (commit ``c3c6c73``)
 left both counts unchanged in the landing checks' own run, where signoff's
 bench check measured 43 s for all runs.
+
+The reset-release run and the new reset timing of the bench (commit
+``c97adf3``) left both counts unchanged, 30 of 30 and 19 of 20, with the same
+ring-node survivor (``runs/reset_release.rst``).
