@@ -409,6 +409,17 @@ the stage did not reach that figure.
      - 6 router violations after the route; drc not run
      - \-
 
+   * - ``lmx_tile`` from an empty build folder, reset change
+     - ``a1587a5``
+     - ECO stage (nothing to repair) and ``SIGNOFF PASS lmx_tile``, 27
+       passed, every recorded figure repeated
+     - +25.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 4,521
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -447,3 +458,7 @@ Records:
   the full sign-off run whose drc, routing and lvs failed on lost router
   patches, the stopped ECO of commit 3febb49, and the tile's SIGNOFF PASS
   on that commit's work tree.
+- ``reset_release.rst``: the core reset register of the top, its test and
+  the function checks.
+- ``reset_build.rst``: both levels built again on the RTL with that
+  register.
