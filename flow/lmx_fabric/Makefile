@@ -78,6 +78,9 @@ finish: route
 # again (ECO_REROUTE=changed); should that route stop on a pin without an
 # access point four times, every signal net is routed again on the kept
 # guides.
+# The clock drivers' upsizing of eco_edits.tcl (ECO_CLOCK_UPSIZE_SLEW) is
+# left out: the one ECO that ran with it (commit 3febb49) stalled at 861
+# violations after 29 passes (runs/lmx_fabric/stacks.rst).
 ECO_VARIANT ?= eco
 ECO_CORES ?= 14
 # The incremental route of the ECO puts the nets with the least slack on the
@@ -93,7 +96,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/sc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
 	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
-	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 ECO_CLOCK_UPSIZE_SLEW=62 $(ECO_GRT) \
+	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 $(ECO_GRT) \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 
