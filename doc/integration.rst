@@ -12,12 +12,10 @@ along the north edge. What you see at the ports and in the registers is
 specified in the interface specification (``doc/interface.rst``), and the
 structure, floorplan and clocking in the plan (``doc/plan.rst``).
 
-The block is not signed off. The tile is signed off, and its release run
-passed as well. The newest sign-off run of the block, on the re-placed block
-as routed and before its ECO stage, fails setup, hold, slew, port buffers
-and IR drop. On the same block the project's flat timing fails and its flat
-IR passes. Section `Known limitations and pending items`_ lists what is
-open, with the rows of ``signoff/pending``.
+The tile is signed off. The block is not signed off yet, and the figures of
+its newest sign-off run stand in the README's table and in
+``signoff/pending``. Section `Known limitations and pending items`_ lists
+what is open.
 
 Outline and layers
 ------------------
@@ -1134,28 +1132,10 @@ views with one pin removed from the abstract, the FF Liberty or the DEF
 Known limitations and pending items
 -----------------------------------
 
-These are open on the runs of record:
+The block's sign-off figures, and each check that it still fails, stand in
+the README's table and in ``signoff/pending``, each with the run behind it.
+The limitations below hold whatever those figures are:
 
-- The block's ECO database (the stage that ``make signoff`` runs) is not
-  signed off: ``signoff`` gave SIGNOFF FAIL, 26 passed
-  (``runs/lmx_fabric/signoff.rst``). Its route of the changed nets ended
-  with 318 violations, after stopping on pins of schedule-table and
-  select-generator flops that it found without an access point
-  (``DRT-1231``), each under or beside an M7 strap column of the spine
-  (``runs/lmx_fabric/eco.rst``). The drc check passed on the 213 of 1,065
-  windows that its deck drew.
-- On that database, setup misses by 892.5 ps at SS (140 endpoints), and
-  100 pins exceed the slew limit and 15 the capacitance limit, all behind
-  hold buffers that the ECO put at the port end of long memory response
-  valid nets. Hold passes at every corner, and every port has its buffer.
-- The top's IR drop is 1.707% on VDD and 1.690% on VSS against its 1.6%
-  share, at the spine's top row under ``u_tile_3``. Every flat instance rail
-  passes, the worst at 1.728%. A second M7 strap of each net in each band
-  period takes the flow-side estimate to 1.36% and 1.43%
-  (``runs/lmx_fabric/ir_straps.rst``); no routed block has it yet.
-- Flat timing on the ECO database misses setup as above and hold by 4.8 ps
-  at FF on 35 endpoints; its skew passes at every corner (94.3 ps at SS,
-  99.1 ps at FF) (``runs/checks.rst``).
 - The Liberty views of both levels leave out the 5% OCV and take ideal
   edges at the pins. The block's views are written on top of the tile's, so
   their arcs lack the OCV of the block and of the tiles alike. On the one
@@ -1175,42 +1155,14 @@ These are open on the runs of record:
 - Request ranks 4 and 5 cannot toggle more than 50% of their data flops in
   any legal virus, because only 16 of their 32 lanes load in a cycle. The
   80% is held over the payload data flops of every rank.
+- The virus schedule of the testbench is written for four middle switches,
+  so with ``MIDDLE_COUNT`` 6 the ``power_virus`` run stops on its own check
+  that every middle-stage link is used.
 - The hand-off views have not been read by a chip-level run, and the
   block's release waits for its sign-off.
 - The four-state reset check has run on the RTL only, not on the netlists.
-- ``make signoff`` has not run end to end from a clean checkout. Its steps
-  ran one at a time on the runs recorded in ``runs/``.
-
-``signoff/pending`` holds these rows, each with the figure of the re-placed
-block before its ECO stage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Key
-     - Figure
-   * - ``lmx_fabric:slack:setup/*``
-     - -78.4 ps at SS on 18 paths from ``u_tile_7``'s error flags to the
-       error counters
-   * - ``lmx_fabric:slack:hold/*``
-     - -24.9 ps at FF on 1,539 tile inputs, -1.8 ps at TT on one
-   * - ``lmx_fabric:electrical:slew/*``
-     - 4 pins over 320 ps at SS, worst 343.6 ps
-   * - ``lmx_fabric:ir:drop/*``
-     - VDD 1.708% and VSS 1.692% against 1.6%, at the spine's row of port
-       buffers and tile-input delay cells near x = 303 um
-   * - ``lmx_fabric:electrical:port_buffers``
-     - 8 memory response data inputs (``mem_rsp_data[644]`` and 7 more)
-       with no buffer
-   * - ``flat_timing``
-     - setup -87.9 ps at SS (106 endpoints), hold -18.2 ps at SS and
-       -33.2 ps at FF (2,259 endpoints), skew 181.6 ps at SS and 108.5 ps
-       at FF, 17 slew pins
-
-The block's sign-off configuration names the database of the ECO stage,
-which repairs setup, hold and slew on the extraction and did not finish
-on the re-placed block, so these figures come from the run of the routed
-block before it.
+- ``make signoff`` has not run end to end from a clean checkout in one
+  go, so its time against the six-hour target is not measured.
 
 Rebuilding from the repository
 ------------------------------

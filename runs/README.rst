@@ -420,6 +420,18 @@ the stage did not reach that figure.
      - 0
      - 4,521
 
+   * - ``lmx_fabric`` on the core reset register
+     - ``a1587a5``, ECO ``fe5dc61``
+     - detailed route 0 violations after 15 passes; partial sign-off before
+       the ECO; the ECO's route of 894 changed nets ended at 3,535
+     - -37.7 (sign-off extraction, before the ECO); -0.68 in the ECO's Vt
+       pass on its unfinished database
+     - \-
+     - -28.7 (sign-off extraction, before the ECO); +10.08 in the ECO's view
+     - 0
+     - 3,535 after the ECO's route
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.

@@ -13,7 +13,8 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
 *Routed `lmx_fabric`, 708.864 x 142.83 um: the eight tiles in one row, the
-spine below them, the M7 straps over the tiles (the re-placed block before its ECO stage).*
+spine below them, the M7 straps over the tiles (the block built on commit `a1587a5`,
+as routed and before its ECO stage; the flow's own final picture).*
 
 The RTL of commit `c97adf3` registers the synchronised core reset once in
 the top, as each tile already did, so that the whole core enters and leaves
@@ -24,9 +25,23 @@ build folder (`runs/reset_build.rst`).
 The tile is signed off: `signoff run signoff/lmx_tile.toml` gave
 **SIGNOFF PASS lmx_tile** (27 passed) on that build, and its record check
 found every recorded figure repeated. The block is **not signed off**.
-BLOCK_STATUS
+On commit `a1587a5` the block routed globally without overflow and in detail
+to 0 violations in 15 passes (70 minutes on fourteen threads). A run of the
+sign-off's parasitics, slack, clocks, electrical, power and ir checks on that
+routed database before its ECO stage (SIGNOFF PARTIAL, not a sign-off) read
+setup -37.7 ps at SS (28 endpoints), hold -28.7 ps at FF (296 scan inputs in
+the schedule table), 39 slew pins and 424 memory response data inputs without
+a port buffer, and passed IR (VDD 1.30%, VSS 1.02%). The ECO stage (commit
+`fe5dc61`) buffered those 424 ports in the north row, put in 429 hold
+buffers, and its route of the 894 changed nets stalled at 3,535 violations,
+mostly M5 and M6 shorts under `u_tile_3` and along the spine's top row. No
+block database of the new RTL is fit for sign-off yet
+(`runs/reset_build.rst`). The last full sign-off run of the block is of the
+old RTL (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
-CI (`make ci`) CI_STATUS
+CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
+`fe5dc61` with an empty HOME (10 passed, 0 failed); the commits after it
+change records and documents only.
 
 ## Targets and measured results
 
@@ -48,7 +63,16 @@ stays until the new layout reaches the same stage.
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
-BLOCK_ROWS
+| Block global route | no overflow | 0 (25.95% usage) | block flow on `a1587a5` (`runs/reset_build.rst`) |
+| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of its 894 changed nets 3,535 after 64 passes | same |
+| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; the ECO's Vt pass read -0.68 ps on its database with 3,535 routing violations | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
+| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +10.08 ps in the ECO's view after repair | same |
+| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO | same |
+| Block clock slew at TT | at most 60 ps | not measured on the new RTL; old RTL 64.61 ps on 3 table flops | `runs/lmx_fabric/stacks.rst` |
+| Block IR drop, top's share | at most 1.6% | VDD 1.30%, VSS 1.02% on the routed database before its ECO | partial sign-off run, `runs/reset_build.rst` |
+| Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
+| Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not run on the new RTL; old RTL 1.394% worst, 1.743% at 1.25 times | same |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | old RTL: 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat | `flow/scripts/check_block.py` on the rebuilt block (`runs/checks.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Scan chains, block | chains within 10% | old RTL: 8 chains of 5,617 to 5,618 flops on `clk` and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block (`runs/checks.rst`) |
@@ -58,7 +82,40 @@ BLOCK_ROWS
 
 ## Open items
 
-OPEN_ITEMS
+- Block sign-off (see the status above and `signoff/pending`). On the old
+  RTL the last full run (ECO database of commit `28bb987`, 2026-12-23)
+  gave SIGNOFF FAIL, 23 passed, with setup -39.9 ps at SS on 2 endpoints,
+  5 slew pins, clock slew 64.61 ps at TT on 3 table flops, and drc, routing
+  and lvs lost to router patches that extraction dropped (fixed in commit
+  `3febb49`) (`runs/lmx_fabric/stacks.rst`).
+- Flat timing, flat IR, skew across the hierarchy, the block's layout
+  checks (`check_block.py`) and the block's scan chains have not run on a
+  block of the RTL of `c97adf3`; their last figures are from the old RTL
+  (`runs/lmx_fabric/stacks.rst`, `runs/checks.rst`).
+- The table entries' clock nets: the ECO no longer sizes up their drivers
+  (its one run with it stalled), so clock slew at TT may stay over 60 ps on
+  the longest entry nets.
+- The testbench runs resets shorter than one `clk` cycle but does not judge
+  them, since the specification asks for at least one cycle; all read as
+  the edge rule gives (`runs/reset_release.rst`).
+- One control mutant survives, the ring node's capture condition of the
+  core's refused bit, which cannot reach an output (`runs/mutants.rst`).
+  The bench's runs take about 41 s, over signoff's aim of 40 s.
+- With `MIDDLE_COUNT` 6, the bench's `power_virus` run stops on its own
+  check, because the committed virus schedule is written for four middle
+  switches.
+- Request ranks 4 and 5 reach 40% toggle share on their own, since only 16
+  of their 32 lanes can be enabled in a cycle (design review T7, V11).
+- The timing views of both levels leave out the OCV and take ideal pin
+  edges; the integration notes give the margin to add.
+- The release (hand-off views of the block, `signoff run --release` on the
+  block, tag `v1.0`, and the end-to-end time of `make signoff`) waits for
+  the block's sign-off.
+- `flow/lmx_fabric/eco_moves.txt` (cell moves before the ECO route) and the
+  clock drivers' upsizing of `flow/lmx_fabric/eco_edits.tcl`
+  (`ECO_CLOCK_UPSIZE_SLEW`) stay in the tree but out of the build: the
+  moves ran at commit `e26c96e` and the upsizing at `3febb49`, both on block
+  layouts of the old RTL.
 
 ## Building and testing
 
