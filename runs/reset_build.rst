@@ -152,11 +152,38 @@ What is left
 No block database of the RTL of ``c97adf3`` is fit for sign-off yet. On the
 routed database, ``mem_rsp_data[1048]`` reaches the pin of ``u_tile_1``
 directly and ``mem_rsp_data[1049]`` a tile-input delay cell
-(``hold_delay_835``), each without the buffer that port buffering put there
-at placement. The flow's setup repair removed 122 buffers in the tree step
-and 29 in the global route step (``UnbufferMove``), and which step dropped
-the 424 port buffers was not traced. The next step is to trace that, keep
-the port buffers through the flow's repairs (OpenROAD-flow-scripts'
-``SKIP_BUFFER_REMOVAL``, as the ECO's own repair already runs), and check
-that the ECO then has no port to buffer in the north row and routes as the
-block's own route did.
+(``hold_delay_835``), neither through a buffer. Counted on the stage
+databases of variant ``base`` (a read-only OpenROAD session each,
+``flow/lmx_fabric/route_probe/port_sinks.tcl``), the memory response
+ports' nets reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ports (of 4,640) driving a hold or delay cell
+     - of them HB4xp67
+     - Ports driving a BUF
+   * - placement
+     - 0
+     - 0
+     - 0 (every ``mem_rsp_data`` port meets its tile pin directly)
+   * - clock tree
+     - 2,471
+     - 2,471
+     - 32
+   * - global route and final
+     - 2,880
+     - 1,875
+     - 1,336
+
+So the hold repairs of the tree and global route steps put their HB4xp67
+cells straight on the port nets in the north row, beside the tile-input
+delay cells. Sign-off counted 424 memory response data ports as meeting
+logic without a buffer, ``mem_rsp_data[1048]`` (which meets only its tile
+pin) among them, and which rule of the check separates those 424 from the
+other ports was not read. The next step is to have the
+flow's hold repair of those inputs work behind a port buffer (or with the
+tile-input delay cells alone), so that the ECO has no port to buffer in the
+north row, and to check that the ECO then routes as the block's own route
+did.
