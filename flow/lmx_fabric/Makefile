@@ -67,20 +67,19 @@ finish: route
 # and a block that keeps 5 ps of setup and 10 ps of hold on its extraction
 # is left as routed. Global routing is incremental: only the changed nets
 # get new guides. The one run that routed globally afresh (commit 89a0b12)
-# overflowed by 594 and stalled near 390 detailed-route violations; the
-# runs that routed in detail only the changed nets stopped on flop pins
-# under the spine's strap columns that they found without an access point
-# (DRT-1231), and the last held 318 violations (runs/lmx_fabric/eco.rst).
-# Those strap columns had via stacks with pads 0.37 to 0.39 um wide at every
-# rail; since the grid step draws them 0.11 to 0.13 um wide
-# (runs/lmx_fabric/stacks.rst), only the nets that the repairs changed or
-# moved, and those that the block's route left in a violation, are routed
-# again (ECO_REROUTE=changed); should that route stop on a pin without an
-# access point four times, every signal net is routed again on the kept
-# guides.
-# The clock drivers' upsizing of eco_edits.tcl (ECO_CLOCK_UPSIZE_SLEW) is
-# left out: the one ECO that ran with it (commit 3febb49) stalled at 861
-# violations after 29 passes (runs/lmx_fabric/stacks.rst).
+# overflowed by 594 and stalled near 390 detailed-route violations.
+# The detailed route then drops every signal wire and routes the whole block
+# again on the kept guides, as the block's own route does (0 violations
+# after 15 passes on the block of commit a1587a5), and ends after 35 passes
+# as that route does. Routes of the changed nets alone stalled: on the block
+# of commit a1587a5 at 3,535 violations after 64 passes, most of them shorts
+# on M6 of the nets that slew repair had split (runs/reset_build.rst), and
+# earlier at 318 and 861 (runs/lmx_fabric/eco.rst, runs/lmx_fabric/stacks.rst).
+# The clock drivers whose register pins read over 62 ps of slew at SS are
+# sized up (eco_edits.tcl), since sign-off's clock slew limit of 60 ps at TT
+# failed by 4.61 ps on table flops of the old RTL's ECO database, whose Vt
+# pass alone had swapped their driver. The tiles' clock delay chains are
+# left as routed (eco_edits.tcl).
 ECO_VARIANT ?= eco
 ECO_CORES ?= 14
 # The incremental route of the ECO puts the nets with the least slack on the
@@ -95,7 +94,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/sc
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/tile_clock_balance.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_SETUP_ARGS=-skip_buffer_removal ECO_REROUTE=changed ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_CLOCK_UPSIZE_SLEW=62 ECO_SETUP_ARGS=-skip_buffer_removal ECO_ROUTE_END_ITERATION=35 ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 $(ECO_GRT) \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@

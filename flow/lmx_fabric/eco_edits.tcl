@@ -65,17 +65,23 @@ if {[llength $clock_buffers]} {
 }
 puts "eco: [llength $clock_buffers] delay cells on tile clock pins taken off"
 
-# Balance the tiles again on the extraction, before any repair. On the
-# narrow-stack block the tiles' clock pins read 20.5 to 56.2 ps later at FF
-# (30 to 68 ps at SS) in the extraction than in the global-route estimate
-# that sized their clock delay chains, the top's registers 6.4 ps later,
-# and hold repair then put 2,916 hold buffers at the memory-response
-# inputs, whose route stalled (runs/lmx_fabric/stacks.rst). A chain may now
-# lose stages as well as gain them.
-source flow/lmx_fabric/tile_clock_balance.tcl
-balance_tile_clocks eco 1
-report_worst_slack -max
-report_worst_slack -min
+# With ECO_TILE_BALANCE set to 1, balance the tiles again on the
+# extraction, before any repair. On the narrow-stack block the tiles' clock
+# pins read 20.5 to 56.2 ps later at FF (30 to 68 ps at SS) in the
+# extraction than in the global-route estimate that sized their clock delay
+# chains, the top's registers 6.4 ps later, and hold repair then put 2,916
+# hold buffers at the memory-response inputs, whose route stalled
+# (runs/lmx_fabric/stacks.rst). A chain may lose stages as well as gain
+# them. The block of commit a1587a5 read no hold miss at a tile input on its
+# routed extraction, and there the balance took stages off five tiles and
+# moved the worst setup slack from -39.50 to -64.35 ps (runs/reset_build.rst),
+# so the stage leaves it out.
+if {[info exists ::env(ECO_TILE_BALANCE)] && $::env(ECO_TILE_BALANCE)} {
+  source flow/lmx_fabric/tile_clock_balance.tcl
+  balance_tile_clocks eco 1
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # Give a stronger driver to each clock net whose register or clock-gate pins
 # read over ECO_CLOCK_UPSIZE_SLEW ps at the slow corner on the extraction.

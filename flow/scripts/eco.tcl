@@ -319,7 +319,7 @@ if {![llength $changed] && ![dict size $dirty]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    detailed_route {*}[::eco_route_args]
   }
 }
 # With ECO_VT_PASS set to 1, extract the routed database and swap cells in

@@ -7,9 +7,19 @@
 # cell, drop the wires of its nets and route again, up to TRIES times.
 # The error carries only its number, and the log file lags behind the
 # tool's buffered output, so the route's messages are kept in a string.
+# ECO_ROUTE_END_ITERATION ends the route after that many passes, as the
+# flow's DETAILED_ROUTE_END_ITERATION does; without it the router's default
+# applies.
+proc ::eco_route_args {} {
+  set args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+    lappend args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+  }
+  return $args
+}
 proc ::route_capturing {} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} ::route_error]
+  set failed [catch {detailed_route {*}[::eco_route_args]} ::route_error]
   set ::route_messages [utl::teeStringEnd]
   return $failed
 }
