@@ -75,16 +75,21 @@ finish: route
 # of commit a1587a5 at 3,535 violations after 64 passes, most of them shorts
 # on M6 of the nets that slew repair had split (runs/reset_build.rst), and
 # earlier at 318 and 861 (runs/lmx_fabric/eco.rst, runs/lmx_fabric/stacks.rst).
-# The clock drivers whose register pins read over 62 ps of slew at SS are
-# sized up (eco_edits.tcl), since sign-off's clock slew limit of 60 ps at TT
-# failed by 4.61 ps on table flops of the old RTL's ECO database, whose Vt
-# pass alone had swapped their driver. The tiles' clock delay chains are
-# left as routed (eco_edits.tcl).
+# The table entries' clock nets whose flops read over 50 ps of slew at SS
+# are split into groups of at most 30 um (width plus height), each with a
+# buffer of its own (eco_edits.tcl): on the routed block of commit a1587a5,
+# 278 flop clock pins read over sign-off's limit of 60 ps at TT, up to
+# 112.6 ps. The clock drivers whose register pins still read over 62 ps at
+# SS are then sized up. The tiles' clock delay chains are left as routed.
+# The incremental global route allows congestion, as the block's own global
+# route does: without it, its rerouting of the nets across overflow ran
+# 67 minutes in maze routing without an end, after 2,336 changed cells.
 ECO_VARIANT ?= eco
 ECO_CORES ?= 14
 # The incremental route of the ECO puts the nets with the least slack on the
-# layers of least resistance, as the flow's global route does
-ECO_GRT = ECO_GRT_ARGS=-resistance_aware
+# layers of least resistance, and allows congestion, as the flow's global
+# route does
+ECO_GRT = ECO_GRT_ARGS="-resistance_aware -allow_congestion"
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=$(ECO_CORES)
@@ -94,7 +99,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/sc
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/tile_clock_balance.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
 	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_CLOCK_UPSIZE_SLEW=62 ECO_SETUP_ARGS=-skip_buffer_removal ECO_ROUTE_END_ITERATION=35 ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_CLOCK_SPLIT_SLEW=50 ECO_CLOCK_SPLIT_SPAN=30 ECO_CLOCK_UPSIZE_SLEW=62 ECO_SETUP_ARGS=-skip_buffer_removal ECO_ROUTE_END_ITERATION=35 ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 $(ECO_GRT) \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@

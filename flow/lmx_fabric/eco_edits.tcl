@@ -83,6 +83,117 @@ if {[info exists ::env(ECO_TILE_BALANCE)] && $::env(ECO_TILE_BALANCE)} {
   report_worst_slack -min
 }
 
+# Split the table entries' clock nets whose flops read over
+# ECO_CLOCK_SPLIT_SLEW ps of slew at the slow corner on the extraction. Each
+# entry's buffer (flow/lmx_fabric/cts.tcl) drives its flops over up to
+# 88 x 36 um, and on the routed block of commit a1587a5 278 flop clock pins
+# read over the sign-off limit of 60 ps at TT, up to 112.6 ps, on the
+# flow's own extraction (runs/reset_build.rst): the wire, not the driver,
+# sets that slew. The flops of such a net are cut in halves along the longer
+# side of their box until each group spans at most ECO_CLOCK_SPLIT_SPAN um
+# (width plus height). The group nearest the entry's buffer stays on it;
+# each other group gets a BUFx12f of its own at its centre, fed from the
+# same clock gate output, so that every flop keeps the same number of
+# stages. Other loads of the net (the tree's load cells) stay on it.
+proc ::split_groups {items span} {
+  if {[llength $items] <= 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $span} {
+    return [list $items]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [::split_groups [lrange $sorted $half end] $span]]
+}
+if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$::env(ECO_CLOCK_SPLIT_SPAN) * $dbu}]
+  set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set slow_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SPLIT_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match entry_clock_buffer_* [$inst getName]] && $inst ni $slow_nets} {
+        lappend slow_nets $inst
+      }
+    }
+  }
+  set added 0
+  foreach driver $slow_nets {
+    set source_net [[$driver findITerm A] getNet]
+    set net [[$driver findITerm Y] getNet]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+    set groups [::split_groups $items $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    # The group whose centre lies nearest the entry's buffer keeps it
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set centres {}
+    set nearest 0
+    set best -1
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest [llength $centres]
+      }
+      lappend centres [list $x $y]
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} {
+        continue
+      }
+      set group [lindex $groups $index]
+      set centre [lindex $centres $index]
+      set name entry_clock_split_$added
+      set buffer [odb::dbInst_create $block $split_master $name]
+      set split_net [odb::dbNet_create $block ${name}_net]
+      $split_net setSigType CLOCK
+      lassign $centre x y
+      $buffer setLocation [expr {int($x) - [$split_master getWidth] / 2}] [expr {int($y) - [$split_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $split_net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      incr added
+    }
+  }
+  puts "eco: [llength $slow_nets] entry clock nets over $::env(ECO_CLOCK_SPLIT_SLEW) ps at a flop, $added buffers added to split them"
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet entry_clock_split_*_net] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  puts [format "eco: worst flop clock slew on the new nets %.1f ps at the slow corner, estimated from placement" $worst]
+}
+
 # Give a stronger driver to each clock net whose register or clock-gate pins
 # read over ECO_CLOCK_UPSIZE_SLEW ps at the slow corner on the extraction.
 # Sign-off reads its clock slew limit of 60 ps at TT, where the schedule

@@ -157,6 +157,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $swapped cells swapped in threshold voltage in place"
 puts "eco: [llength $changed] new or resized cells"
+# List them (name, master, master before or "new") beside the results
+set listing [open $::env(RESULTS_DIR)/eco_changed.txt w]
+foreach inst $changed {
+  set name [$inst getName]
+  set old [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+  puts $listing "$name [[$inst getMaster] getName] $old"
+}
+close $listing
 # ECO_PAD_SITES keeps that many free sites on each side of every new or
 # resized cell, so that no unchanged cell gets a new neighbour. On the
 # re-placed block the changed-net route stopped three times on pins of
@@ -238,17 +246,9 @@ if {![llength $changed] && ![dict size $dirty]} {
   puts "eco: [llength $changed] cells changed, $nets nets to route again"
 
   # With ECO_STOP_BEFORE_ROUTE set to 1 (a probe, not the stage), write the
-  # database and the changed cells (name, master, master before or "new")
-  # before the route, and stop
+  # database before the route, and stop
   if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
     write_db $::env(RESULTS_DIR)/eco_before_route.odb
-    set listing [open $::env(RESULTS_DIR)/eco_changed.txt w]
-    foreach inst $changed {
-      set name [$inst getName]
-      set old [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
-      puts $listing "$name [[$inst getMaster] getName] $old"
-    }
-    close $listing
     puts "eco: stopped before the route, wrote $::env(RESULTS_DIR)/eco_before_route.odb"
     exit
   }
