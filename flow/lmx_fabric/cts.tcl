@@ -30,62 +30,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: bypassed $bypassed buffers under the table's entry clocks"
 estimate_parasitics -placement
 
-# Drive each entry's flops from buffers at the centres of their groups. The
-# flops of an entry spread over 60 to 90 um, and a gate alone gave their clock
-# pins 145 ps of slew at TT (run f748879). One buffer at the centre of all of
-# them still left 278 flop clock pins of the routed block of commit a1587a5
-# over sign-off's 60 ps at TT, up to 112.6 ps, where an entry's 8 flops
-# spanned up to 88 x 27 um (runs/reset_build.rst). The flops are cut in
-# halves along the longer side of their box until each group spans at most
-# 30 um (width plus height), and each group gets a BUFx12f of its own at its
-# centre, fed from the gate, so that every flop keeps the same stages.
-proc ::entry_groups {items span} {
-  if {[llength $items] <= 2} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $span} {
-    return [list $items]
-  }
-  set index [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -real -index $index $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [::entry_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [::entry_groups [lrange $sorted $half end] $span]]
-}
+# Drive each entry's flops from one buffer at their centre. The flops of an
+# entry spread over 60 to 90 um, and a gate alone gave their clock pins
+# 145 ps of slew at TT (run f748879), where 60 is the limit.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set inserted 0
-set gates 0
 foreach net [$block getNets] {
   if {![string match {*entry_clk} [$net getName]]} {
     continue
   }
   set loads {}
+  set x 0
+  set y 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "GCLK"} {
       continue
     }
     lassign [$iterm getAvgXY] found load_x load_y
-    lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $load_x $load_y]
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   if {[llength $loads] == 0} {
     continue
   }
-  incr gates
-  foreach group [::entry_groups $loads [expr {30 * $dbu}]] {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
-      -load_pins [lmap item $group {lindex $item 0}] -location [list $x $y] \
-      -buffer_name entry_clock_buffer_${inserted}_ -net_name entry_clock_${inserted}_
-    incr inserted
-  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -location $location -buffer_name entry_clock_buffer_${inserted}_ -net_name entry_clock_${inserted}_
+  incr inserted
 }
-puts "cts: put $inserted buffers under $gates table clock gates"
+puts "cts: put a buffer under $inserted table clock gates"
 
 # Estimate the changed nets again before repair
 estimate_parasitics -placement

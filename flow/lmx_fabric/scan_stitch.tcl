@@ -195,18 +195,6 @@ dict for {inst port} $domains {
 # own. The flops behind one clock gate of the schedule table lie spread along
 # the spine, so keeping them together, as the tile does, would triple the
 # chain wire. Hold repair covers the skew between gated branches instead.
-# The table's gated flops are told apart by a clock gate driving their clock
-# pin, so that the chains can take them in runs of their own (below).
-set gated {}
-dict for {inst port} $domains {
-  set clock_net [[$inst findITerm CLK] getNet]
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-      dict set gated [$inst getName] 1
-    }
-  }
-}
-puts "scan_stitch: [dict size $gated] flops behind the table's clock gates"
 set units {clk {} ring_clk {}}
 set members {}
 set second_list [dict values $second_stages]
@@ -345,40 +333,6 @@ proc link_flops {block head flops} {
   return $previous
 }
 
-# Within each 100 um of a chain's way, take the ungated flops first and the
-# gated ones after them. The table's gated flops are clocked earlier than the
-# top's other registers at FF, so every link from a gated flop into an
-# ungated one needs hold delay; with the flops in plain order along the way,
-# hold repair of the block of commit a1587a5 put 2,130 buffers on such scan
-# links in the global route step, and its ECO 2,140 more after the table's
-# clock nets were split (runs/reset_build.rst). In runs, a chain has one
-# such link for each 100 um of its way.
-proc group_gated {order gated step} {
-  set result {}
-  set run {}
-  set current ""
-  foreach unit [concat $order [list {}]] {
-    set bin [expr {$unit eq "" ? "end" : [lindex $unit 1] / $step}]
-    if {$bin ne $current && [llength $run]} {
-      set late {}
-      foreach member $run {
-        if {[dict exists $gated [lindex $member 0]]} {
-          lappend late $member
-        } else {
-          lappend result $member
-        }
-      }
-      lappend result {*}$late
-      set run {}
-    }
-    set current $bin
-    if {$unit ne ""} {
-      lappend run $unit
-    }
-  }
-  return $result
-}
-
 # Insert each band into its core chain, on the run from the chain's last
 # tile to scan_out, so that every tile's scan inputs keep the connection that
 # the RTL gives them. An east chain ends at the east tile and takes its flops
@@ -398,7 +352,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set order [concat [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 1 [lrange $by_height $half end]]]
   }
-  set order [group_gated $order $gated [expr {100 * [$block getDbUnitsPerMicron]}]]
   set flops [unit_flops $members $order]
   set port [$block findBTerm "scan_out\[$chain\]"]
   lassign [port_run $port] buffers tile_pin
