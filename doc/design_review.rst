@@ -360,8 +360,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
      - Moderate
      - The ECO drops the wires of the nets whose pins its repair changed
        and routes only those again, and all nets only if that route stops
-       (``ECO_REROUTE=changed``, the block's setting). Where the repair
-       changes no cell the routing stays, as on the rebuilt tile.
+       (``ECO_REROUTE=changed``), or drops every signal wire and routes
+       the block again in detail on the kept guides (the block's setting
+       since commit ``e0dd061``). Where the repair changes no cell the
+       routing stays, as on the rebuilt tile.
      - the rebuilt tile's ECO (no cell changed, 4 minutes); on the rebuilt
        block's routing, 5,434 hold buffers and 291 tile-input delay cells
        routed to 0 violations in 89 minutes, and sign-off's slack group
@@ -405,7 +407,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        patches and sign-off failed drc, routing and lvs on them; the run of
        commit ``3febb49`` (extraction apart, five clock drivers sized up)
        stalled at 861 violations and was stopped
-       (``runs/lmx_fabric/stacks.rst``)
+       (``runs/lmx_fabric/stacks.rst``). On the block of the new RTL
+       (commit ``a1587a5``) the changed-net route stalled at 3,535
+       violations after 64 passes, and the route of every net, after
+       2,140 hold cells and 650 clock buffers, fell only to 5,989 after ten
+       passes and was stopped (``runs/reset_build.rst``)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

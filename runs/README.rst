@@ -473,4 +473,6 @@ Records:
 - ``reset_release.rst``: the core reset register of the top, its test and
   the function checks.
 - ``reset_build.rst``: both levels built again on the RTL with that
-  register.
+  register; the block's ECO runs, the table's clock slew, and the block
+  placed again with grouped table clocks and scan runs, which stopped in
+  global route.

@@ -181,9 +181,168 @@ So the hold repairs of the tree and global route steps put their HB4xp67
 cells straight on the port nets in the north row, beside the tile-input
 delay cells. Sign-off counted 424 memory response data ports as meeting
 logic without a buffer, ``mem_rsp_data[1048]`` (which meets only its tile
-pin) among them, and which rule of the check separates those 424 from the
-other ports was not read. The next step is to have the
+pin) among them. Its timing session's facts (``sta.tsv`` of the partial run,
+read in the next session) give each port the role of what it meets: the 424
+meet a tile pin (role ``macro``) and nothing else, while 5,415 inputs meet a
+buffer, the HB4xp67 hold cells included. The next step is to have the
 flow's hold repair of those inputs work behind a port buffer (or with the
 tile-input delay cells alone), so that the ECO has no port to buffer in the
 north row, and to check that the ECO then routes as the block's own route
 did.
+
+The ECO stage again (next session)
+----------------------------------
+
+The build folder kept both levels of commit ``a1587a5``. ``signoff run
+signoff/lmx_tile.toml -j 4`` on commit ``e0dd061`` (the tile's files
+unchanged) gave again::
+
+   SIGNOFF PASS lmx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The block (variant ``base``, routed to 0 violations) then had two ECO runs
+and a probe, from 05:57 UTC.
+
+ECO with every signal net routed again (commit ``e0dd061``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage left out the tile clock balance, sized up the clock drivers over
+62 ps at SS, and routed every signal net again on the kept guides. Its log:
+161 entry clock buffers sized up to BUFx24, 32 buffers on 39 slew nets,
+setup from -39.50 to -5.62 ps and hold from -26.23 ps (1,559 endpoints) to
++10.00 ps in its own view, 2,336 new or resized cells. The incremental global
+route of their nets then ran 67 minutes on one thread; a stack sample showed
+it in FastRoute's maze routing under ``updateDirtyRoutes``, which, without
+``-allow_congestion``, reroutes the nets across overflow again and again. It
+was stopped.
+
+The table's clock slew
+~~~~~~~~~~~~~~~~~~~~~~
+
+An OpenSTA session at TT on the routed block (the flow's own extraction,
+``6_final.spef``, constraints with the tree built;
+``flow/lmx_fabric/route_probe/clock_slew.tcl``) read 278 flop clock pins
+over sign-off's 60 ps, all in the schedule table, the worst
+``u_schedule_table.gen_slot[14].gen_stage[10].middle[1]$_DFF_P_/CLK`` at
+112.6 ps. One BUFx12f drives each entry's eight flops, which lie up to
+87.6 x 27.3 um apart (``entry_clock_221_18706``): the wire sets that slew,
+so a larger driver alone does not mend it.
+
+ECO with the entry clock nets split (working tree of commit ``bf89efa``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage then split each entry clock net over 50 ps at SS into groups of at
+most 30 um with a buffer each, and its incremental route allowed congestion.
+Its log: 219 nets split by 650 buffers, 65 drivers still sized up, setup
+-19.73 ps after repair in its own view, hold from -42.16 ps (1,782
+endpoints, the split nets clocking the table's flops earlier) to +10.01 ps,
+and 3,325 new or resized cells (``eco_changed.txt``): 2,140 HB4xp67 hold
+cells (the repair's summary line reads 217 hold buffers), 650 clock
+buffers, 424 port buffers, 33 slew and setup buffers, 11 tile-input delay
+cells and 66 resized cells. The incremental route took 30 minutes. The
+detailed route of every signal net then read 108,389, 46,406, 26,893,
+12,249, 9,733, 8,359, 7,561, 6,991, 6,395 and 5,989 violations after its
+first ten passes (about 6 minutes a pass at the end; the block's own route
+had 753 after five); falling by 6 to 9% a pass, it was stopped at 09:12 UTC.
+A copy of the stage with a fresh global route (``ECO_FULL_ROUTE=1``) stopped
+at once: the global route hook creates the non-default rule
+``spine_space``, which the routed database already holds (ODB-1005).
+
+The second ECO's worst hold endpoint before its repair was a scan input
+(``u_schedule_table.row_memory_q[26]$_DFF_P_/SI``), as was the partial
+sign-off run's: a link from a table flop into a top register,
+``u_schedule_table.gen_slot[7].gen_stage[11].middle[1]`` into
+``u_select_generator.response_first_middle[29]`` (hold -28.7 ps at FF). At FF the table's flop is clocked at 350.6 ps and the
+select generator's at 467.3 ps there, although the tree step balances the
+two groups' mean arrivals at SS. The scan stitch takes the flops in plain
+order along each chain's way; counted on the routed database (a read-only
+session tracing each top flop's scan input back through buffers to the flop
+that drives it, ``flow/lmx_fabric/route_probe/scan_links.tcl``), 105 of the
+4,170 links between the top's own flops run from a table flop into another
+register. The repair's summary lines undercount the cells: the second ECO's
+reads 217 hold buffers where 2,140 new HB4xp67 cells stood in its list of
+changes, so the 2,130 and the 85 of the old RTL's block are figures of those
+lines. Counted on the routed database itself
+(``flow/lmx_fabric/route_probe/hold_sinks.tcl``, each chain of hold cells
+followed from its first cell to the pins it drives), the block holds 8,615
+hold cells, and their chains reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins reached
+     - Count
+   * - tile ``mem_rsp_data`` inputs
+     - 2,825
+   * - scan inputs of schedule-table flops
+     - 1,852
+   * - scan inputs of select-generator flops
+     - 562
+   * - tile ``mem_rsp_parity`` inputs
+     - 354
+   * - scan inputs of error-counter flops
+     - 232
+   * - data inputs of schedule-table and select-generator flops
+     - 108 and 81
+   * - tile ``mem_rsp_valid`` inputs
+     - 72
+
+So nearly every scan input of the table gets hold delay, not only the links
+from a table flop into another register: a scan link is a bare QN-to-SI
+wire, and the flow repairs hold to a margin of 20 ps at FF.
+
+Block placed again (commit ``bf89efa``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ideas then went into the flow, and the block ran again from placement
+on the same synthesis and floorplan (from 09:14 UTC): the tree step gives
+each group of an entry's flops within 30 um a BUFx12f of its own, and the
+scan stitch takes, in each 100 um of a chain's way, the ungated flops before
+the gated ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Block of ``a1587a5``
+   * - Placement (7 min)
+     - 1,792 gated flops found; chains of 5,617 and 5,618 flops
+     - same chain lengths
+   * - Clock tree (25 min)
+     - 996 buffers under the 256 gates; hold repair found 7,196 endpoints
+       and put 50 hold buffers; on its global route estimate the top's
+       registers spanned 667.5 to 999.7 ps at SS, 332.1 ps of skew; a
+       placement estimate of the step's database (clock wires as M5) read
+       no register after 800 ps, and the late register was not found
+     - 256 buffers; 6,321 endpoints, 363 hold buffers; 578.3 to 635.3 ps
+   * - Global route, first pass
+     - 31 overflow (M4 16, M6 13, M2 2), 1,069,870 um, 27.89% usage
+     - 0 overflow, 987,105 um, 25.95%
+   * - Scan links between top flops
+     - 4,170, 11,854 um between the flops, 19 from a table flop into
+       another register
+     - 4,170, 9,724 um, 105
+   * - Global route step (44 min, seven threads)
+     - repair put 1,121 buffers on 583 slew nets; the incremental route
+       after it ended with congestion and stopped the step (GRT-0116)
+     - 485 buffers on 300 nets; no overflow
+
+The step stopped before its timing repair, so its hold and setup were not
+read. The runs of gated flops cut the table-to-register links from 105 to
+19 but add 2,130 um of scan wire, and would not have spared the hold delay
+on the other scan links; the extra 82,765 um of the first global
+route and the doubled slew repair lie elsewhere, most likely in the 996
+entry clock nets, which was not traced. Commit ``1609900`` takes both
+changes out of the flow again, so that the committed flow is the one that
+routed; the ECO stage keeps its own split of the slow entry clock nets.
+
+What is left after these runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No block database of the RTL of ``c97adf3`` is fit for sign-off. The block
+of commit ``a1587a5`` stays routed in the build folder (variant ``base``).
+Its ECO needs a repair that the changed-net route can finish: the hold
+cells on nearly every scan input of the table (1,852 chains) and at the
+memory response inputs, the
+table's clock slew (278 flop pins over 60 ps at TT), the 424 bare memory
+response ports and the setup misses of 20 to 40 ps on port and tile paths.

@@ -23,25 +23,33 @@ not change. Both levels were built again on commit `a1587a5` from an empty
 build folder (`runs/reset_build.rst`).
 
 The tile is signed off: `signoff run signoff/lmx_tile.toml` gave
-**SIGNOFF PASS lmx_tile** (27 passed) on that build, and its record check
-found every recorded figure repeated. The block is **not signed off**.
+**SIGNOFF PASS lmx_tile** (27 passed) on that build, and again on commit
+`e0dd061`, with the tile's files unchanged; its record check found every
+recorded figure repeated. The block is **not signed off**.
 On commit `a1587a5` the block routed globally without overflow and in detail
 to 0 violations in 15 passes (70 minutes on fourteen threads). A run of the
 sign-off's parasitics, slack, clocks, electrical, power and ir checks on that
 routed database before its ECO stage (SIGNOFF PARTIAL, not a sign-off) read
 setup -37.7 ps at SS (28 endpoints), hold -28.7 ps at FF (296 scan inputs in
 the schedule table), 39 slew pins and 424 memory response data inputs without
-a port buffer, and passed IR (VDD 1.30%, VSS 1.02%). The ECO stage (commit
-`fe5dc61`) buffered those 424 ports in the north row, put in 429 hold
-buffers, and its route of the 894 changed nets stalled at 3,535 violations,
-mostly M5 and M6 shorts under `u_tile_3` and along the spine's top row. No
-block database of the new RTL is fit for sign-off yet
-(`runs/reset_build.rst`). The last full sign-off run of the block is of the
-old RTL (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
+a port buffer, and passed IR (VDD 1.30%, VSS 1.02%). An OpenSTA session at TT
+on the flow's own extraction read 278 table flop clock pins over the 60 ps
+clock slew limit, up to 112.6 ps. No ECO of that block has routed: the route
+of only the changed nets stalled at 3,535 violations (commit `fe5dc61`), and
+the route of every net after the table's slow clock nets were split and
+2,140 hold cells added fell only to 5,989 after ten passes and was stopped
+(commit `bf89efa`'s ECO stage). The block placed again with the table's
+clocks in groups and its gated flops in runs of their own on the scan chains
+(commit `bf89efa`) stopped in global route on congestion (GRT-0116), and
+commit `1609900` takes that change out of the flow again
+(`runs/reset_build.rst`). No block database of the new RTL is fit for
+sign-off yet. The last full sign-off run of the block is of the old RTL
+(SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
 CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
-`fe5dc61` with an empty HOME (10 passed, 0 failed); the commits after it
-change records and documents only.
+`bf89efa` with an empty HOME (10 passed, 0 failed); the commits after it
+change the block's tree and scan stitch steps back to those of `a1587a5`,
+which CI does not run, and records and documents.
 
 ## Targets and measured results
 
@@ -64,11 +72,11 @@ stays until the new layout reaches the same stage.
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 (25.95% usage) | block flow on `a1587a5` (`runs/reset_build.rst`) |
-| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of its 894 changed nets 3,535 after 64 passes | same |
+| Block detailed route | no violation | 0 after 15 passes; the ECO stage's routes: 3,535 after 64 passes (894 changed nets, `fe5dc61`), 5,989 after 10 passes when stopped (every net, `bf89efa`) | same |
 | Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; the ECO's Vt pass read -0.68 ps on its database with 3,535 routing violations | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
 | Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +10.08 ps in the ECO's view after repair | same |
 | Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO | same |
-| Block clock slew at TT | at most 60 ps | not measured on the new RTL; old RTL 64.61 ps on 3 table flops | `runs/lmx_fabric/stacks.rst` |
+| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
 | Block IR drop, top's share | at most 1.6% | VDD 1.30%, VSS 1.02% on the routed database before its ECO | partial sign-off run, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
 | Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
@@ -92,9 +100,21 @@ stays until the new layout reaches the same stage.
   checks (`check_block.py`) and the block's scan chains have not run on a
   block of the RTL of `c97adf3`; their last figures are from the old RTL
   (`runs/lmx_fabric/stacks.rst`, `runs/checks.rst`).
-- The table entries' clock nets: the ECO no longer sizes up their drivers
-  (its one run with it stalled), so clock slew at TT may stay over 60 ps on
-  the longest entry nets.
+- The table entries' clock nets: one buffer drives each entry's flops over
+  up to 88 x 27 um, and on the routed block of `a1587a5` 278 of their clock
+  pins read over 60 ps at TT (flow's extraction). The ECO stage splits the
+  nets over 50 ps at SS, and the flow's tree step does not; a tree step that
+  grouped them (with the scan runs of `bf89efa`) stopped in global route.
+- The routed block of `a1587a5` holds 8,615 hold cells: chains of them
+  reach 2,825 tile memory-response data inputs and the scan inputs of 1,852
+  schedule-table, 562 select-generator and 232 error-counter flops
+  (`flow/lmx_fabric/route_probe/hold_sinks.tcl`). Only 105 scan links run
+  from a table flop into another register; the bare QN-to-SI links take
+  hold delay at the flow's 20 ps margin. The repair's summary lines
+  undercount these cells.
+- The ECO stage's fresh global route (`ECO_FULL_ROUTE=1`) stops on the
+  block: the global route hook creates the non-default rule `spine_space`,
+  which a routed database already holds (ODB-1005).
 - The testbench runs resets shorter than one `clk` cycle but does not judge
   them, since the specification asks for at least one cycle; all read as
   the edge rule gives (`runs/reset_release.rst`).
@@ -112,10 +132,10 @@ stays until the new layout reaches the same stage.
   block, tag `v1.0`, and the end-to-end time of `make signoff`) waits for
   the block's sign-off.
 - `flow/lmx_fabric/eco_moves.txt` (cell moves before the ECO route) and the
-  clock drivers' upsizing of `flow/lmx_fabric/eco_edits.tcl`
-  (`ECO_CLOCK_UPSIZE_SLEW`) stay in the tree but out of the build: the
-  moves ran at commit `e26c96e` and the upsizing at `3febb49`, both on block
-  layouts of the old RTL.
+  tiles' clock balance of `flow/lmx_fabric/eco_edits.tcl`
+  (`ECO_TILE_BALANCE`) stay in the tree but out of the build: the moves ran
+  at commit `e26c96e` on a block layout of the old RTL, and the balance in
+  every block ECO up to commit `fe5dc61`.
 
 ## Building and testing
 
