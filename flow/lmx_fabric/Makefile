@@ -62,34 +62,34 @@ finish: route
 	$(ORFS) finish
 
 # Repair the routed block on its own extraction, with the nets that the
-# repairs create or change estimated from placement, then route again, and
-# report and stream it. The thread count is pinned so that the run repeats,
-# and a block that keeps 5 ps of setup and 10 ps of hold on its extraction
-# is left as routed. Global routing is incremental: only the changed nets
-# get new guides. The one run that routed globally afresh (commit 89a0b12)
-# overflowed by 594 and stalled near 390 detailed-route violations.
-# The detailed route then drops every signal wire and routes the whole block
-# again on the kept guides, as the block's own route does (0 violations
-# after 15 passes on the block of commit a1587a5), and ends after 35 passes
-# as that route does. Routes of the changed nets alone stalled: on the block
-# of commit a1587a5 at 3,535 violations after 64 passes, most of them shorts
-# on M6 of the nets that slew repair had split (runs/reset_build.rst), and
-# earlier at 318 and 861 (runs/lmx_fabric/eco.rst, runs/lmx_fabric/stacks.rst).
-# The table entries' clock nets whose flops read over 50 ps of slew at SS
-# are split into groups of at most 30 um (width plus height), each with a
-# buffer of its own (eco_edits.tcl): on the routed block of commit a1587a5,
-# 278 flop clock pins read over sign-off's limit of 60 ps at TT, up to
-# 112.6 ps. The clock drivers whose register pins still read over 62 ps at
-# SS are then sized up. The tiles' clock delay chains are left as routed.
-# The incremental global route allows congestion, as the block's own global
-# route does: without it, its rerouting of the nets across overflow ran
-# 67 minutes in maze routing without an end, after 2,336 changed cells.
+# repairs create or change estimated from placement, then route the whole
+# block again from a fresh global route, and report and stream it. The
+# thread count is pinned so that the run repeats.
+# The edits before the repairs (eco_edits.tcl): a BUFx2 on each port that
+# meets only a tile pin (424 memory response data inputs on the block of
+# commit a1587a5); each table entry clock net whose flops read over 62 ps of
+# slew at SS cut once, in halves, with a BUFx12f for the second half (161
+# nets; the wire, not the driver, sets that slew); and each data net whose
+# loads read over 280 ps at SS split half-way to its far loads (103 nets,
+# up to 542.4 ps on a 265 um select net), since repair_design judges a net
+# on its placement estimate and left them as routed. Hold is repaired to
+# 6 ps at FF: the ECO's view read the routed block's worst hold (-28.71 ps)
+# as sign-off did (-28.7 ps), and a margin of 10 ps doubled the endpoints
+# to repair. After the route, cells on setup paths under 5 ps are swapped to
+# a faster threshold voltage in place, and undone where hold falls under
+# 4 ps at FF.
+# Routing. Routes of the changed nets alone, or of every net on the kept
+# guides of an incremental global route, stalled on the block of commit
+# a1587a5 (3,535 violations after 64 passes; 5,989 after 10 passes, with
+# the guides of an incremental route that had allowed congestion). A fresh
+# global route with the flow's settings routed the repaired block without
+# overflow in 9 to 20 of its extra iterations, and its detailed route began
+# at the block's own first-pass count (runs/reset_build.rst). Cutting each
+# slow entry net into groups of at most 30 or 50 um (650 or 468 buffers)
+# kept that global route in overflow past its 30th extra iteration, and it
+# then dropped the spacing rule of one net at a time.
 ECO_VARIANT ?= eco
-ECO_CORES ?= 14
-# The incremental route of the ECO puts the nets with the least slack on the
-# layers of least resistance, and allows congestion, as the flow's global
-# route does
-ECO_GRT = ECO_GRT_ARGS="-resistance_aware -allow_congestion"
+ECO_CORES ?= 10
 ECO_RESULTS := $(BUILD)/results/asap7/lmx_fabric/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lmx_fabric/config.mk \
   TILE_VIEWS=$(TILE_VIEWS) FLOW_VARIANT=$(ECO_VARIANT) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) NUM_CORES=$(ECO_CORES)
@@ -98,9 +98,12 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_vt.tcl flow/lmx_fabric/eco_hold.tcl \
   flow/lmx_fabric/eco_edits.tcl flow/lmx_fabric/tile_input_hold.tcl flow/lmx_fabric/tile_clock_balance.tcl flow/lmx_fabric/lmx_fabric.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(RESULTS) ECO_SDC=flow/lmx_fabric/lmx_fabric.sdc ECO_SPEF_FIRST=1 \
-	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_CLOCK_SPLIT_SLEW=50 ECO_CLOCK_SPLIT_SPAN=30 ECO_CLOCK_UPSIZE_SLEW=62 ECO_SETUP_ARGS=-skip_buffer_removal ECO_ROUTE_END_ITERATION=35 ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
-	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=8 $(ECO_GRT) \
+	  ECO_ESTIMATE_NEW=1 ECO_SETUP=1 ECO_SETUP_TNS=100 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 \
+	  ECO_EDITS=flow/lmx_fabric/eco_edits.tcl ECO_CLOCK_SPLIT_SLEW=62 ECO_CLOCK_SPLIT_SPAN=50 ECO_CLOCK_SPLIT_HALVES=1 \
+	  ECO_SLEW_SPLIT=280 ECO_CLOCK_UPSIZE_SLEW=62 ECO_SETUP_ARGS=-skip_buffer_removal \
+	  ECO_FULL_ROUTE=1 ECO_ROUTE_END_ITERATION=35 ECO_PAD_SITES=1 ECO_HOLD_EDITS=flow/lmx_fabric/eco_hold.tcl \
+	  ECO_DRC_REPORT=$(BUILD)/reports/asap7/lmx_fabric/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  ECO_VT_IN_PLACE=1 ECO_VT_PASS=1 ECO_VT_SETUP_MARGIN=5 ECO_VT_CLOCK_SLEW=62 ECO_VT_HOLD_FLOOR=4 \
 	  RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $@
 

@@ -112,10 +112,13 @@ proc ::split_groups {items span} {
   return [concat [::split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
     [::split_groups [lrange $sorted $half end] $span]]
 }
+set ::split_drivers {}
 if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {$::env(ECO_CLOCK_SPLIT_SPAN) * $dbu}]
-  set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  # ECO_CLOCK_SPLIT_CELL names the groups' buffer (default BUFx12f)
+  set split_cell [expr {[info exists ::env(ECO_CLOCK_SPLIT_CELL)] ? $::env(ECO_CLOCK_SPLIT_CELL) : "BUFx12f_ASAP7_75t_L"}]
+  set split_master [[ord::get_db] findMaster $split_cell]
   set slow_nets {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SPLIT_SLEW)} {
@@ -144,7 +147,22 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
       lassign [$iterm getAvgXY] found x y
       lappend items [list $iterm $x $y]
     }
-    set groups [::split_groups $items $span]
+    # With ECO_CLOCK_SPLIT_HALVES set to 1, each such net is cut once, in
+    # halves along the longer side of its flops' box
+    if {[info exists ::env(ECO_CLOCK_SPLIT_HALVES)] && $::env(ECO_CLOCK_SPLIT_HALVES)} {
+      if {[llength $items] > 2} {
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $index $items]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+      } else {
+        set groups [list $items]
+      }
+    } else {
+      set groups [::split_groups $items $span]
+    }
     if {[llength $groups] < 2} {
       continue
     }
@@ -187,11 +205,32 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
     }
   }
   puts "eco: [llength $slow_nets] entry clock nets over $::env(ECO_CLOCK_SPLIT_SLEW) ps at a flop, $added buffers added to split them"
+  # The split nets that kept their buffer, and the gates' output nets, still
+  # carry the extraction of their old wires: the ECO of the working tree of
+  # commit bf89efa then read their flops at over 62 ps and sized up 65 of
+  # the kept buffers, whose groups span 30 um at most. Estimate those nets
+  # from placement, as the new ones are.
+  set estimated 0
+  foreach driver $slow_nets {
+    foreach pin_name {A Y} {
+      est::estimate_parasitic_net [lindex [get_nets -of_objects [get_pins [$driver getName]/$pin_name]] 0]
+      incr estimated
+    }
+  }
+  puts "eco: $estimated nets of the split entries estimated from placement"
+  set ::split_drivers [lmap driver $slow_nets {$driver getName}]
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet entry_clock_split_*_net] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
   }
   puts [format "eco: worst flop clock slew on the new nets %.1f ps at the slow corner, estimated from placement" $worst]
+  set worst 0.0
+  foreach driver $slow_nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$driver getName]/Y]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  puts [format "eco: worst flop clock slew on the kept nets %.1f ps at the slow corner, estimated from placement" $worst]
 }
 
 # Give a stronger driver to each clock net whose register or clock-gate pins
@@ -210,7 +249,7 @@ if {[info exists ::env(ECO_CLOCK_UPSIZE_SLEW)]} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set name [get_full_name $inst]
-      if {$name ni $drivers && [regexp {^BUFx(12f|16f|10|8|6f|5|4f|4|3|2)_ASAP7_75t_} [get_property $inst ref_name]]} {
+      if {$name ni $drivers && $name ni $::split_drivers && [regexp {^BUFx(12f|16f|10|8|6f|5|4f|4|3|2)_ASAP7_75t_} [get_property $inst ref_name]]} {
         lappend drivers $name
       }
     }
@@ -220,4 +259,86 @@ if {[info exists ::env(ECO_CLOCK_UPSIZE_SLEW)]} {
     replace_cell [get_cells $name] $strong
   }
   puts "eco: [llength $drivers] clock drivers sized up"
+}
+
+# Split the data nets whose loads read over ECO_SLEW_SPLIT ps of slew at the
+# slow corner on the extraction. On the routed block of commit a1587a5, 46
+# nets read over 300 ps, up to 542.4 ps on a 265 um select net with four
+# tile loads; a BUFx16f or INVx13 in place of each driver left 20 of them
+# over 300 ps in the same session (the wire, not the driver, sets their
+# slew), and the ECO's own repair_design, which judges a net on its
+# placement estimate, left them as they were. The loads farther from the
+# driver than half the net's reach get a BUFx12f of their own: at their
+# centre when the net has eight loads or more, else half-way between the
+# driver and their centre. Ports are left on the net.
+if {[info exists ::env(ECO_SLEW_SPLIT)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split_cell [lindex [get_lib_cells BUFx12f_ASAP7_75t_L] 0]
+  set slow {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $::env(ECO_SLEW_SPLIT)} {
+      continue
+    }
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {$name ni $slow} {
+      lappend slow $name
+    }
+  }
+  set split 0
+  foreach name $slow {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    set reach 0
+    foreach load $loads {
+      lassign $load pin x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach load $loads {
+      lassign $load pin x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2.0} {
+        lappend far [get_pins $pin]
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+    if {[llength $loads] < 8} {
+      set far_x [expr {($far_x + $driver_x) / 2.0}]
+      set far_y [expr {($far_y + $driver_y) / 2.0}]
+    }
+    set location [list [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]]
+    insert_buffer -buffer_cell $split_cell -net [get_nets $name] -load_pins $far \
+      -location $location -buffer_name eco_slew_split_${split}_ -net_name eco_slew_split_${split}_
+    puts [format "eco: slew split of %s, %d of %d loads, reach %.1f um, buffer at (%.1f, %.1f)" \
+      $name [llength $far] [llength $loads] [expr {$reach / double($dbu)}] {*}$location]
+    incr split
+  }
+  puts "eco: [llength $slow] nets over $::env(ECO_SLEW_SPLIT) ps at a load, $split split"
 }

@@ -22,8 +22,13 @@ puts "pre_global_route: cleared the non-default rule of $cleared nets"
 # route and the routed extraction (runs/lmx_fabric/grt_vs_route.rst).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-create_ndr -name spine_space -spacing {M4 *3 M5 *3 M6 *3 M7 *3}
+# A routed database routed again by the ECO stage (ECO_FULL_ROUTE) already
+# holds the rule: create_ndr then stops with ODB-1005.
 set spine_space [[ord::get_db_block] findNonDefaultRule spine_space]
+if {$spine_space eq "NULL"} {
+  create_ndr -name spine_space -spacing {M4 *3 M5 *3 M6 *3 M7 *3}
+  set spine_space [[ord::get_db_block] findNonDefaultRule spine_space]
+}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set spaced 0
 foreach net [[ord::get_db_block] getNets] {
