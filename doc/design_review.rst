@@ -411,7 +411,11 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        (commit ``a1587a5``) the changed-net route stalled at 3,535
        violations after 64 passes, and the route of every net, after
        2,140 hold cells and 650 clock buffers, fell only to 5,989 after ten
-       passes and was stopped (``runs/reset_build.rst``)
+       passes and was stopped (``runs/reset_build.rst``). Both began from
+       the guides of incremental global routes; the stage of commit
+       ``f371c16`` routes the whole block again from a fresh global route,
+       which had no overflow, and its detailed route fell from 32,456 to
+       445 violations after 13 passes, not ended (same record)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

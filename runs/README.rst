@@ -473,6 +473,7 @@ Records:
 - ``reset_release.rst``: the core reset register of the top, its test and
   the function checks.
 - ``reset_build.rst``: both levels built again on the RTL with that
-  register; the block's ECO runs, the table's clock slew, and the block
+  register; the block's ECO runs, the table's clock slew, the block
   placed again with grouped table clocks and scan runs, which stopped in
-  global route.
+  global route, and the ECO stage with a fresh global route of the whole
+  block, its split clock and data nets and its slow detailed route.

@@ -346,3 +346,153 @@ cells on nearly every scan input of the table (1,852 chains) and at the
 memory response inputs, the
 table's clock slew (278 flop pins over 60 ps at TT), the 424 bare memory
 response ports and the setup misses of 20 to 40 ps on port and tile paths.
+
+The ECO stage with a fresh global route (2026-12-24, from 13:54 UTC)
+--------------------------------------------------------------------
+
+The build folder still held both routed levels of commit ``a1587a5``. The
+ECO runs below each started from the routed block (variant ``base``), under
+variant names of their own, with the stage's recipe and the changes named.
+Each reads the flow's extraction of the routed block first; its view read
+setup -39.50 ps and hold -28.71 ps before any edit, where the partial
+sign-off run of the same database read -37.7 and -28.7 ps.
+
+Why the earlier ECO routes stalled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of the stopped ECO (every net, on the guides of an
+incremental global route that allowed congestion) began at 108,389
+violations in its first pass, where the block's own route began at 29,982.
+The 3,535 violations left by the changed-net route of the session before lay
+mostly in the spine between x 200 and 400 um, below y 50 um, and 1,665 of
+them on M6. A fresh global route of the whole block with the flow's own
+settings (``ECO_FULL_ROUTE=1``, after the global route hook reuses the
+``spine_space`` rule that the database already holds, in place of creating
+it and stopping on ODB-1005) gave guides without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edits before the repairs
+     - Global route
+   * - ``ecb``, ``ecd`` (stopped after global route)
+     - port buffers; entry clock drivers over 62 ps sized up; ``ecd`` also
+       the slow data nets split (below)
+     - 0 overflow after 9 extra iterations, 1,003,316 and 1,000,733 um
+       (8 minutes)
+   * - ``eca`` (stopped in global route)
+     - as ``ecb``, and every entry clock net over 50 ps at SS cut into groups
+       of at most 30 um (219 nets, 650 buffers)
+     - still in overflow after 30 extra iterations; it then dropped the
+       spacing rule of one net (GRT-0273) and began the 30 iterations again
+   * - ``ecc`` (stopped in global route)
+     - groups of at most 50 um for nets over 55 ps (193 nets, 468 buffers),
+       and the slow data nets split
+     - still in overflow at the 27th extra iteration
+   * - ``ece`` (stopped in detailed route)
+     - port buffers, entry clock drivers sized up, the slow data nets split
+     - 0 overflow after 9 extra iterations, 1,001,212 um; detailed route
+       29,391 and 12,025 violations after its first two passes (the block's
+       own route: 29,982 and 10,645)
+   * - ``ecg`` (the stage's recipe)
+     - port buffers; each entry clock net over 62 ps at SS cut once, in
+       halves (161 nets, 161 buffers); the slow data nets split
+     - 0 overflow after 20 extra iterations, 1,013,957 um (26.41% usage)
+
+``ece`` was stopped after its second pass, since it could not meet the clock
+slew limit (its entry clock nets keep one buffer each) and the machine's
+memory holds one detailed route of this block at a time.
+
+Stale extraction on the split clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the split ECO of the session before, the 65 entry buffers that the
+clock-driver upsizing then took to BUFx24 were the kept buffers of split
+nets: those nets still carried the extraction of their old wires. With the
+split nets estimated from placement after the split (``eco_edits.tcl``), no
+kept buffer was sized up, the worst hold before the repair went from
+-42.16 ps to -22.04 ps, and the endpoints under the margin from 1,782 to 691
+(run ``eca``, 10 ps margin before, 6 ps now).
+
+Slow data nets
+~~~~~~~~~~~~~~
+
+A read-only session on the routed block at SS with its extraction found 46
+nets with a load over 300 ps. Their drivers replaced by BUFx16f or INVx13
+in that session left 20 of them over 300 ps (up to 497.7 ps on a 265 um net
+with four tile loads): the wire sets their slew. The ECO's own
+``repair_design``, which judges a net on its placement estimate, left them
+as routed. The stage now gives the far half of each such net's loads a
+BUFx12f of its own (103 nets over 280 ps).
+
+The stage's run (``ecg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recipe of ``make -f flow/lmx_fabric/Makefile eco`` at commit
+``f371c16`` (ten threads), its variables passed to the flow under variant
+``ecg``. It waited 16 minutes at the start of its detailed route while
+``ece`` still routed. Its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Edits
+     - 424 port buffers; 161 entry clock nets over 62 ps at SS cut in
+       halves (worst flop clock slew then 10.1 ps on the new nets and
+       50.0 ps on the kept ones at SS, estimated from placement); 103 data
+       nets over 280 ps split
+   * - Setup repair (every endpoint, 5 ps)
+     - -39.50 to -3.90 ps (``u_tile_7/mem_rsp_valid[29]``)
+   * - Hold repair (6 ps at FF)
+     - 1,213 endpoints from -28.47 ps to +6.00 ps; 3 tile-input delay cells
+   * - After the repairs
+     - setup -20.38 ps read with the fast corner's reference register for
+       the port budgets (the post-route Vt pass reads setup with the slow
+       corner's); hold +6.00 ps
+   * - Cells changed
+     - 2,081: 1,387 HB4xp67 hold cells, 425 BUFx2 (port buffers), 265
+       BUFx12f (161 clock, 103 slew, 1 repair), 3 HB1xp67, 1 resized
+   * - Global route, fresh
+     - 0 overflow after 20 extra iterations, 1,013,957 um, 26.41% usage
+       (the block's own: 987,105 um, 25.95%)
+   * - Detailed route (every net, 35 passes at most)
+     - 32,456, 14,958, 13,275, 4,726, 3,377, 2,542, 1,951, 1,613, 1,306,
+       1,023, 647, 500 and 445 violations after its passes 0 to 12 (the
+       block's own route: 29,982, 10,645, 9,175, 1,648, 753, 405, 149, 71, then 0
+       by its 15th); the later passes took 7 to 11 minutes each; not ended
+       when this record was written (19:22 UTC)
+
+The route converges: each pass from the fourth on left about a fifth fewer
+violations, where the block's own route halved them. The route writes its
+violation report only at its end, so where they lie was not read; the
+stage now writes one every five passes as well (``-drc_report_iter_step 5``
+in ``flow/scripts/eco_route.tcl``, after this run began). When the run ends,
+its results are taken as variant ``eco``, and the ``eco`` target's report
+and GDS step, the block sign-off, flat timing, flat IR and the block's
+layout check follow.
+
+The tile and CI
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/lmx_tile.toml -j 4 --out build/signoff/lmx_tile`` on
+the work tree of commit ``f371c16`` (the tile's files unchanged) gave
+again::
+
+   SIGNOFF PASS lmx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``.ci/run`` in a clean clone of commit ``f371c16`` with an empty HOME:
+``ci: 10 passed, 0 failed``.
+
+What is left after these runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is not signed off. Its ECO stage now begins from a global route
+without overflow, and its detailed route falls steadily but slowly. The
+next steps: read where the route's violations lie (its report every five
+passes), and, if they gather in the table, spread the stage's new cells
+there (1,387 hold cells at a 6 ps margin, 161 clock and 103 slew buffers);
+then sign the block off, with flat timing, flat IR, skew and the block's
+checks and scan chains on the same commit as the tile.

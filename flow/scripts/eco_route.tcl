@@ -9,9 +9,10 @@
 # tool's buffered output, so the route's messages are kept in a string.
 # ECO_ROUTE_END_ITERATION ends the route after that many passes, as the
 # flow's DETAILED_ROUTE_END_ITERATION does; without it the router's default
-# applies.
+# applies. A report of the violations is written every five passes as
+# well, so that a stopped route leaves one.
 proc ::eco_route_args {} {
-  set args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  set args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
     lappend args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
   }

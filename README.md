@@ -23,9 +23,10 @@ not change. Both levels were built again on commit `a1587a5` from an empty
 build folder (`runs/reset_build.rst`).
 
 The tile is signed off: `signoff run signoff/lmx_tile.toml` gave
-**SIGNOFF PASS lmx_tile** (27 passed) on that build, and again on commit
-`e0dd061`, with the tile's files unchanged; its record check found every
-recorded figure repeated. The block is **not signed off**.
+**SIGNOFF PASS lmx_tile** (27 passed) on that build, again on commit
+`e0dd061`, and again on the work tree of commit `f371c16`, with the tile's
+files unchanged each time; its record check found every recorded figure
+repeated. The block is **not signed off**.
 On commit `a1587a5` the block routed globally without overflow and in detail
 to 0 violations in 15 passes (70 minutes on fourteen threads). A run of the
 sign-off's parasitics, slack, clocks, electrical, power and ir checks on that
@@ -34,22 +35,23 @@ setup -37.7 ps at SS (28 endpoints), hold -28.7 ps at FF (296 scan inputs in
 the schedule table), 39 slew pins and 424 memory response data inputs without
 a port buffer, and passed IR (VDD 1.30%, VSS 1.02%). An OpenSTA session at TT
 on the flow's own extraction read 278 table flop clock pins over the 60 ps
-clock slew limit, up to 112.6 ps. No ECO of that block has routed: the route
-of only the changed nets stalled at 3,535 violations (commit `fe5dc61`), and
-the route of every net after the table's slow clock nets were split and
-2,140 hold cells added fell only to 5,989 after ten passes and was stopped
-(commit `bf89efa`'s ECO stage). The block placed again with the table's
-clocks in groups and its gated flops in runs of their own on the scan chains
-(commit `bf89efa`) stopped in global route on congestion (GRT-0116), and
-commit `1609900` takes that change out of the flow again
-(`runs/reset_build.rst`). No block database of the new RTL is fit for
+clock slew limit, up to 112.6 ps.
+The ECO stage of commit `f371c16` repairs that block on its extraction
+(port buffers, the slow table clock nets cut in halves, the slow data nets
+split, setup, and hold to 6 ps at FF: 2,081 changed cells) and then routes
+the whole block again from a fresh global route. That global route had no
+overflow; the detailed route fell from 32,456 violations in its first pass
+to 445 after 13 passes (the block's own route: 29,982, and 0 after
+15), and had not ended when this was written (`runs/reset_build.rst`). The
+earlier ECO routes, on the guides of incremental global routes, stalled at
+3,535 and 5,989 violations. No block database of the new RTL is fit for
 sign-off yet. The last full sign-off run of the block is of the old RTL
 (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
 CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
-`bf89efa` with an empty HOME (10 passed, 0 failed); the commits after it
-change the block's tree and scan stitch steps back to those of `a1587a5`,
-which CI does not run, and records and documents.
+`f371c16` with an empty HOME (10 passed, 0 failed); the commits after it
+add a violation report every five passes to the ECO's detailed route, which
+CI does not run, and records and documents.
 
 ## Targets and measured results
 
@@ -71,12 +73,12 @@ stays until the new layout reaches the same stage.
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
-| Block global route | no overflow | 0 (25.95% usage) | block flow on `a1587a5` (`runs/reset_build.rst`) |
-| Block detailed route | no violation | 0 after 15 passes; the ECO stage's routes: 3,535 after 64 passes (894 changed nets, `fe5dc61`), 5,989 after 10 passes when stopped (every net, `bf89efa`) | same |
-| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; the ECO's Vt pass read -0.68 ps on its database with 3,535 routing violations | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
-| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +10.08 ps in the ECO's view after repair | same |
-| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO | same |
-| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
+| Block global route | no overflow | 0 (25.95% usage); the ECO stage's fresh global route 0 (26.41%) | block flow on `a1587a5`, ECO run `ecg` of `f371c16` (`runs/reset_build.rst`) |
+| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of `f371c16`: 445 after 13 passes, not ended; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | same |
+| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; -3.90 ps in the ECO's view after its setup repair (run `ecg`), not yet read after its route | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
+| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +6.00 ps in the ECO's view after repair (run `ecg`) | same |
+| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO; the ECO stage buffers the 424 ports and splits the 103 nets over 280 ps, not yet measured after its route | same |
+| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; the ECO stage cuts the 161 entry nets over 62 ps at SS in halves (50.0 ps at SS on placement estimates), not yet measured after its route; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
 | Block IR drop, top's share | at most 1.6% | VDD 1.30%, VSS 1.02% on the routed database before its ECO | partial sign-off run, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
 | Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
@@ -102,19 +104,22 @@ stays until the new layout reaches the same stage.
   (`runs/lmx_fabric/stacks.rst`, `runs/checks.rst`).
 - The table entries' clock nets: one buffer drives each entry's flops over
   up to 88 x 27 um, and on the routed block of `a1587a5` 278 of their clock
-  pins read over 60 ps at TT (flow's extraction). The ECO stage splits the
-  nets over 50 ps at SS, and the flow's tree step does not; a tree step that
-  grouped them (with the scan runs of `bf89efa`) stopped in global route.
+  pins read over 60 ps at TT (flow's extraction). The ECO stage cuts the
+  nets over 62 ps at SS in halves; cutting them into groups of 30 or 50 um
+  kept the ECO's global route in overflow, and a tree step that grouped
+  them (with the scan runs of `bf89efa`) stopped in global route. The
+  flow's tree step does not split them.
 - The routed block of `a1587a5` holds 8,615 hold cells: chains of them
   reach 2,825 tile memory-response data inputs and the scan inputs of 1,852
   schedule-table, 562 select-generator and 232 error-counter flops
   (`flow/lmx_fabric/route_probe/hold_sinks.tcl`). Only 105 scan links run
   from a table flop into another register; the bare QN-to-SI links take
-  hold delay at the flow's 20 ps margin. The repair's summary lines
-  undercount these cells.
-- The ECO stage's fresh global route (`ECO_FULL_ROUTE=1`) stops on the
-  block: the global route hook creates the non-default rule `spine_space`,
-  which a routed database already holds (ODB-1005).
+  hold delay at the flow's 20 ps margin. The ECO stage adds 1,387 more at
+  its 6 ps margin. The repair's summary lines undercount these cells.
+- The ECO's detailed route converges more slowly than the block's own
+  (about a fifth fewer violations a pass from the fourth pass on, against a
+  half); where its violations lie was not read, since the route writes its
+  report only at its end (the stage now writes one every five passes).
 - The testbench runs resets shorter than one `clk` cycle but does not judge
   them, since the specification asks for at least one cycle; all read as
   the edge rule gives (`runs/reset_release.rst`).
