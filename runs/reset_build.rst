@@ -496,3 +496,108 @@ passes), and, if they gather in the table, spread the stage's new cells
 there (1,387 hold cells at a 6 ps margin, 161 clock and 103 slew buffers);
 then sign the block off, with flat timing, flat IR, skew and the block's
 checks and scan chains on the same commit as the tile.
+
+Where the ECO's route stalls (2026-12-24, from 20:07 UTC)
+---------------------------------------------------------
+
+The build folder kept both routed levels of commit ``a1587a5``. Run ``ecg``
+had ended with the session in its 13th pass and left no database, so the
+stage's recipe ran again under variant ``eci`` on fourteen threads (the
+recipe of ``flow/lmx_fabric/Makefile`` passed to the flow directly, without
+make's prerequisites, whose dates the new checkout had renewed). Its edits,
+repairs and global route gave ``ecg``'s log figure for figure (2,081 changed
+cells, 0 overflow after 20 extra iterations), and its detailed route the
+same counts after each pass as ``ecg`` on ten threads (the router's
+``DRT-0199`` lines): 32,456, 14,958, 13,275, 4,726, 3,377, 2,542, 1,951,
+1,613, 1,306, 1,023, 647, 500 and 445 after passes 0 to 12. Its passes grew from about 7 minutes (the sixth) to about
+15 (the twelfth), so its 35 passes could not end within the session, and it was
+stopped at 23:11 UTC. The stage now writes its database after the global route as well
+(``eco_grt.odb``).
+
+The violations lie in one place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route's reports after passes 5 and 10, counted by
+``flow/lmx_fabric/route_probe/drc_bins.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Entries
+     - Where
+     - Types and layers
+   * - ``eci``, pass 5
+     - 2,542
+     - 2,541 in x 250 to 300 um, y 0 to 50 um; in 10 um squares, 539 at
+       (280, 10), 521 at (280, 20), 385 at (270, 30), 298 at (290, 10)
+     - 1,032 end-of-line keep-out, 792 shorts, 226 metal spacing; M2 765,
+       M3 705, M4 621
+   * - ``eci``, pass 10
+     - 647
+     - 645 in the same place
+     - 255 end-of-line keep-out, 206 shorts (VDD and VSS named 99
+       times among their nets); M2 220, M3 188, M4 141
+   * - block's own route (variant ``base``), pass 5
+     - 405
+     - 360 in the same place, 43 at x 400 to 450 um
+     - 162 end-of-line keep-out, 108 shorts; M2 141, M3 108, M4 90
+   * - block's own route, pass 10
+     - 41
+     - 36 in the same place
+     - 20 shorts
+
+So the block's own route met its hardest place in the same spot, and
+cleared it by its 15th pass; the ECO's route meets it with more there. The
+spot is the schedule table's centre. In the spine (below y 50 um) the top's
+own cells lie between x 170 and 430 um, the table's flops between x 200 and
+350 um, and all 256 clock gates of the table's entries and the entry clock
+buffers between x 270 and 310 um
+(``flow/lmx_fabric/route_probe/top_columns.py`` on the routed block): the
+tree step puts each entry's buffer at the centre of its flops, and each
+entry's flops spread about 53 um in x, so every entry's buffer stands in the
+middle. In the box x 265 to 300 um, y 5 to 40 um
+(``flow/lmx_fabric/route_probe/box_cells.py``, cells by their centres):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Area share
+     - Signal and clock pins
+   * - Routed block (variant ``base``)
+     - 3,805: 672 HB4xp67, 613 SDFHx1, 583 OA22x2, 384 BUFx2, 209 BUFx12f,
+       200 ICGx3, 128 BUFx24
+     - 0.56
+     - 13,083 (10.7 a square um)
+   * - ECO after its global route (``eci``)
+     - 4,080: 135 more HB4xp67 and 140 more BUFx12f (the entry clock
+       split's)
+     - 0.60
+     - 13,633 (11.1 a square um)
+
+Hold on the routed block at FF, on the flow's extraction
+(``flow/lmx_fabric/route_probe/hold_under.tcl``, margin 6 ps): 1,110
+endpoints under 6 ps, 296 of them under 0. Tile inputs are 926 of them (196
+under 0: 127 ``st_req_data``, 46 ``mem_rsp_data``, 14 ``st_req_parity``),
+schedule-table flops 113 (66), select-generator flops 66 (30) and the
+control unit's 5 (4). The ECO's hold repair works on these 1,110 and on
+those that the clock split adds (1,213 in all).
+
+Cells kept out of the table's centre (run ``ecj``, stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two options of the stage were then tried together, on the same recipe: each
+split entry's buffer moved to the centre of the flops that it keeps
+(``ECO_CLOCK_SPLIT_MOVE``), and every new, resized or moved cell whose
+centre lay in the box x 262 to 302 um, y 0 to 45 um taken to the nearer
+of its side edges before legalisation (``ECO_KEEP_OUT``). The kept nets'
+worst flop clock slew then read 56.1 ps at SS on placement estimates (50.0
+in ``eci``), hold repair met 1,148 endpoints, 2,136 cells changed, and 305
+of them left the box. The global route was still in overflow after its
+30th extra iteration, and then began to drop the spacing rule of one net
+at a time (GRT-0273, ``net28258``), as runs ``eca`` and ``ecc`` had; it was
+stopped at 22:59 UTC. Cells pushed to the box's edges crowd the columns
+beside it, and each moved cell's nets still reach into the box. Both options
+stay in the tree, out of the recipe.

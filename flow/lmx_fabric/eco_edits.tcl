@@ -113,6 +113,9 @@ proc ::split_groups {items span} {
     [::split_groups [lrange $sorted $half end] $span]]
 }
 set ::split_drivers {}
+if {![info exists ::eco_moved]} {
+  set ::eco_moved [dict create]
+}
 if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {$::env(ECO_CLOCK_SPLIT_SPAN) * $dbu}]
@@ -180,6 +183,16 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_SLEW)]} {
         set nearest [llength $centres]
       }
       lappend centres [list $x $y]
+    }
+    # With ECO_CLOCK_SPLIT_MOVE set to 1, the entry's buffer moves to the
+    # centre of the group that it keeps. The tree step put each entry's
+    # buffer at the centre of all its flops, so every entry's buffer stands
+    # in the table's centre, where the ECO's route kept its violations
+    # (runs/reset_build.rst); the kept group's centre lies beside it.
+    if {[info exists ::env(ECO_CLOCK_SPLIT_MOVE)] && $::env(ECO_CLOCK_SPLIT_MOVE)} {
+      lassign [lindex $centres $nearest] x y
+      $driver setLocation [expr {int($x) - [[$driver getMaster] getWidth] / 2}] [expr {int($y) - [[$driver getMaster] getHeight] / 2}]
+      dict set ::eco_moved [$driver getName] 1
     }
     for {set index 0} {$index < [llength $groups]} {incr index} {
       if {$index == $nearest} {

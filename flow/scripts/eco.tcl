@@ -136,13 +136,18 @@ proc ::vt_base {master} {
   return $base
 }
 set vt_in_place [expr {[info exists ::env(ECO_VT_IN_PLACE)] && $::env(ECO_VT_IN_PLACE)}]
+# A cell that the level's edits moved (the dictionary ::eco_moved) is placed
+# again as well, and listed as "moved".
+if {![info exists ::eco_moved]} {
+  set ::eco_moved [dict create]
+}
 set fixed {}
 set changed {}
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && ([dict get $before $name] eq $master
+  if {[dict exists $before $name] && ![dict exists $::eco_moved $name] && ([dict get $before $name] eq $master
       || ($vt_in_place && [::vt_base [dict get $before $name]] eq [::vt_base $master]))} {
     if {[dict get $before $name] ne $master} {
       incr swapped
@@ -161,10 +166,39 @@ puts "eco: [llength $changed] new or resized cells"
 set listing [open $::env(RESULTS_DIR)/eco_changed.txt w]
 foreach inst $changed {
   set name [$inst getName]
-  set old [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+  set old [expr {![dict exists $before $name] ? "new" : ([dict get $before $name] eq [[$inst getMaster] getName] ? "moved" : [dict get $before $name])}]
   puts $listing "$name [[$inst getMaster] getName] $old"
 }
 close $listing
+# ECO_KEEP_OUT is a box "x0 y0 x1 y1" in um: each new, resized or moved
+# cell whose centre lies in it goes to the nearer of its left and right
+# edges, at the same height, before legalisation, so that the box gets no
+# cell beyond those it had. The block's own route and every ECO route of it
+# kept their last violations in the schedule table's centre, where the
+# repairs and the entry clock split put 280 of their cells
+# (runs/reset_build.rst). The repairs' view does not see these moves.
+if {[info exists ::env(ECO_KEEP_OUT)] && [llength $changed]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $::env(ECO_KEEP_OUT) {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
+  set kept_out 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$centre_x < $keep_x0 || $centre_x > $keep_x1 || $centre_y < $keep_y0 || $centre_y > $keep_y1} {
+      continue
+    }
+    set width [$box getDX]
+    if {$centre_x - $keep_x0 <= $keep_x1 - $centre_x} {
+      set x [expr {$keep_x0 - $width}]
+    } else {
+      set x $keep_x1
+    }
+    $inst setLocation $x [$box yMin]
+    incr kept_out
+  }
+  puts "eco: $kept_out new, resized or moved cells taken out of the box $::env(ECO_KEEP_OUT) um"
+}
 # ECO_PAD_SITES keeps that many free sites on each side of every new or
 # resized cell, so that no unchanged cell gets a new neighbour. On the
 # re-placed block the changed-net route stopped three times on pins of
@@ -275,6 +309,10 @@ if {![llength $changed] && ![dict size $dirty]} {
     set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
     global_route -end_incremental {*}$grt_args
   }
+  # Keep the database with its guides after the global route, as the flow
+  # keeps one after each step
+  write_db $::env(RESULTS_DIR)/eco_grt.odb
+  puts "eco: wrote $::env(RESULTS_DIR)/eco_grt.odb"
   # With ECO_STOP_AFTER_GRT set to 1 (a probe, not the stage), list the
   # guides of the nets routed again against their pins' half-perimeter, and
   # stop
