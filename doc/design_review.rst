@@ -415,7 +415,12 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        the guides of incremental global routes; the stage of commit
        ``f371c16`` routes the whole block again from a fresh global route,
        which had no overflow, and its detailed route fell from 32,456 to
-       445 violations after 13 passes, not ended (same record)
+       445 violations after 13 passes, its passes growing to about 15
+       minutes, and was stopped. Every one of its violations lay in the
+       schedule table's centre, where all 256 entry clock gates and
+       buffers stand and where the block's own route had its last ones;
+       keeping the ECO's new cells out of that box left its global route
+       in overflow (same record)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the

@@ -40,13 +40,18 @@ The ECO stage of commit `f371c16` repairs that block on its extraction
 (port buffers, the slow table clock nets cut in halves, the slow data nets
 split, setup, and hold to 6 ps at FF: 2,081 changed cells) and then routes
 the whole block again from a fresh global route. That global route had no
-overflow; the detailed route fell from 32,456 violations in its first pass
-to 445 after 13 passes (the block's own route: 29,982, and 0 after
-15), and had not ended when this was written (`runs/reset_build.rst`). The
-earlier ECO routes, on the guides of incremental global routes, stalled at
-3,535 and 5,989 violations. No block database of the new RTL is fit for
-sign-off yet. The last full sign-off run of the block is of the old RTL
-(SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
+overflow, but the detailed route fell only to 445 violations after 13
+passes, its passes growing to about 15 minutes, and it was stopped (runs
+`ecg` and `eci`; the block's own route: 0 after 15). Every one of its
+violations lay in the schedule table's centre (x 250 to 300 um, y 0 to
+50 um), where the block's own route had its last ones as well. All 256
+entry clock gates and entry clock buffers stand there, since each entry's
+flops spread about 53 um across the table, and the ECO adds 135 hold cells
+and 140 clock buffers to the 3,805 cells of that box. Keeping the ECO's new
+cells out of the box left its global route in overflow (run `ecj`). No
+block database of the new RTL is fit for sign-off yet
+(`runs/reset_build.rst`). The last full sign-off run of the block is of the
+old RTL (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
 CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
 `f371c16` with an empty HOME (10 passed, 0 failed); the commits after it
@@ -74,11 +79,11 @@ stays until the new layout reaches the same stage.
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 (25.95% usage); the ECO stage's fresh global route 0 (26.41%) | block flow on `a1587a5`, ECO run `ecg` of `f371c16` (`runs/reset_build.rst`) |
-| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of `f371c16`: 445 after 13 passes, not ended; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | same |
-| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; -3.90 ps in the ECO's view after its setup repair (run `ecg`), not yet read after its route | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
-| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +6.00 ps in the ECO's view after repair (run `ecg`) | same |
-| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO; the ECO stage buffers the 424 ports and splits the 103 nets over 280 ps, not yet measured after its route | same |
-| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; the ECO stage cuts the 161 entry nets over 62 ps at SS in halves (50.0 ps at SS on placement estimates), not yet measured after its route; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
+| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of `f371c16`: 445 after 13 passes, stopped, every violation in the schedule table's centre; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | block flow on `a1587a5`, ECO runs `ecg` and `eci` (`runs/reset_build.rst`) |
+| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; -3.90 ps in the ECO's view after its setup repair (runs `ecg` and `eci`), not read after a route, since its route was stopped | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
+| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +6.00 ps in the ECO's view after repair (runs `ecg` and `eci`), not read after a route | same |
+| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO; the ECO stage buffers the 424 ports and splits the 103 nets over 280 ps, not measured after a route, since its route was stopped | same |
+| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; the ECO stage cuts the 161 entry nets over 62 ps at SS in halves (50.0 ps at SS on placement estimates), not measured after a route; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
 | Block IR drop, top's share | at most 1.6% | VDD 1.30%, VSS 1.02% on the routed database before its ECO | partial sign-off run, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
 | Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
@@ -116,10 +121,14 @@ stays until the new layout reaches the same stage.
   from a table flop into another register; the bare QN-to-SI links take
   hold delay at the flow's 20 ps margin. The ECO stage adds 1,387 more at
   its 6 ps margin. The repair's summary lines undercount these cells.
-- The ECO's detailed route converges more slowly than the block's own
-  (about a fifth fewer violations a pass from the fourth pass on, against a
-  half); where its violations lie was not read, since the route writes its
-  report only at its end (the stage now writes one every five passes).
+- The schedule table's centre holds the block's hardest routing: every
+  violation of the ECO's route, and the block's own route's last ones, lie
+  in x 250 to 300 um, y 0 to 50 um, where the 256 entry clock gates and
+  buffers stand with 672 hold cells (10.7 signal pins a square um). The
+  ECO adds 275 cells there. Keeping them out of the box overflowed the
+  ECO's global route. The next steps are a placement that leaves the table
+  room for its clock cells and hold cells, or entry clocks that do not all
+  start in one place.
 - The testbench runs resets shorter than one `clk` cycle but does not judge
   them, since the specification asks for at least one cycle; all read as
   the edge rule gives (`runs/reset_release.rst`).
