@@ -432,6 +432,41 @@ the stage did not reach that figure.
      - 3,535 after the ECO's route
      - \-
 
+   * - ``lmx_fabric`` ECO ``ecg`` and ``eci`` (fresh global route) on the
+       block of ``a1587a5``
+     - ``f371c16``
+     - detailed route stopped at 445 violations after 13 passes, every one
+       in the schedule table's centre
+     - -3.90 in the ECO's view after setup repair
+     - \-
+     - +6.00 in the ECO's view
+     - 0
+     - 445 router violations, stopped
+     - \-
+
+   * - ``lmx_fabric`` ECO ``ecj`` (new cells kept out of the table's
+       centre)
+     - ``724b394``
+     - global route, stopped in overflow after 30 extra iterations
+     - -22.28 in the ECO's view (fast corner's reference register)
+     - \-
+     - +6.01 in the ECO's view
+     - in overflow
+     - \-
+     - \-
+
+   * - ``lmx_fabric`` ``tp`` (placement density 0.25), now ``base``
+     - ``724b394``
+     - detailed route 0 violations after 8 passes
+     - +10.27 (global route, after setup repair); -61.05 on the flow's
+       extraction before the ECO
+     - \-
+     - +20.04 (global route, 20 ps margin); -10.75 on the flow's
+       extraction before the ECO
+     - 0
+     - 0 router violations
+     - \-
+
 Records:
 
 - ``middle_count.rst``: the cell counts that set ``MIDDLE_COUNT``.
@@ -476,4 +511,6 @@ Records:
   register; the block's ECO runs, the table's clock slew, the block
   placed again with grouped table clocks and scan runs, which stopped in
   global route, and the ECO stage with a fresh global route of the whole
-  block, its split clock and data nets and its slow detailed route.
+  block, its split clock and data nets and its slow detailed route; where
+  that route stalls (the schedule table's centre), and the block placed
+  again at a density of 0.25, which routed in 8 passes.

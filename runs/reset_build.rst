@@ -601,3 +601,105 @@ at a time (GRT-0273, ``net28258``), as runs ``eca`` and ``ecc`` had; it was
 stopped at 22:59 UTC. Cells pushed to the box's edges crowd the columns
 beside it, and each moved cell's nets still reach into the box. Both options
 stay in the tree, out of the recipe.
+
+A step that routes a database's last violations again, with every clean
+wire kept and the wires of the nets in violation dropped, was tried on the
+routed tile (variant ``fixtest``, two nets dropped, a script that was not
+kept): the router found two scan-enable pins without an access point
+(DRT-1231), and after their cells' nets were dropped as well its first pass
+ended with 1,340 violations on a tile that had none. The stage therefore
+keeps no such step.
+
+Block placed again at a density of 0.25 (run ``tp``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block then ran again from placement, on the synthesis and floorplan of
+variant ``base``, with the flow of commit ``724b394`` and the global
+placement's target density at 0.25 in place of 0.35 (``PLACE_DENSITY`` on
+the command line) and nothing else changed: placement, tree
+and global route on seven threads, detailed route on fourteen, from 23:11
+UTC. The tree step's logs of variant ``base`` in the build folder are of the
+re-placement of commit ``bf89efa``, so the table below compares with the
+record of the block of ``a1587a5`` above and with its routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Density 0.25 (``tp``)
+     - Block of ``a1587a5`` (0.35)
+   * - Spine cells after the tree
+     - top's cells between x 130 and 480 um, table flops between x 200 and
+       360 um, clock gates and entry buffers between x 290 and 320 um
+     - 170 to 430, 200 to 350, 270 to 310 um (routed)
+   * - Box of the table's clock cells after the global route step (x 288
+       to 323 um, y 5 to 40 um in ``tp``, x 265 to 300 um in the block of
+       ``a1587a5``)
+     - 2,728 cells, 0.42 of its area, 7.8 signal and clock pins a square um
+       (after the tree: 2,612, 0.40, 7.7)
+     - 3,805 cells, 0.56, 10.7 (routed database)
+   * - Global route, first pass
+     - 0 overflow, 1,016,676 um, 26.92% usage
+     - 0 overflow, 987,105 um, 25.95%
+   * - Global route step (44 minutes)
+     - repair put 679 buffers on 372 slew nets; setup +10.27 ps and hold
+       +20.04 ps after repair; 3,848 delay cells at tile inputs
+     - 485 buffers on 300 nets
+   * - Detailed route (fourteen threads)
+     - 22,427, 5,798, 4,803, 323, 57, 22, 20 and 0 violations after passes
+       0 to 7 (53 minutes)
+     - 29,982, 10,645, 9,175, 1,648, 753, 405, 149, 71, then 0 by the 15th
+       pass (70 minutes)
+
+The lower density spread the top's cells over 350 um of the spine where
+they had taken 260, and left the box of the table's clock cells with about
+a quarter fewer pins a square um. The route then needed half the passes of
+the block's own route. The configuration's placement density is now 0.25
+(``flow/lmx_fabric/config.mk``), so that the flow builds this block, and
+variant ``tp`` was taken as variant ``base`` in the build folder (the block
+of ``a1587a5`` at 0.35 kept as ``base_d35``). ``flow/scripts/check_block.py`` on
+the routed block (before its ECO) passed its 14 checks, the top's
+utilization at 15.2% of its rows outside the tiles (5,378 of 35,407 um2)
+against the density of 0.25.
+
+Routed block at 0.25 before its ECO (a partial run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` with ``--only parasitics,slack,clocks,electrical,power,ir``
+on a copy of the block's configuration that names the routed database of
+variant ``base`` (now the block of run ``tp``;
+``build/signoff/lmx_fabric_base_routed``, six threads; SIGNOFF PARTIAL, not
+a sign-off)::
+
+   PASS  parasitics   3 of 3 items passed, 174 s
+   FAIL  electrical   6 of 13 items passed, 175 s
+         fail slew/func/SS: 6 pins over; worst hold_delay_3773/A 0.4727 ns (at most 0.32)
+         fail port_buffers: 920 ports meet logic with no buffer or pad between: mem_rsp_data[1022], ...
+   FAIL  slack        33 of 36 items passed, 175 s
+         fail setup/func/SS: -0.06105 ns (at least 0), u_registers.port_delay[51]$_SDFFE_PN0P_/QN to u_tile_7/port_delay[51]; 30 of 18288 endpoints miss
+         fail hold/func/FF: -0.010754 ns (at least 0), ... to u_schedule_table.gen_slot[12].gen_stage[14].memory[0]$_DFF_P_/SI; 3 of 18285 endpoints miss
+   PASS  power        4 of 4 items passed, 265 s
+   PASS  ir           2 of 2 items passed, 582 s
+
+Against the block at 0.35 before its ECO, setup is 23 ps worse (-61.1 ps
+against -37.7, on 30 endpoints against 28) and hold much better (3
+endpoints to -10.8 ps against 296 to -28.7 ps). The IR check's worst drop
+was 7.23 mV on VDD (1.03% of 0.7 V) and 6.31 mV on VSS (0.90%), against the
+top's share of 1.6%.
+
+The ECO stage on this block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's recipe then ran on it under variant ``ecq`` (fourteen threads,
+from 01:11 UTC). Before its edits its view read setup -61.05 ps and hold
+-10.75 ps. It buffered 920 ports, cut 22 entry clock nets over 62 ps at SS
+in halves (worst flop clock slew then 38.4 ps on the kept nets and 9.8 ps
+on the new ones, at SS on placement estimates) and split 67 data nets over
+280 ps. Setup repair met its 5 ps margin on every endpoint (+5.04 ps), and
+hold repair took 306 endpoints from -10.75 ps to +6.02 ps; 1,322 cells
+changed in all (2,081 on the block at 0.35). Its fresh global route had no
+overflow after 3 extra iterations (20 at 0.35), and its detailed route
+began at 01:23 UTC.
+
+``.ci/run`` in a clean clone of commit ``da36355`` with an empty HOME:
+``ci: 10 passed, 0 failed``.

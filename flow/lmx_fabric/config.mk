@@ -36,8 +36,13 @@ export PDN_TCL = flow/lmx_fabric/pdn.tcl
 export POST_PDN_TCL = flow/lmx_fabric/post_pdn.tcl
 
 # Placement. The top's own scan flops join the tiles' chains after global
-# placement, by location.
-export PLACE_DENSITY = 0.35
+# placement, by location. At a density of 0.35 the schedule table's centre,
+# where every entry's clock gate and buffer stand, held 10.7 signal pins a
+# square um when routed, and every detailed route of the block kept its last
+# violations there; at 0.25 the box held 7.8 after the global route step,
+# and the block routed to 0 violations in 8 passes (run tp,
+# runs/reset_build.rst).
+export PLACE_DENSITY = 0.25
 
 # Buffer every port. With the inputs alone buffered, sign-off's electrical
 # check found 5,497 outputs that meet a tile's pin with no buffer between

@@ -13,8 +13,9 @@ is the ASAP7 kit.
 <img src="runs/lmx_fabric/routed.png" width="800" alt="Routed lmx_fabric: eight tiles in one row over the spine">
 
 *Routed `lmx_fabric`, 708.864 x 142.83 um: the eight tiles in one row, the
-spine below them, the M7 straps over the tiles (the block built on commit `a1587a5`,
-as routed and before its ECO stage; the flow's own final picture).*
+spine below them, the M7 straps over the tiles (the block of the RTL of
+`a1587a5` placed at a density of 0.25, run `tp`, as routed and before its
+ECO stage; the flow's own final picture).*
 
 The RTL of commit `c97adf3` registers the synchronised core reset once in
 the top, as each tile already did, so that the whole core enters and leaves
@@ -27,7 +28,7 @@ The tile is signed off: `signoff run signoff/lmx_tile.toml` gave
 `e0dd061`, and again on the work tree of commit `f371c16`, with the tile's
 files unchanged each time; its record check found every recorded figure
 repeated. The block is **not signed off**.
-On commit `a1587a5` the block routed globally without overflow and in detail
+On commit `a1587a5`, at a placement density of 0.35, the block routed globally without overflow and in detail
 to 0 violations in 15 passes (70 minutes on fourteen threads). A run of the
 sign-off's parasitics, slack, clocks, electrical, power and ir checks on that
 routed database before its ECO stage (SIGNOFF PARTIAL, not a sign-off) read
@@ -48,15 +49,31 @@ violations lay in the schedule table's centre (x 250 to 300 um, y 0 to
 entry clock gates and entry clock buffers stand there, since each entry's
 flops spread about 53 um across the table, and the ECO adds 135 hold cells
 and 140 clock buffers to the 3,805 cells of that box. Keeping the ECO's new
-cells out of the box left its global route in overflow (run `ecj`). No
-block database of the new RTL is fit for sign-off yet
+cells out of the box left its global route in overflow (run `ecj`).
+
+The block was then placed again at a placement density of 0.25 in place of
+0.35 (run `tp`, the flow of commit `724b394` with the density set on the command line;
+the configuration now holds it). The top's cells spread over 350 um of the
+spine where they had taken 260, the box of the table's clock cells held 7.8
+signal pins a square um after the global route step where the block at
+0.35 held 10.7 when routed, and the block routed to 0 violations in 8
+passes (53 minutes on fourteen threads; 15 passes and 70 minutes at 0.35).
+Its layout check passed (14 of 14) and its scan chains are as before. A
+partial sign-off run on it before its ECO (not a sign-off) read setup
+-61.1 ps at SS on 30 endpoints, hold -10.8 ps at FF on 3, 6 slew pins, 920
+unbuffered inputs, and passed power and IR (VDD 1.03%, VSS 0.90%). Its ECO
+stage (run `ecq`) changed 1,322 cells, met setup (+5.04 ps) and hold
+(+6.02 ps) in its own view, and its global route had no overflow after 3
+extra iterations; its detailed route had not ended when this was written,
+so no block database of the new RTL is fit for sign-off yet
 (`runs/reset_build.rst`). The last full sign-off run of the block is of the
 old RTL (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
 CI (`.ci/run`, which calls `make ci`) passed in a clean clone of commit
-`f371c16` with an empty HOME (10 passed, 0 failed); the commits after it
-add a violation report every five passes to the ECO's detailed route, which
-CI does not run, and records and documents.
+`da36355` with an empty HOME (10 passed, 0 failed); the commit after it
+sets the block's placement density to 0.25, which CI's block steps
+(synthesis and the early check) do not reach, and adds records and
+documents.
 
 ## Targets and measured results
 
@@ -78,19 +95,19 @@ stays until the new layout reaches the same stage.
 | Tile size | about 24,000 cells | 25,865 synthesised (`MIDDLE_COUNT` 4) | same |
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
-| Block global route | no overflow | 0 (25.95% usage); the ECO stage's fresh global route 0 (26.41%) | block flow on `a1587a5`, ECO run `ecg` of `f371c16` (`runs/reset_build.rst`) |
-| Block detailed route | no violation | 0 after 15 passes; the ECO stage's route of `f371c16`: 445 after 13 passes, stopped, every violation in the schedule table's centre; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | block flow on `a1587a5`, ECO runs `ecg` and `eci` (`runs/reset_build.rst`) |
-| Block setup at SS | slack at least 0 | -37.7 ps (28 of 18,288 endpoints, `st_req_valid[11]` to `u_tile_0`) on the routed database before its ECO; -3.90 ps in the ECO's view after its setup repair (runs `ecg` and `eci`), not read after a route, since its route was stopped | partial sign-off run (`build/signoff/lmx_fabric_base_routed`) and the ECO log, same record |
-| Block hold at FF and TT | slack at least 0 | -28.7 ps at FF (296 endpoints), -1.9 ps at TT (2) before the ECO; +6.00 ps in the ECO's view after repair (runs `ecg` and `eci`), not read after a route | same |
-| Block slew, port buffers | within the limits; every port buffered | 39 pins over 320 ps at SS (worst 518.4 ps), 424 inputs without a buffer, before the ECO; the ECO stage buffers the 424 ports and splits the 103 nets over 280 ps, not measured after a route, since its route was stopped | same |
+| Block global route | no overflow | 0 (26.92% usage) at density 0.25; 0 (25.95%) at 0.35, and the ECO stage's fresh global route of that block 0 (26.41%) | block flow, run `tp`; block flow on `a1587a5` and ECO run `ecg` of `f371c16` (`runs/reset_build.rst`) |
+| Block detailed route | no violation | 0 after 8 passes at density 0.25 (before its ECO); at 0.35, 0 after 15 passes, and the ECO stage's route of `f371c16`: 445 after 13 passes, stopped, every violation in the schedule table's centre; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | run `tp`; block flow on `a1587a5`, ECO runs `ecg` and `eci` (`runs/reset_build.rst`) |
+| Block setup at SS | slack at least 0 | density 0.25, routed before its ECO: -61.1 ps (30 of 18,288 endpoints, `u_registers.port_delay[51]` to `u_tile_7`); the ECO's view after its setup repair +5.04 ps (run `ecq`), not read after its route. Density 0.35: -37.7 ps before its ECO, -3.90 ps in its ECO's view (runs `ecg`, `eci`), its route stopped | partial sign-off runs (`build/signoff/lmx_fabric_base_routed`) and the ECO logs (`runs/reset_build.rst`) |
+| Block hold at FF and TT | slack at least 0 | density 0.25, routed before its ECO: -10.8 ps at FF (3 endpoints); the ECO's view after repair +6.02 ps (run `ecq`), not read after its route. Density 0.35: -28.7 ps at FF (296 endpoints) before its ECO | same |
+| Block slew, port buffers | within the limits; every port buffered | density 0.25, routed before its ECO: 6 pins over 320 ps at SS (worst 472.7 ps), 920 inputs without a buffer; the ECO stage buffers them and splits the 67 data nets over 280 ps, not measured after its route | same |
 | Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; the ECO stage cuts the 161 entry nets over 62 ps at SS in halves (50.0 ps at SS on placement estimates), not measured after a route; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
-| Block IR drop, top's share | at most 1.6% | VDD 1.30%, VSS 1.02% on the routed database before its ECO | partial sign-off run, `runs/reset_build.rst` |
+| Block IR drop, top's share | at most 1.6% | VDD 1.03%, VSS 0.90% on the routed block at density 0.25 before its ECO (VDD 1.30%, VSS 1.02% at 0.35) | partial sign-off runs, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
 | Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
 | Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not run on the new RTL; old RTL 1.394% worst, 1.743% at 1.25 times | same |
-| Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | old RTL: 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat | `flow/scripts/check_block.py` on the rebuilt block (`runs/checks.rst`) |
+| Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat; top utilization 15.2% at density 0.25 (14 of 14 passed) | `flow/scripts/check_block.py` on the routed block of run `tp`, before its ECO (`runs/reset_build.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
-| Scan chains, block | chains within 10% | old RTL: 8 chains of 5,617 to 5,618 flops on `clk` and one of 76 on `ring_clk`; shift passes through all 9 | `make scan-chains` and `tests/scan_shift/run.sh fabric` on the re-placed block (`runs/checks.rst`) |
+| Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift through all 9 passed on the old RTL, not run on the new | `flow/scripts/scan_chains.py` on the routed block of run `tp`; `tests/scan_shift/run.sh fabric` on the old RTL's re-placed block (`runs/checks.rst`) |
 | Virus toggle share | at least 80% of datapath flops each cycle | 93.3% of the payload data bits of every lane register, at every edge | `make toggle-share` (`runs/toggle_share.rst`) |
 | RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | block 99.2% of lines and 98.4% of branches; mutants 30 of 30 and 19 of 20 | `signoff run signoff/lmx_fabric.toml --only lock,design,bench,coverage,mutants` on the work tree of `c97adf3` (`runs/reset_release.rst`) |
 | No unknown control output after each reset | four-state simulation | passes | `make reset-check` on `c97adf3` |
@@ -122,13 +139,13 @@ stays until the new layout reaches the same stage.
   hold delay at the flow's 20 ps margin. The ECO stage adds 1,387 more at
   its 6 ps margin. The repair's summary lines undercount these cells.
 - The schedule table's centre holds the block's hardest routing: every
-  violation of the ECO's route, and the block's own route's last ones, lie
-  in x 250 to 300 um, y 0 to 50 um, where the 256 entry clock gates and
-  buffers stand with 672 hold cells (10.7 signal pins a square um). The
-  ECO adds 275 cells there. Keeping them out of the box overflowed the
-  ECO's global route. The next steps are a placement that leaves the table
-  room for its clock cells and hold cells, or entry clocks that do not all
-  start in one place.
+  violation of the ECO's route on the block at density 0.35, and that
+  block's own route's last ones, lay in x 250 to 300 um, y 0 to 50 um,
+  where the 256 entry clock gates and buffers stand with 672 hold cells
+  (10.7 signal pins a square um). At density 0.25 the block routed in 8
+  passes; whether its ECO stage, which adds cells there, routes as well is
+  not yet known. Each entry's flops still spread across the table, so every
+  entry's clock starts in its centre.
 - The testbench runs resets shorter than one `clk` cycle but does not judge
   them, since the specification asks for at least one cycle; all read as
   the edge rule gives (`runs/reset_release.rst`).
