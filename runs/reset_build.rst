@@ -699,7 +699,36 @@ on the new ones, at SS on placement estimates) and split 67 data nets over
 hold repair took 306 endpoints from -10.75 ps to +6.02 ps; 1,322 cells
 changed in all (2,081 on the block at 0.35). Its fresh global route had no
 overflow after 3 extra iterations (20 at 0.35), and its detailed route
-began at 01:23 UTC.
+fell to 0 violations after 10 passes (23,006, 6,581, 5,509, 350, 104, 67,
+32, 17, 17 and 0; 59 minutes; the last 67 in x 300 to 350 um, y 25 to
+50 um, beside the table's clock gates). On the routed extraction its
+threshold voltage pass then read setup -46.41 ps and hold +4.88 ps, swapped
+6 clock drivers over 62 ps and 163 cells on 31 setup paths under 5 ps to SL,
+then 7 drivers of nets over the slew limit, and undid none for hold: setup
++6.31 ps and hold +2.27 ps after it, in its own view.
+
+The stage's database was taken as variant ``eco`` (results, logs and
+reports copied, its constraints as ``6_final.sdc``, the grid step's
+``bumps.txt``), and the flow's report and GDS steps ran on it. A run of
+the parasitics, slack and electrical checks on it
+(``build/signoff/lmx_fabric_eco_partial``, fourteen threads; SIGNOFF
+PARTIAL, not a sign-off)::
+
+   PASS  parasitics   3 of 3 items passed, 129 s
+   FAIL  electrical   7 of 14 items passed, 130 s
+         fail pending/port_buffers: nothing fails under the pending row lmx_fabric:electrical:port_buffers: remove the row
+         fail slew/func/SS: 4 pins over; worst _29711_/A1 0.3584 ns (at most 0.32), place15418/A 0.3229 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst _29711_/A1 0.3351 ns (at most 0.32)
+         fail slew/func/FF: 1 pins over; worst _29711_/A1 0.323 ns (at most 0.32)
+   FAIL  slack        36 of 38 items passed, 130 s
+         fail pending/setup/*: nothing fails under the pending row lmx_fabric:slack:setup/*: remove the row
+         fail pending/hold/*: nothing fails under the pending row lmx_fabric:slack:hold/*: remove the row
+   figures: period_ns=0.941 setup_slack_ns=0.005599 hold_slack_ns=0.00227
+
+So setup (+5.6 ps at SS) and hold (+2.3 ps at FF) are met in both modes at
+every corner, and every port is buffered; the pending rows of setup, hold
+and port buffers are gone. Four slew pins stay over 320 ps at SS, the worst
+358.4 ps; no repair of them has run.
 
 ``.ci/run`` in a clean clone of commit ``da36355`` with an empty HOME:
 ``ci: 10 passed, 0 failed``.

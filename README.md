@@ -62,10 +62,13 @@ Its layout check passed (14 of 14) and its scan chains are as before. A
 partial sign-off run on it before its ECO (not a sign-off) read setup
 -61.1 ps at SS on 30 endpoints, hold -10.8 ps at FF on 3, 6 slew pins, 920
 unbuffered inputs, and passed power and IR (VDD 1.03%, VSS 0.90%). Its ECO
-stage (run `ecq`) changed 1,322 cells, met setup (+5.04 ps) and hold
-(+6.02 ps) in its own view, and its global route had no overflow after 3
-extra iterations; its detailed route had not ended when this was written,
-so no block database of the new RTL is fit for sign-off yet
+stage (run `ecq`) changed 1,322 cells, and its fresh global route had no
+overflow after 3 extra iterations and its detailed route 0 violations
+after 10 passes. On that ECO database a run of sign-off's parasitics, slack
+and electrical checks (SIGNOFF PARTIAL, not a sign-off) read setup +5.6 ps
+at SS and hold +2.3 ps at FF, met in both modes at every corner, every port
+buffered, and 4 slew pins over 320 ps at SS (worst 358.4 ps). The full
+block sign-off run on it had not ended when this was written
 (`runs/reset_build.rst`). The last full sign-off run of the block is of the
 old RTL (SIGNOFF FAIL, 23 passed, `runs/lmx_fabric/stacks.rst`).
 
@@ -96,11 +99,11 @@ stays until the new layout reaches the same stage.
 | Block size | about 15,000 cells of its own | 20,672 synthesised | `signoff --only size` on `a1587a5` |
 | Block die area | goal at most 105,000 um2 | 101,247 um2 (708.864 x 142.83 um) | `flow/lmx_fabric/floorplan.py` (`runs/lmx_fabric/rebuild.rst`) |
 | Block global route | no overflow | 0 (26.92% usage) at density 0.25; 0 (25.95%) at 0.35, and the ECO stage's fresh global route of that block 0 (26.41%) | block flow, run `tp`; block flow on `a1587a5` and ECO run `ecg` of `f371c16` (`runs/reset_build.rst`) |
-| Block detailed route | no violation | 0 after 8 passes at density 0.25 (before its ECO); at 0.35, 0 after 15 passes, and the ECO stage's route of `f371c16`: 445 after 13 passes, stopped, every violation in the schedule table's centre; earlier ECO routes 3,535 after 64 passes (`fe5dc61`) and 5,989 after 10 (`bf89efa`), both stopped | run `tp`; block flow on `a1587a5`, ECO runs `ecg` and `eci` (`runs/reset_build.rst`) |
-| Block setup at SS | slack at least 0 | density 0.25, routed before its ECO: -61.1 ps (30 of 18,288 endpoints, `u_registers.port_delay[51]` to `u_tile_7`); the ECO's view after its setup repair +5.04 ps (run `ecq`), not read after its route. Density 0.35: -37.7 ps before its ECO, -3.90 ps in its ECO's view (runs `ecg`, `eci`), its route stopped | partial sign-off runs (`build/signoff/lmx_fabric_base_routed`) and the ECO logs (`runs/reset_build.rst`) |
-| Block hold at FF and TT | slack at least 0 | density 0.25, routed before its ECO: -10.8 ps at FF (3 endpoints); the ECO's view after repair +6.02 ps (run `ecq`), not read after its route. Density 0.35: -28.7 ps at FF (296 endpoints) before its ECO | same |
-| Block slew, port buffers | within the limits; every port buffered | density 0.25, routed before its ECO: 6 pins over 320 ps at SS (worst 472.7 ps), 920 inputs without a buffer; the ECO stage buffers them and splits the 67 data nets over 280 ps, not measured after its route | same |
-| Block clock slew at TT | at most 60 ps | not measured by sign-off on the new RTL; 112.6 ps (278 table flop pins over 60 ps) in an OpenSTA session on the flow's extraction of the routed block of `a1587a5`; the ECO stage cuts the 161 entry nets over 62 ps at SS in halves (50.0 ps at SS on placement estimates), not measured after a route; old RTL 64.61 ps on 3 table flops | `runs/reset_build.rst`, `runs/lmx_fabric/stacks.rst` |
+| Block detailed route | no violation | density 0.25: 0 after 8 passes, and the ECO stage's route 0 after 10 (run `ecq`); density 0.35: 0 after 15 passes, and the ECO stage's route of `f371c16` stopped at 445 after 13, every violation in the schedule table's centre | runs `tp` and `ecq`; block flow on `a1587a5`, ECO runs `ecg` and `eci` (`runs/reset_build.rst`) |
+| Block setup at SS | slack at least 0 | +5.6 ps on the ECO database (run `ecq`, density 0.25), both modes; -61.1 ps on that block before its ECO. Density 0.35: -37.7 ps before its ECO, its ECO's route stopped | partial sign-off runs (`build/signoff/lmx_fabric_eco_partial`, `build/signoff/lmx_fabric_base_routed`) (`runs/reset_build.rst`) |
+| Block hold at FF and TT | slack at least 0 | +2.3 ps at FF on the ECO database (run `ecq`), both modes; -10.8 ps at FF (3 endpoints) before its ECO. Density 0.35: -28.7 ps (296 endpoints) before its ECO | same |
+| Block slew, port buffers | within the limits; every port buffered | ECO database (run `ecq`): 4 pins over 320 ps at SS (worst `_29711_/A1`, 358.4 ps), 1 at TT and FF; every port buffered. Before its ECO: 6 pins, 920 inputs without a buffer | same |
+| Block clock slew at TT | at most 60 ps | density 0.25 before its ECO: 78.8 ps on 18 of 4,183 clock pins (table flops); the ECO stage (run `ecq`) cut the 22 entry nets over 62 ps at SS in halves and swapped 6 clock drivers to SL, not yet read by sign-off. Density 0.35: 112.6 ps (278 pins) in an OpenSTA session on the flow's extraction | partial sign-off run (`build/signoff/lmx_fabric_base_routed`), `runs/reset_build.rst` |
 | Block IR drop, top's share | at most 1.6% | VDD 1.03%, VSS 0.90% on the routed block at density 0.25 before its ECO (VDD 1.30%, VSS 1.02% at 0.35) | partial sign-off runs, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | not run on the new RTL; old RTL: setup -194.2 ps at SS and -17.25 ps at TT, hold passes (ECO database of `0126adf`) | `runs/lmx_fabric/stacks.rst` |
 | Skew across the core domain, flat | at most 100 ps | not run on the new RTL; old RTL 70.9 ps at SS, 61.4 ps at FF | same |
@@ -120,13 +123,17 @@ stays until the new layout reaches the same stage.
   5 slew pins, clock slew 64.61 ps at TT on 3 table flops, and drc, routing
   and lvs lost to router patches that extraction dropped (fixed in commit
   `3febb49`) (`runs/lmx_fabric/stacks.rst`).
-- Flat timing, flat IR, skew across the hierarchy, the block's layout
-  checks (`check_block.py`) and the block's scan chains have not run on a
-  block of the RTL of `c97adf3`; their last figures are from the old RTL
-  (`runs/lmx_fabric/stacks.rst`, `runs/checks.rst`).
+- The ECO database of run `ecq` has 4 slew pins over 320 ps at SS (worst
+  358.4 ps), and no repair of them has run.
+- Flat timing, flat IR, skew across the hierarchy and the block's scan
+  shift test have not run on a block of the RTL of `c97adf3`; their last
+  figures are from the old RTL (`runs/lmx_fabric/stacks.rst`,
+  `runs/checks.rst`). The layout check and the scan chain check ran on the
+  routed block of run `tp` before its ECO.
 - The table entries' clock nets: one buffer drives each entry's flops over
-  up to 88 x 27 um, and on the routed block of `a1587a5` 278 of their clock
-  pins read over 60 ps at TT (flow's extraction). The ECO stage cuts the
+  up to 88 x 27 um; on the routed block at density 0.25, before its ECO, 18
+  of their clock pins read over 60 ps at TT (sign-off, up to 78.8 ps), and
+  on the routed block of `a1587a5` at 0.35, 278 (flow's extraction). The ECO stage cuts the
   nets over 62 ps at SS in halves; cutting them into groups of 30 or 50 um
   kept the ECO's global route in overflow, and a tree step that grouped
   them (with the scan runs of `bf89efa`) stopped in global route. The
