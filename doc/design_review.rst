@@ -420,7 +420,10 @@ runs named below passed in signoff's bench check at commit ``802f043``.
        schedule table's centre, where all 256 entry clock gates and
        buffers stand and where the block's own route had its last ones;
        keeping the ECO's new cells out of that box left its global route
-       in overflow (same record)
+       in overflow. With the block placed at a density of 0.25 (commit
+       ``7c34cdb``) the block routed in 8 passes and its ECO stage in 10,
+       to 0 violations, and sign-off's slack group met setup and hold on
+       the ECO database (same record)
      - open
    * - V7
      - Flat timing read -229.7 ps at SS on select paths that the
