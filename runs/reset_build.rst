@@ -732,3 +732,59 @@ and port buffers are gone. Four slew pins stay over 320 ps at SS, the worst
 
 ``.ci/run`` in a clean clone of commit ``da36355`` with an empty HOME:
 ``ci: 10 passed, 0 failed``.
+
+Full sign-off run and the project's checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lmx_fabric.toml -j 14 --out build/signoff/lmx_fabric``
+then ran on the same database (from 02:32 UTC, on the work tree of commit
+``7c34cdb``, whose pending rows still held setup, hold, port buffers, drc,
+routing and lvs). Every group that fails on a real check is listed; the
+others failed only on a pending row that nothing failed under any more:
+
+::
+
+   PASS  lock, size, placement, structure, design, crossings, equiv, bench,
+         parasitics, corners, coverage, grid, macros, rtl, gatesim, power, ir, mutants
+   FAIL  electrical   7 of 14 items passed, 168 s
+           fail slew/func/SS: 4 pins over; worst _29711_/A1 0.3584 ns (at most 0.32), place15418/A 0.3229 ns (at most 0.32)
+           fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+   FAIL  slack        36 of 38 items passed, 170 s
+           fail pending/setup/*, pending/hold/*: nothing fails under the pending row ...: remove the row
+   FAIL  lvs          7 of 8 items passed, 652 s
+           fail pending/gds/wires: nothing fails under the pending row ...: remove the row
+   FAIL  routing      6 of 7 items passed, 729 s
+           fail pending/*: nothing fails under the pending row ...: remove the row
+   FAIL  drc          3 of 4 items passed, 1521 s
+           fail pending/*: nothing fails under the pending row ...: remove the row
+
+So DRC, LVS, routing, IR (7.29 mV on VDD, 1.04% of 0.7 V; 6.46 mV on VSS,
+0.92%) and every function check pass on this database,
+and those pending rows are gone. The 4 slew pins are the one electrical
+miss: ``_29711_/A1`` sits on a net that a BUFx3 (``place15416``) drives,
+``place15418/A`` and ``place15224/A`` on buffer chains of the placement
+step's repair, and ``_29753_/D`` on a tile output (``tile_memory_error[102]``). Each
+needs a stronger driver or a buffer, so a change to the routing; none was
+made in this session.
+
+The project's own checks on the same database and the sign-off parasitics
+of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (``scripts/flat_timing.sh``)
+     - 6 of 6 sessions fail. Setup -63.70 ps at SS in func (115
+       endpoints; ``mem_rsp_valid[29]`` through top buffers and a hold cell
+       inside ``u_tile_7`` to its port flop, which the flat tree clocks at
+       567.0 ps against the port budget's reference at 624.5 ps); +53.28
+       ps at TT, +119.28 ps at FF. Hold +25.51 ps at SS, +16.63 ps at TT,
+       -3.29 ps at FF (92 memory response data inputs of ``u_tile_7``).
+       Skew 83.12 ps at SS, 72.60 at TT, 73.08 at FF (at most 100). The
+       5 slew pins of sign-off's electrical group (4 at SS) in every
+       session.
+   * - Scan shift (``tests/scan_shift/run.sh fabric``)
+     - pass: 9 chains, 8 of 5,617 or 5,618 flops and the ring chain of
+       76, 45,019 scan flops (226 s)
