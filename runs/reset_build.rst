@@ -758,7 +758,21 @@ others failed only on a pending row that nothing failed under any more:
    FAIL  drc          3 of 4 items passed, 1521 s
            fail pending/*: nothing fails under the pending row ...: remove the row
 
-So DRC, LVS, routing, IR (7.29 mV on VDD, 1.04% of 0.7 V; 6.46 mV on VSS,
+The run ended at 03:32 UTC::
+
+   FAIL  clocks       16 of 17 items passed, 3355 s
+           fail pending/slew/*: nothing fails under the pending row lmx_fabric:clocks:slew/*: remove the row
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 5413, recorded as 5970.3 (within 119)
+           fail setup_slack_ns: 0.005599, recorded as -0.89248 (within 0.0188)
+   SIGNOFF FAIL lmx_fabric (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record
+
+The clocks group reads a worst clock slew of 53.9 ps at TT (at most 60)
+after the ECO's split of the 22 slow entry nets, so its pending row is gone
+as well. The record group compares with the figures recorded from the old
+RTL's re-placed block (``--record`` on commit ``dcf3118``); they are to be
+recorded again by the first full run of this block that passes. So DRC,
+LVS, routing, clocks, IR (7.29 mV on VDD, 1.04% of 0.7 V; 6.46 mV on VSS,
 0.92%) and every function check pass on this database,
 and those pending rows are gone. The 4 slew pins are the one electrical
 miss: ``_29711_/A1`` sits on a net that a BUFx3 (``place15416``) drives,
@@ -785,6 +799,10 @@ of both levels:
        Skew 83.12 ps at SS, 72.60 at TT, 73.08 at FF (at most 100). The
        5 slew pins of sign-off's electrical group (4 at SS) in every
        session.
+   * - Flat IR (``scripts/flat_ir.py``, the full block run and the tile's
+       run)
+     - pass: worst 1.392% of 0.7 V at the virus power (1.739% at 1.25
+       times), every tile instance and rail within 2.4%
    * - Scan shift (``tests/scan_shift/run.sh fabric``)
      - pass: 9 chains, 8 of 5,617 or 5,618 flops and the ring chain of
        76, 45,019 scan flops (226 s)

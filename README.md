@@ -68,9 +68,11 @@ after 10 passes. On that ECO database a run of sign-off's parasitics, slack
 and electrical checks (SIGNOFF PARTIAL, not a sign-off) read setup +5.6 ps
 at SS and hold +2.3 ps at FF, met in both modes at every corner, every port
 buffered, and 4 slew pins over 320 ps at SS (worst 358.4 ps). The full
-block sign-off run on it then passed DRC, LVS, routing, IR and every
-function check; its electrical group fails on those 4 slew pins, and its
-clocks group had not ended when this was written. Flat timing of the two
+block sign-off run on it (SIGNOFF FAIL, 23 passed) then passed DRC, LVS,
+routing, clock slew (53.9 ps at TT), IR and every function check; its
+electrical group fails on those 4 slew pins, its record group on figures
+recorded from the old RTL's block, and the other failed groups only on
+pending rows that nothing failed under any more, which are now gone. Flat timing of the two
 levels fails (setup -63.70 ps at SS on 115 endpoints, hold -3.29 ps at FF
 on 92, both at `u_tile_7`'s port inputs), flat skew is 83.12 ps (at most
 100), and the block's scan shift test passes (`runs/reset_build.rst`). The last full sign-off run of the block is of the
@@ -108,11 +110,11 @@ stays until the new layout reaches the same stage.
 | Block setup at SS | slack at least 0 | +5.6 ps on the ECO database (run `ecq`, density 0.25), both modes; -61.1 ps on that block before its ECO. Density 0.35: -37.7 ps before its ECO, its ECO's route stopped | partial sign-off runs (`build/signoff/lmx_fabric_eco_partial`, `build/signoff/lmx_fabric_base_routed`) (`runs/reset_build.rst`) |
 | Block hold at FF and TT | slack at least 0 | +2.3 ps at FF on the ECO database (run `ecq`), both modes; -10.8 ps at FF (3 endpoints) before its ECO. Density 0.35: -28.7 ps (296 endpoints) before its ECO | same |
 | Block slew, port buffers | within the limits; every port buffered | ECO database (run `ecq`): 4 pins over 320 ps at SS (worst `_29711_/A1`, 358.4 ps), 1 at TT and FF; every port buffered. Before its ECO: 6 pins, 920 inputs without a buffer | same |
-| Block clock slew at TT | at most 60 ps | density 0.25 before its ECO: 78.8 ps on 18 of 4,183 clock pins (table flops); the ECO stage (run `ecq`) cut the 22 entry nets over 62 ps at SS in halves and swapped 6 clock drivers to SL, not yet read by sign-off. Density 0.35: 112.6 ps (278 pins) in an OpenSTA session on the flow's extraction | partial sign-off run (`build/signoff/lmx_fabric_base_routed`), `runs/reset_build.rst` |
+| Block clock slew at TT | at most 60 ps | 53.9 ps on the ECO database of run `ecq`; 78.8 ps on 18 of 4,183 pins before its ECO. Density 0.35: 112.6 ps (278 pins) in an OpenSTA session on the flow's extraction | full and partial sign-off runs (`build/signoff/lmx_fabric`, `build/signoff/lmx_fabric_base_routed`), `runs/reset_build.rst` |
 | Block IR drop, top's share | at most 1.6% | VDD 1.04%, VSS 0.92% on the ECO database of run `ecq` (7.29 and 6.46 mV of 0.7 V); VDD 1.03%, VSS 0.90% before its ECO | full and partial sign-off runs, `runs/reset_build.rst` |
 | Flat timing | slack at least 0 | ECO database of run `ecq`: setup -63.70 ps at SS in func (115 endpoints, the worst from `mem_rsp_valid[29]` into `u_tile_7`), +53.28 at TT, +119.28 at FF; hold -3.29 ps at FF (92 endpoints), +16.63 at TT, +25.51 at SS | `scripts/flat_timing.sh` with the sign-off parasitics of both levels (`runs/reset_build.rst`) |
 | Skew across the core domain, flat | at most 100 ps | 83.12 ps at SS, 72.60 at TT, 73.08 at FF on the ECO database of run `ecq` | same |
-| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | not run on the new RTL; old RTL 1.394% worst, 1.743% at 1.25 times | same |
+| Flat IR per tile instance | at most 2.4% at the virus power (3% at 1.25 times) | 1.392% worst (1.739% at 1.25 times), every tile instance and rail passes, on the ECO database of run `ecq` | `scripts/flat_ir.py` on the full block run and the tile's run (`runs/reset_build.rst`) |
 | Block outline, channels, M7 bands, SLVT | about 5:1; at most 10 um; one third of M7 free; at most 28% | 4.96:1; 5.04 um; 71 bands, 33.3% of the tracks, no block metal in them; 0.09% flat; top utilization 15.2% at density 0.25 (14 of 14 passed) | `flow/scripts/check_block.py` on the routed block of run `tp`, before its ECO (`runs/reset_build.rst`) |
 | Scan chains, tile | 8 chains within 10% | 628 to 652 flops, spread 3.7%; shift passes through all 8 | `make scan-chains` and `tests/scan_shift/run.sh tile` on the rebuilt tile |
 | Scan chains, block | chains within 10% | 8 chains of 5,617 to 5,618 flops on `clk` (spread 0.0%) and one of 76 on `ring_clk`; shift passes through all 9 | `flow/scripts/scan_chains.py` on the routed block of run `tp`; `tests/scan_shift/run.sh fabric` on the ECO database of run `ecq` (`runs/reset_build.rst`) |
