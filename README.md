@@ -124,12 +124,16 @@ stays until the new layout reaches the same stage.
 
 ## Open items
 
-- Block sign-off (see the status above and `signoff/pending`). On the old
-  RTL the last full run (ECO database of commit `28bb987`, 2026-12-23)
-  gave SIGNOFF FAIL, 23 passed, with setup -39.9 ps at SS on 2 endpoints,
-  5 slew pins, clock slew 64.61 ps at TT on 3 table flops, and drc, routing
-  and lvs lost to router patches that extraction dropped (fixed in commit
-  `3febb49`) (`runs/lmx_fabric/stacks.rst`).
+- Block sign-off (see the status above and `signoff/pending`). The full
+  run on the ECO database of run `ecq` gave SIGNOFF FAIL, 23 passed: the 4
+  slew pins of its electrical group are unrepaired, and its record group
+  still holds the figures recorded from the old RTL's block (commit
+  `dcf3118`), to be recorded again by the first passing run.
+- Flat timing fails on that database at `u_tile_7`'s port inputs: setup
+  -63.70 ps at SS (115 endpoints) and hold -3.29 ps at FF (92), where the
+  flat tree clocks the tile's port flops 57 ps before the port budget's
+  reference register. The hierarchical slack group, which times the tile
+  by its Liberty view, meets both.
 - The ECO database of run `ecq` has 4 slew pins over 320 ps at SS (worst
   358.4 ps), and no repair of them has run.
 - Flat timing, flat IR, skew across the hierarchy and the block's scan
